@@ -7,8 +7,12 @@
 # and keeps its date until one of them changes.
 
 LEVEL     ?= gcu_lane
-THREADS   ?= 4
 OPENROAD  ?= openroad
+
+# Pinned: placement and routing repeat exactly only at one thread count,
+# and the count is part of every stage's inputs
+override THREADS := 8
+
 YOSYS     ?= yosys
 PYTHON    ?= python3
 
@@ -76,7 +80,7 @@ $(SYNTH_V): $(BUILD_DIR)/synth/inputs.sha
 # ----------------------------------------------------------------------------
 $(BUILD_DIR)/floorplan/inputs.sha: $(SYNTH_V) $(BLOCK_VIEWS) FORCE
 	@$(STAMP) $@ $(SYNTH_V) $(OR_COMMON) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/area.tcl \
-	  $(wildcard $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/macros.tcl $(LEVEL_DIR)/pins.tcl) $(PIN_INPUTS)
+	  $(wildcard $(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/macros.tcl $(LEVEL_DIR)/fences.tcl $(LEVEL_DIR)/pins.tcl) $(PIN_INPUTS)
 
 $(FLOOR_DB): $(BUILD_DIR)/floorplan/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/floorplan.tcl
@@ -119,18 +123,18 @@ $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/eco.tcl
 
 # Final database, netlist and GDS where sign-off reads them
-$(BUILD_DIR)/final/inputs.sha: $(ECO_DB) FORCE
-	@$(STAMP) $@ $(ECO_DB) $(BUILD_DIR)/eco/$(TOP).def $(BUILD_DIR)/eco/$(TOP).v \
+$(BUILD_DIR)/final/inputs.sha: $(ECO_DB) $(BLOCK_GDS) FORCE
+	@$(STAMP) $@ $(ECO_DB) $(BUILD_DIR)/eco/$(TOP).def $(BUILD_DIR)/eco/$(TOP).v $(BLOCK_GDS) \
 	  $(SCRIPTS)/gds.py $(SETTINGS)
 
 $(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
 	mkdir -p $(@D)
-	cp $(ECO_DB) $(BUILD_DIR)/eco/$(TOP).v $(@D)/
+	cp $(ECO_DB) $(BUILD_DIR)/eco/$(TOP).v $(BUILD_DIR)/eco/$(TOP).spef $(@D)/
 	$(RUN) $(@D) gds klayout -b -r $(SCRIPTS)/gds.py \
 	  -rd in_def=$(BUILD_DIR)/eco/$(TOP).def -rd out_gds=$(@D)/partial.gds \
 	  -rd tech_file=$(KIT_DIR)/sg13g2.lyt \
-	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS)" \
-	  -rd layout_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)"
+	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(BLOCK_LEFS)" \
+	  -rd layout_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS) $(BLOCK_GDS)"
 	mv $(@D)/partial.gds $@
 
 $(BUILD_DIR)/views/inputs.sha: $(ECO_DB) FORCE

@@ -36,8 +36,8 @@ foreach {lower upper} {0 1 2 3} {
   set upper_box [[lindex $banks $upper 1] getBBox]
   set lower_box [[lindex $banks $lower 1] getBBox]
   set channel [expr {([$upper_box yMin] - [$lower_box yMax]) / double($dbu)}]
-  if {$channel < 90.0 || $channel > 130.0} {
-    puts "pin channel between banks $lower and $upper is $channel um, outside 90 to 130 um"
+  if {$channel < 60.0 || $channel > 130.0} {
+    puts "pin channel between banks $lower and $upper is $channel um, outside 60 to 130 um"
     incr level_failures
   }
 }

@@ -19,9 +19,12 @@ set core_aspect         [expr {1045.0 / 1160.0}]
 set die_size            {}
 set core_margin         {10.08 11.34}
 set macro_halo          10.0
-set bank_channel        110.0
+set bank_channel        70.0
 set bank_gap            20.0
 set pin_zone            600.0
+set fence_overhang      20.0
+set fence_max_pins      12
+set fence_capture       25.0
 
 # Power grid
 set grid_metal5_width   2.2

@@ -7,21 +7,42 @@ source $flow_dir/scripts/timing.tcl
 source $flow_dir/scripts/area.tcl
 
 load_stage place
+drop_fences
 read_libraries {slow fast}
 read_constraints flow
 estimate_parasitics -placement
 
 # SRAM clock pins stay off the tree builder, which would give them a tree of
-# their own, and join the register tree afterwards
+# their own, and join the register tree afterwards. Hardened blocks get a
+# trunk of the level's own (clock_trunk.tcl, clock_blocks.tcl): on the
+# builder's macro tree they arrived 5 to 6 ns late, and it delayed every
+# register to match.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm $clock_port] getNet]
 set macro_clock_pins {}
+set hardened {}
+if {[info exists blocks]} {
+  set hardened $blocks
+}
+set block_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend macro_clock_pins [list [$iterm getInst] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+  set master [[$iterm getInst] getMaster]
+  if {![$master isBlock]} {
+    continue
   }
+  set pin [list [$iterm getInst] [[$iterm getMTerm] getName]]
+  if {[$master getName] in $hardened} {
+    lappend block_clock_pins $pin
+  } else {
+    lappend macro_clock_pins $pin
+  }
+  $iterm disconnect
+}
+
+# A level's own trunk ahead of the tree (clock_trunk.tcl)
+if {[llength $block_clock_pins] > 0} {
+  source_level clock_trunk
 }
 
 # Tree. The kit's fanout limit of 8 binds the leaves too. Clock nets get
@@ -51,22 +72,34 @@ puts [format "Register clock arrival: mean %.3f ns over %d pins" $register_arriv
 # SRAM taps: each SRAM hangs on the tree net nearest to it whose driver
 # arrives early enough that its own buffer lands about sram_clock_early
 # ahead of the registers
+# Only nets of the free-running tree qualify: a net behind a clock gate
+# would stop the bank's clock whenever that gate is off.
+set free_nets [list $clock_net]
+set free_drivers {}
+for {set index 0} {$index < [llength $free_nets]} {incr index} {
+  foreach iterm [[lindex $free_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend free_nets [$output getNet]
+      lappend free_drivers $inst
+    }
+  }
+}
+
 set tree_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match "clkbuf*" [$inst getName]] && ![string match "clkload*" [$inst getName]]} {
-    continue
-  }
+foreach inst $free_drivers {
   set output [$inst getFirstOutput]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-    continue
-  }
   set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival > -1e9} {
     lappend tree_drivers [list [$output getNet] $arrival {*}[$inst getLocation]]
   }
 }
-puts "Clock tree drivers: [llength $tree_drivers]"
+puts "Free-running clock tree drivers: [llength $tree_drivers]"
 
 set tap_target [expr {$register_arrival - $sram_clock_early - $sram_tap_delay}]
 set taps {}
@@ -103,6 +136,10 @@ foreach tap $taps {
   incr tap_count
 }
 estimate_parasitics -placement
+if {[llength $block_clock_pins] > 0} {
+  source_level clock_blocks
+  estimate_parasitics -placement
+}
 set handle [open $stage_dir/sram_clock.txt w]
 foreach macro_pin $macro_clock_pins {
   lassign $macro_pin inst pin_name
@@ -111,8 +148,7 @@ foreach macro_pin $macro_clock_pins {
     "[$inst getName]/$pin_name" $arrival [expr {$arrival - $register_arrival}]]
 }
 close $handle
-detailed_placement
-
+legalize
 # Port budgets follow the tree: the SDC is read again with the tree built
 set ::clock_tree_built 1
 read_constraints flow
@@ -121,7 +157,7 @@ estimate_parasitics -placement
 # Repair: setup, then hold with margin at every corner
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 

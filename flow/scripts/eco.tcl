@@ -11,56 +11,76 @@ read_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints flow
 
+# The routed database and DEF as they stand: extraction drops the router's
+# patches, so both are written before it
+write_db $stage_dir/$top.odb.tmp
+write_def $stage_dir/$top.def
+
 # Extracted parasitics with the kit's rules
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 report_timing_summary timing_routed
 
-# One repair round: fill out, incremental global route around the changed
-# nets, detailed routing, fill back
-remove_fillers
+# One repair round when extraction shows a miss: fill out, incremental
+# global route, repair, then every signal wire off and a detailed route
+# from the guides. Keeping the old wires failed: the router rejects its own
+# slanted access wires at off-grid pins on reading them back (DRT-1010) and
+# finds pins of untouched cells without access (DRT-1231).
+set setup_wns [sta::worst_slack_cmd max]
+set hold_wns  [sta::worst_slack_cmd min]
 set block [ord::get_db_block]
-array unset before
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# Wires of nets whose cells moved, changed or are new go, or the router
-# would start from wires that no longer reach their pins.
-# The same for nets on macro pins: the router does not read back its own
-# slanted access wires at the SRAMs' off-grid pins (DRT-1010).
-set touched 0
-foreach inst [$block getInsts] {
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq $now && ![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
+if {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0} {
+  puts [format "ECO: setup %.3f ns, hold %.3f ns, repairing" \
+    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  global_connect
+  global_route -end_incremental -allow_congestion
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
+      incr cleared
     }
   }
+  puts "ECO: wires taken off $cleared nets"
+  estimate_parasitics -global_routing
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Antenna repair on the routed wires, then the router again on the
+  # touched nets, in the same session
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas] == 0} {
+      break
+    }
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  filler_placement $fill_cells
+  global_connect
+  write_db $stage_dir/$top.odb.tmp
+  write_def $stage_dir/$top.def
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
+    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
+  file copy -force $build_dir/route/drc.rpt $stage_dir/drc.rpt
 }
-puts "ECO: wires taken off $touched nets"
-global_route -end_incremental -allow_congestion
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
-global_connect
 check_antennas -report_file $stage_dir/antenna.rpt
 
-# Final reports
-extract_parasitics -ext_model_file $rcx_rules
+# Final reports and parasitics for the flat check
 report_timing_summary timing
+write_spef $stage_dir/$top.spef
 report_area $stage_dir/area.txt
-save_stage
-write_def $stage_dir/$top.def
+file rename -force $stage_dir/$top.odb.tmp $stage_dir/$top.odb
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $stage_dir/$top.v

@@ -33,6 +33,7 @@ source_level macros
 
 # Rows: the kit has no tap cells, so its tap rule only cuts rows at macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+source_level fences 0
 
 # Pins
 source_level pins

@@ -81,7 +81,34 @@ proc read_constraints {{mode func}} {
       set_dont_use $cells
     }
   }
+  # The platform's RC script sets every via to a tenth of the technology
+  # LEF's resistance, which made routed paths read up to 1.2 ns faster than
+  # sign-off's extraction. The LEF's cut resistances are put back.
+  set tech [ord::get_db_tech]
+  set cut_ohms {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      dict set cut_ohms [$layer getName] [$layer getResistance]
+    }
+  }
   source $platform_dir/setRC.tcl
+  dict for {name ohms} $cut_ohms {
+    set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+    [$tech findLayer $name] setResistance $ohms
+  }
+}
+
+# Fences have served placement once it is done: later cells are buffers
+# for nets already placed, and the legalizer, the tree builder and antenna
+# repair would otherwise push them out of the bank channels
+proc drop_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
 }
 
 proc save_stage {} {
@@ -99,6 +126,54 @@ proc source_level {name {required 1}} {
     uplevel #0 [list source $path]
   } elseif {$required} {
     error "level script $path is missing"
+  }
+}
+
+if {![info exists ::fence_capture]} {
+  set ::fence_capture 0.0
+}
+
+# Legal placement. Cells that repair or the tree left inside a fence join
+# its group first, since the legalizer would otherwise push them out.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    # Cells in a fenced channel's macro halos have no row there either
+    set margin [expr {round($::fence_capture * [$block getDbUnitsPerMicron])}]
+    foreach box [$region getBoundaries] {
+      lappend boxes [list $group [$box xMin] [expr {[$box yMin] - $margin}] \
+        [$box xMax] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set joined 0
+  if {[llength $boxes] > 0} {
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      set x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+      set y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+      foreach box $boxes {
+        lassign $box group x_low y_low x_high y_high
+        if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+    puts "Fences: $joined cells joined"
+  }
+  if {[info exists ::legal_displacement]} {
+    detailed_placement -max_displacement $::legal_displacement
+  } else {
+    detailed_placement
   }
 }
 

@@ -34,11 +34,11 @@ buffer_ports -buffer_cell [lindex $buffer_cell 0]
 repair_design
 
 # Legal placement and setup repair
-detailed_placement
+legalize
 if {$place_repair_timing} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100
-  detailed_placement
+  legalize
 }
 optimize_mirroring
 check_placement -verbose

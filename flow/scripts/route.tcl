@@ -39,7 +39,43 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "Port antenna diodes: $diodes"
-detailed_placement
+
+# Hardened blocks' abstracts carry no antenna values either: a diode beside
+# each block input, and beside each gate that a block output drives
+if {[info exists blocks]} {
+  set block_diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isClocked]} {
+        continue
+      }
+      set spots {}
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend spots [list $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+            lappend spots [[$other getInst] getLocation]
+          }
+        }
+      }
+      foreach spot $spots {
+        set diode [odb::dbInst_create $block $diode_master "block_diode_$block_diodes"]
+        [$diode findITerm $diode_pin] connect $net
+        $diode setLocation {*}$spot
+        $diode setPlacementStatus PLACED
+        incr block_diodes
+      }
+    }
+  }
+  puts "Block antenna diodes: $block_diodes"
+}
+legalize
 global_connect
 
 # Global routing. Overflow left in a few gcells goes to the detailed
@@ -51,8 +87,19 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 40 -allow_congestion \
   -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
 report_timing_summary timing_global
+
+# Hold repair on global-route parasitics, so that the ECO after extraction
+# has only the last misses to mend. Setup reads pessimistic here and is
+# left to the ECO.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+legalize
+global_connect
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+report_timing_summary timing_global_repaired
 
 # Fill before detailed routing, without decap cells
 filler_placement $fill_cells
