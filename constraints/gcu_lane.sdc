@@ -161,14 +161,18 @@ foreach row $lane_budget_rows {
 }
 
 # Delays count from the mean clock arrival at the lane's registers, so that
-# the lane's own insertion delay stays out of the top's share
+# the lane's own insertion delay stays out of the top's share. A row gives
+# the top's share; the maximum delay adds the 0.6 ns skew allowed between
+# the levels, so that the lane keeps 2.85 ns of the period.
 source /opt/signoff/sdc.tcl
 set lane_outside [at_mean_arrival clk]
+set lane_skew_ns 0.6
 foreach row $lane_budget_rows {
   lassign $row direction max_ns min_ns driver load_ff ports
   if {$direction eq "clock"} {
     continue
   }
+  set max_ns [expr {$max_ns + $lane_skew_ns}]
   if {$lane_mode eq "shift"} {
     set max_ns 16.0
   }

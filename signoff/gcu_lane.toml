@@ -24,13 +24,14 @@ sdc  = ["constraints/gcu_lane.sdc"]
 vars = { MODE = "shift" }
 
 # Lane port budgets, from the lane budget table: the top's 55% share of the
-# period less setup uncertainty and skew, counted from the lane registers'
-# mean clock arrival, so that one abstract serves all four placements
+# period less setup uncertainty and skew, plus the 0.6 ns skew between the
+# levels, counted from the lane registers' mean clock arrival, so that one
+# abstract serves all four placements
 [[timing.port]]
 name     = "*"
 modes    = ["func"]
-input_ns = [0.0, 3.48]
-output_ns = [0.0, 3.48]
+input_ns = [0.0, 4.08]
+output_ns = [0.0, 4.08]
 against  = "mean"
 driver   = "sg13g2_buf_4"
 load_ff  = 30
@@ -43,3 +44,11 @@ output_ns = [0.0, 16.0]
 against  = "mean"
 driver   = "sg13g2_buf_4"
 load_ff  = 30
+
+# Scan chains are stitched by location after global placement; the RTL has
+# the ports, with outputs tied low
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"

@@ -17,9 +17,13 @@ set clock_port     clk
 # SRAM library's own copy gives 0.064 pF.
 set sram_kit_libs  {RM_IHPSG13_1P_256x48_c2_bm_bist}
 
-# Lane views. Until the routed lane writes build/gcu_lane/views, the top
-# reads estimates from the placed lane (lane_views.tcl).
-set block_dir      build/gcu_lane/views_placed
+# Lane views: the routed lane's, or the placed lane's estimates when make
+# is given LANE_VIEWS=placed
+if {[info exists ::env(LANE_VIEW_DIR)]} {
+  set block_dir $::env(LANE_VIEW_DIR)
+} else {
+  set block_dir build/gcu_lane/views
+}
 
 # Synthesis
 set abc_period_ps  7140
@@ -51,3 +55,31 @@ set scan_first_stages   {*.stage1*}
 
 # Routing: top signals stay at or below TopMetal1, supplies on TopMetal2
 set max_route_layer  TopMetal1
+
+# Clock tree. The lanes stay on the tree builder's macro tree, balanced by
+# their views' insertion delay; the patch SRAMs join the register tree
+# after it is built, clocked early.
+set cts_root_buffer      sg13g2_buf_16
+set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size     8
+set cts_cluster_diameter 150
+set cts_buffer_distance  200
+set sram_clock_early     0.4
+set sram_tap_buffer      sg13g2_buf_4
+set sram_tap_delay       0.15
+set hold_margin          0.1
+
+# Routing
+set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# Lane clock trunk (clock_blocks.tcl)
+set trunk_buffer        sg13g2_buf_16
+set trunk_step          200.0
+set trunk_offset        6.0
+set balance_tolerance   0.05
+set max_balance_buffers 40
+
+# Legalization reach in sites and rows. Hold repair puts about 2,000 delay
+# cells on the fill inputs, more than the spur holds, and they spill into
+# the band.
+set legal_displacement  {2000 300}
