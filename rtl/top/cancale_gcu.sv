@@ -217,6 +217,7 @@ module cancale_gcu (
   gcu_miss_arbiter u_miss_arbiter (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .test_mode        (test_mode),
     .start            (start),
     .frame_w          (cfg_frame_w),
     .frame_h          (cfg_frame_h),
@@ -249,6 +250,7 @@ module cancale_gcu (
   gcu_merge u_merge (
     .clk             (clk),
     .rst_n           (core_reset_n),
+    .test_mode       (test_mode),
     .start           (start),
     .stripe_h        (cfg_stripe_h),
     .lane_pix_valid  (lane_pix_valid),

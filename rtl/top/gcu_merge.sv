@@ -7,6 +7,7 @@ module gcu_merge
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             start,
   input  logic [10:0]      stripe_h,
 
@@ -151,9 +152,10 @@ module gcu_merge
     end
   end
 
-  // A lane never sends without a credit
+  // A lane never sends without a credit. In test mode the lanes' scan
+  // chains shift arbitrary data through their output registers.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       for (int k = 0; k < 4; k++) begin
         assert (!(in_valid[k] && fifo_full[k]))
           else $error("merge: pixel from lane %0d into a full FIFO", k);

@@ -7,6 +7,7 @@ module gcu_miss_arbiter
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             start,
   input  logic [11:0]      frame_w,
   input  logic [11:0]      frame_h,
@@ -838,7 +839,7 @@ module gcu_miss_arbiter
   // Assertions
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode) begin
       if (alloc) begin
         assert (slot_state[free_slot_q] == SLOT_FREE)
           else $error("arbiter: slot %0d allocated while not FREE", free_slot_q);
