@@ -5,10 +5,9 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-THREADS ?= 4
 LEVELS  := gcu_lane cancale_gcu
 
-.PHONY: ci lock bench checks cases model model-test help
+.PHONY: ci lock bench checks cases model model-test help signoff
 
 help:
 	@echo "make ci               CI: lock, design, bench, mutants, lane placement, early checks, floorplan check"
@@ -17,6 +16,7 @@ help:
 	@echo "make model            run the protocol models (outside CI)"
 	@echo "make place LEVEL=...  flow through placement (see flow/flow.mk)"
 	@echo "make checks           four-state simulation and fill latency"
+	@echo "make signoff          both levels to GDS, full sign-off runs and the project's checks"
 
 # ----------------------------------------------------------------------------
 # Reference model and cases
@@ -58,5 +58,13 @@ ci:
 	$(MAKE) checks
 	$(MAKE) ci-flow LEVEL=gcu_lane THREADS=$(THREADS)
 	signoff run signoff/gcu_lane.toml --early build/gcu_lane/place/gcu_lane.odb
-	$(MAKE) lane-views synth LEVEL=cancale_gcu THREADS=$(THREADS)
-	signoff run signoff/cancale_gcu.toml --early build/cancale_gcu/synth/cancale_gcu.v
+	$(MAKE) lane-views synth LEVEL=cancale_gcu LANE_VIEWS=placed THREADS=$(THREADS)
+	signoff run signoff/cancale_gcu.toml --early build/cancale_gcu/synth/cancale_gcu.v \
+	  -D lane_views=build/gcu_lane/views_placed
+
+# ----------------------------------------------------------------------------
+# Sign-off: both levels rebuilt to GDS, the command at both levels, then the
+# project's own checks (scripts/signoff.sh)
+# ----------------------------------------------------------------------------
+signoff:
+	scripts/signoff.sh $(THREADS)

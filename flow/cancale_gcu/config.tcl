@@ -72,9 +72,10 @@ set hold_margin          0.1
 # Routing
 set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
-# Lane clock trunk (clock_blocks.tcl)
+# Lane clock trunk (clock_trunk.tcl, clock_blocks.tcl). Buffers 400 um
+# apart take about 0.15 ns a stage, as at 200 um, and halve the trunk.
 set trunk_buffer        sg13g2_buf_16
-set trunk_step          200.0
+set trunk_step          400.0
 set trunk_offset        6.0
 set balance_tolerance   0.05
 set max_balance_buffers 40
@@ -82,4 +83,9 @@ set max_balance_buffers 40
 # Legalization reach in sites and rows. Hold repair puts about 2,000 delay
 # cells on the fill inputs, more than the spur holds, and they spill into
 # the band.
-set legal_displacement  {2000 300}
+set legal_displacement  {2000 1000}
+
+# Arbiter fence in the band (fences.tcl)
+set arbiter_fence_width     1000.0
+set arbiter_fence_height    270.0
+set arbiter_port_registers  {u_miss_arbiter.fill_in_* u_miss_arbiter.tile_req_*}

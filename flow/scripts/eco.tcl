@@ -20,6 +20,16 @@ write_def $stage_dir/$top.def
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
+
+# The timer sees extracted parasitics only once they are read back
+proc read_extracted {} {
+  global stage_dir top
+  write_spef $stage_dir/$top.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/$top.spef
+  }
+}
+read_extracted
 report_timing_summary timing_routed
 
 # One repair round when extraction shows a miss: fill out, incremental
@@ -71,6 +81,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || 
   write_db $stage_dir/$top.odb.tmp
   write_def $stage_dir/$top.def
   extract_parasitics -ext_model_file $rcx_rules
+  read_extracted
 } else {
   puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
@@ -78,9 +89,8 @@ if {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || 
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 
-# Final reports and parasitics for the flat check
+# Final reports
 report_timing_summary timing
-write_spef $stage_dir/$top.spef
 report_area $stage_dir/area.txt
 file rename -force $stage_dir/$top.odb.tmp $stage_dir/$top.odb
 write_verilog -remove_cells [concat $fill_cells $antenna_cell] $stage_dir/$top.v
