@@ -136,6 +136,8 @@ $(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
 	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(BLOCK_LEFS)" \
 	  -rd layout_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS) $(BLOCK_GDS)"
 	mv $(@D)/partial.gds $@
+	$(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(RUN) $(@D) image \
+	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/image.tcl
 
 $(BUILD_DIR)/views/inputs.sha: $(ECO_DB) FORCE
 	@$(STAMP) $@ $(ECO_DB) $(OR_COMMON) $(SCRIPTS)/views.tcl

@@ -5,70 +5,103 @@ Run Record: Lane Clock Tree and Routing
 1 Runs
 ======
 
-``make route LEVEL=gcu_lane THREADS=4`` was run several times on the placed
-lane while the routing settings were changed. None of these runs is
-committed as a working setting, and the routing stage is not closed.
+The lane was taken from placement to GDS with ``make final views
+LEVEL=gcu_lane`` (8 threads) three times on the day recorded here. The
+first attempt is the one described in the earlier version of this record:
+routing left 16 violations and 12 antenna nets after 37 minutes, and the ECO
+stage stopped on pin access. The two later runs are the ones below. The
+figures in section 4 are from the last of them, at commit 23546cf.
 
-2 Clock tree
-============
+2 Causes found
+==============
 
-In a trial run whose settings are not committed (pin channels of 130 um
-between the banks), after the clock tree, with the SRAM clock pins moved to the register tree and
-clocked early and hold repaired with a 0.1 ns margin, the lane met timing at
-the slow corner with propagated clocks, as the report shows::
+2.1 Logic in the pin channels
+-----------------------------
 
-    setup  WNS    0.117 ns  TNS      0.000 ns
-    hold   WNS    0.074 ns  TNS      0.000 ns
+The placer had filled the 110 um pin channels between facing banks with
+logic unrelated to the banks. Those nets could leave only by the channel's
+east mouth, so some ran about 1.3 mm, and the detailed router's remaining
+shorts were on Metal5 over bank 3, where such nets crossed the bank's
+supply straps. The channels are now 70 um, and each is an exclusive fence
+that takes only the cells wired to its pair's signal pins (135 cells, about
+8,500 um2 in each). The fences are dropped once placement is done, so that
+clock, repair and antenna cells can go in. Detailed routing then took 9 to
+13 minutes with no violation left, against 37 minutes and 16 violations.
 
-The banks' clock pins arrive about 0.36 to 0.42 ns before the registers, as
-planned. The tree report still gives 1.39 ns of setup skew between the
-footprint sequencer's registers and the filter's clock gate, so the gated
-branch is not balanced against the free one.
+2.2 SRAM clocks behind a clock gate
+-----------------------------------
 
-With the committed settings (110 um channels) the tree gave setup +0.188 ns
-and hold +0.097 ns, with 868 hold buffers and the registers' clock arriving at
-2.06 ns on average, against the 1.7 ns planned.
+The clock tree stage hung each SRAM clock pin on the tree net whose arrival
+best matched the early target. In the first attempt it chose the filter's
+gated branch for bank 2, which would have stopped that bank's clock whenever
+the filter's gate was off. Taps now come only from nets reached from the
+clock pin through buffers. The banks are clocked 0.16 to 0.39 ns ahead of the
+registers' mean.
 
-3 Global routing
-================
+2.3 Optimistic routed timing
+----------------------------
 
-In the trial with wider pin channels between the banks (130 um) and global-route
-adjustments of 0.5 on Metal2 and 0.4 on Metal3, global routing stopped with
-congestion. The congestion report listed 1,678 cells over capacity, most of
-them with zero capacity, between x = 580 and 710 um and y = 460 and 770 um,
-which is the boundary between the bank column and the logic. The nets named
-there are mostly the queue's per-entry gated clocks
-(``u_tile_cache.u_queue.g_entry[N].entry_clk``) and the filter's gated clock.
+Sign-off's first run of the routed lane found -0.448 ns of setup and 41
+slew misses at the SRAM address pins, where the flow had reported +0.82 ns
+and none. Two faults in the flow caused this:
 
-The cause is not settled. The zero-capacity cells point at a blockage or a
-macro halo edge rather than at cell density, and the per-entry clock gates of
-the 64-entry queue make 64 small clock trees in one region. The next run
-should compare the congestion map with the halos and the Metal5 grid over the
-bank column before changing the adjustments again.
+- The ECO stage extracted parasitics but never read them back, so the timer
+  kept none. It now writes the SPEF and reads it for each corner.
+- The platform's RC script sets every cut layer to 2 ohm, a tenth of the
+  technology LEF's 20 ohm (22 for contacts). Sign-off extracts with the
+  LEF's values. The flow now restores them after the RC script.
 
-4 Routing at 110 um channels
-============================
+With both fixed, the ECO stage read -0.123 ns of setup and 32 slew misses
+before its repair, close to sign-off's figures.
 
-With the pin channels back at 110 um and no blockage in them, the later
-settings of ``flow/gcu_lane/config.tcl`` (global-route adjustments of 0.5 on
-Metal2 and 0.4 on Metal3) routed the lane. Setup was -1.40 ns at global route,
-and detailed routing left 16 violations after 64 iterations and 12 nets over
-the antenna rule. After extraction, before repair, setup was +1.03 ns and hold
--0.38 ns. Routing took 37 minutes at four threads.
+2.4 The ECO stage
+-----------------
 
-The cause of the long nets is the placement of logic unrelated to the banks
-inside the bank channels. Those nets can leave only around the east end of the
-bank column, so some run about 1.3 mm (``u_filter.product[1][38]``, for
-example). A fence that keeps only the banks' read and write registers in the
-channels is the next change to try.
+Reusing the routed wires failed twice: the router rejected its own slanted
+access wires at off-grid pins (DRT-1010), and found pins of untouched cells
+without access (DRT-1231). The stage now repairs design rules, setup and
+hold on the extracted parasitics, takes every signal wire off, routes again
+from the guides, then repairs antennas on the routed wires and routes the
+touched nets, up to three rounds. It writes the database and DEF before
+extraction, which drops the router's patches.
 
-The ECO stage fails. The detailed router rejects its own slanted access wires
-at the SRAM pins and the north-edge pins (DRT-1010) and reports pins without
-access points (DRT-1231), even after the wires of the touched nets are
-removed. No final database, GDS or routed timing view has been produced.
+3 Settings
+==========
+
+The routing settings are those of ``flow/gcu_lane/config.tcl``: Metal2 to
+Metal5, global-route adjustments of 0.5 on Metal2, 0.4 on Metal3 and 0.1
+above, hold repaired on global-route parasitics with a 0.1 ns margin, and an
+antenna diode beside the first gate of every input port.
+
+4 Results
+=========
+
+The table below gives the lane after each stage of the last run. Setup and
+hold are at the slow corner; the ECO and final rows use extracted
+parasitics.
+
+================ ========== ========== ========== ========== =======================
+Stage            Setup WNS  Setup TNS  Hold WNS   Time       Other
+================ ========== ========== ========== ========== =======================
+place            +0.039     0.000      -0.657     79 s       57.0% of rows
+cts              +0.015     0.000      +0.094     60 s       registers at 2.26 ns
+global route     -0.439     -3.215     +0.098     \-         no overflow
+route            \-         \-         \-         790 s      0 violations
+eco (before)     -0.123     -0.291     +0.003     \-         14 antenna nets
+eco (final)      -0.123     -0.491     +0.096     1,286 s    0 violations, 0 antenna
+================ ========== ========== ========== ========== =======================
+
+The final lane has 36,879 cells (711,263 um2, 66.5% of the rows) in a
+1,316.64 x 1,190.70 um die. Its slow view gives a clock insertion of 2.34 ns
+(1.18 ns minimum). The remaining setup misses are the fill data input
+(``fill_data[91]``, -0.123 ns, against the 4.08 ns input delay) and a few
+tile cache paths of at most -0.082 ns; one more ECO round was not run.
+
+The picture of the routed lane is ``gcu_lane_route.png``.
 
 5 Not done
 ==========
 
-Detailed routing to a clean result, the ECO stage, the lane's timing views from
-a routed database and the GDS were not reached in this pass.
+A second ECO round for the last setup misses was not run. The gated branches
+are still not balanced against the free-running tree (about 0.5 ns between the
+view's minimum and maximum insertion at the slow corner).

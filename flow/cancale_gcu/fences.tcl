@@ -45,6 +45,8 @@ set region [odb::dbRegion_create $block arbiter_band]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$middle - $half_width}] $fence_bottom [expr {$middle + $half_width}] $fence_top
 set group [odb::dbGroup_create $region arbiter_band]
+set tie_masters [list [lindex $tie_lo 0] [lindex $tie_hi 0]]
+set cone_queue {}
 set fenced 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,7 +62,37 @@ foreach inst [$block getInsts] {
   if {!$port_side} {
     $group addInst $inst
     incr fenced
+    lappend cone_queue $inst
   }
 }
-puts [format "Fence arbiter_band: %d cells in %.0f x %.0f um" $fenced \
-  $arbiter_fence_width $arbiter_fence_height]
+
+# The netlist is flat, so the arbiter's logic is found as the fan-in
+# cones of its registers, back to the nearest register, port or macro
+set registers $fenced
+for {set index 0} {$index < [llength $cone_queue]} {incr index} {
+  foreach iterm [[lindex $cone_queue $index] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$cell getGroup] ne "NULL" || [$master isBlock] || [$master isSequential] ||
+          [$master getName] in $tie_masters} {
+        continue
+      }
+      $group addInst $cell
+      incr fenced
+      lappend cone_queue $cell
+    }
+  }
+}
+puts [format "Fence arbiter_band: %d registers and %d logic cells in %.0f x %.0f um" \
+  $registers [expr {$fenced - $registers}] $arbiter_fence_width $arbiter_fence_height]

@@ -9,6 +9,10 @@
 # stitched directly ahead of the flip-flop it feeds: its output then still
 # reaches only that flip-flop, and no chain starts or ends on it.
 
+# The arbiter's fence has steered global placement; the legalizer would
+# push repair buffers and cells at its edge out of line with it
+drop_fences
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster [lindex $buffer_cell 0]]
