@@ -45,6 +45,13 @@ set_load 0.030 [all_outputs]
 # ----------------------------------------------------------------------------
 set_input_delay  -clock clk -max 3.2 [get_ports {fill_valid fill_id[*] fill_data[*]}]
 set_input_delay  -clock clk -min 0.0 [get_ports {fill_valid fill_id[*] fill_data[*]}]
+
+# Flow only: the flow sets hold_unrepaired_inputs so that hold repair leaves
+# these inputs alone, since the spur has no room for their delay cells.
+# Sign-off reads this file without it and times their hold.
+if {[info exists ::hold_unrepaired_inputs]} {
+  set_false_path -hold -from [get_ports $::hold_unrepaired_inputs]
+}
 set_input_delay  -clock clk -max 3.2 [get_ports tile_req_ready]
 set_input_delay  -clock clk -min 0.0 [get_ports tile_req_ready]
 set_output_delay -clock clk -max 3.2 [get_ports {tile_req_valid tile_req_id[*] tile_req_tile[*]}]

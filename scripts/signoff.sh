@@ -2,7 +2,7 @@
 # =============================================================================
 # signoff.sh     Both levels to GDS, sign-off runs and the project's checks
 # =============================================================================
-# Usage: signoff.sh [THREADS]
+# Usage: signoff.sh [CORES]
 # The flow must reach GDS at both levels, or nothing can be judged and the
 # script stops. After that every step runs, and the script fails at the end
 # if any step failed. A sign-off verdict of OPEN counts as run; the open items
@@ -12,6 +12,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 threads=${1:-8}
+signoff_cores=5
 out=build/make_signoff
 mkdir -p $out
 summary=$out/summary.txt
@@ -35,15 +36,14 @@ step() {
 }
 
 # -----------------------------------------------------------------------------
-# Flow
+# Flow and sign-off. The lane's run goes alongside the top's flow; the top's
+# levels check reads it, so the top's run waits for it.
 # -----------------------------------------------------------------------------
-step flow_lane make final views LEVEL=gcu_lane THREADS=$threads || exit 1
-step flow_top make final LEVEL=cancale_gcu THREADS=$threads || exit 1
-
-# -----------------------------------------------------------------------------
-# Sign-off, lane first: the top's levels check reads the lane's run
-# -----------------------------------------------------------------------------
-step signoff_lane signoff run signoff/gcu_lane.toml --record -j $threads
+step flow_lane make final views LEVEL=gcu_lane || exit 1
+step signoff_lane signoff run signoff/gcu_lane.toml --record -j $signoff_cores &
+lane_run=$!
+step flow_top make final LEVEL=cancale_gcu || { wait $lane_run; exit 1; }
+wait $lane_run || failed=1
 step signoff_top signoff run signoff/cancale_gcu.toml --record -j $threads
 
 # -----------------------------------------------------------------------------

@@ -80,12 +80,11 @@ set trunk_offset        6.0
 set balance_tolerance   0.05
 set max_balance_buffers 40
 
-# Legalization reach in sites and rows. Hold repair puts about 2,000 delay
-# cells on the fill inputs, more than the spur holds, and they spill into
-# the band.
-set legal_displacement  {2000 1000}
+# Legalization reach in um across and up. Hold cells at the patch SRAMs and
+# the spur crowd their neighbourhoods.
+set legal_displacement  {2000 300}
 
-# Arbiter fence in the band (fences.tcl)
-set arbiter_fence_width     1000.0
-set arbiter_fence_height    270.0
-set arbiter_port_registers  {u_miss_arbiter.fill_in_* u_miss_arbiter.tile_req_*}
+# Hold at the fill inputs is not repaired in the flow (see the SDC). About
+# 1,000 delay cells would be needed at 3.7 ns of insertion, and the spur
+# has no room for them: legalizing them scattered the arbiter.
+set hold_unrepaired_inputs {fill_valid fill_id[*] fill_data[*]}
