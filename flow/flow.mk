@@ -134,7 +134,8 @@ $(FINAL_GDS): $(BUILD_DIR)/final/inputs.sha
 	  -rd in_def=$(BUILD_DIR)/eco/$(TOP).def -rd out_gds=$(@D)/partial.gds \
 	  -rd tech_file=$(KIT_DIR)/sg13g2.lyt \
 	  -rd lef_files="$(KIT_DIR)/lef/sg13g2_tech.lef $(KIT_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) $(BLOCK_LEFS)" \
-	  -rd layout_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS) $(BLOCK_GDS)"
+	  -rd layout_files="$(KIT_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" \
+	  -rd block_files="$(BLOCK_GDS)"
 	mv $(@D)/partial.gds $@
 	$(TOOL_ENV) QT_QPA_PLATFORM=offscreen $(RUN) $(@D) image \
 	  $(OPENROAD) -no_init -no_splash -exit $(SCRIPTS)/image.tcl

@@ -18,7 +18,14 @@ lane_place CI 94e7f70   gcu_lane     place        +0.165    0.000      -0.360   
 lane_place WB7 a6575ee   gcu_lane     place        +0.197    0.000      -0.654     not run   -      606,489
 top_place               cancale_gcu  place        -0.190    -1.540     -0.467     not run   -      685,361
 top_place scan          cancale_gcu  place        -0.206    -1.091     -0.584     not run   -      not recorded   
+lane_route 23546cf      gcu_lane     route        -0.123    -0.491     +0.096     0         0      711,263
+lane sign-off 9b0ad4d   gcu_lane     sign-off     -0.441    -10.17     +0.082     0         0      711,263
+top_cts macro tree      cancale_gcu  clock tree   -6.872    -5214.967  -8.448     -         -      not recorded
+top_cts trunk 9b0ad4d   cancale_gcu  clock tree   -2.284    -345.923   +0.100     -         -      not recorded
+top_route 9b0ad4d       cancale_gcu  global route -8.683    -1913.041  -0.797     3,993     -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
-Records: lane_place.rst, lane_route.rst, top_place.rst, and throughput.rst for the bench runs
-that set the pixel rate.
+Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
+make_signoff.rst, and throughput.rst for the bench runs that set the pixel rate.
+The lane sign-off row gives sign-off's figures (hold at the fast corner);
+the others are the flow's. Overflow counts congested gcells.

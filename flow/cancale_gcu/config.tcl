@@ -88,3 +88,11 @@ set legal_displacement  {2000 300}
 # 1,000 delay cells would be needed at 3.7 ns of insertion, and the spur
 # has no room for them: legalizing them scattered the arbiter.
 set hold_unrepaired_inputs {fill_valid fill_id[*] fill_data[*]}
+
+# Routing effort for this pass. Global routing left 3,993 congested gcells
+# around the spur's mouth (runs/top_route.rst), so detailed routing is cut
+# short, hold is not repaired on global-route parasitics and the ECO stage
+# writes the routed database without a repair round.
+set route_hold_repair 0
+set droute_end_iter   8
+set eco_repair        0

@@ -44,7 +44,12 @@ set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
-if {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0} {
+set eco_wanted [expr {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0}]
+if {$eco_wanted && [info exists eco_repair] && !$eco_repair} {
+  puts "ECO: repair turned off for this level"
+  set eco_wanted 0
+}
+if {$eco_wanted} {
   puts [format "ECO: setup %.3f ns, hold %.3f ns, repairing" \
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
   remove_fillers

@@ -92,12 +92,14 @@ report_timing_summary timing_global
 # Hold repair on global-route parasitics, so that the ECO after extraction
 # has only the last misses to mend. Setup reads pessimistic here and is
 # left to the ECO.
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
-legalize
-global_connect
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+if {![info exists route_hold_repair] || $route_hold_repair} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  legalize
+  global_connect
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
 report_timing_summary timing_global_repaired
 
@@ -105,6 +107,9 @@ report_timing_summary timing_global_repaired
 filler_placement $fill_cells
 global_connect
 
-detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+if {![info exists droute_end_iter]} {
+  set droute_end_iter 64
+}
+detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 check_antennas -report_file $stage_dir/antenna.rpt
 save_stage

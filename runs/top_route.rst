@@ -1,0 +1,121 @@
+======================================
+Run Record: Top Clock Tree and Routing
+======================================
+
+1 Runs
+======
+
+The top was taken from the placed stage to GDS with the routed lane's views
+(``make final LEVEL=cancale_gcu``, 8 threads). Four attempts at the clock
+tree and placement came first; each is described below with what it showed.
+The final run (commit 9b0ad4d with the routing settings of section 3) took
+the top to GDS with ``make final LEVEL=cancale_gcu LANE_VIEWS=built``.
+
+2 Clock tree
+============
+
+2.1 The tree builder's macro tree
+---------------------------------
+
+With the lanes left on the tree builder, their clock pins formed a macro
+tree of two levels with 3.5 mm of wire to each pin, and arrived at 5.3 to
+6.3 ns. The builder then balanced the register tree to it::
+
+    [INFO CTS-0033] Balancing latency for clock clk
+    [INFO CTS-0036]  inserted 164 delay buffers
+
+The registers' mean insertion was 8.46 ns, and setup and hold missed by
+6.9 and 8.4 ns. The lanes are now taken off the tree builder.
+
+2.2 Own trunk
+-------------
+
+``clock_trunk.tcl`` builds a buffered trunk from the clock pin at the
+southwest corner up the west channel and along the band to the centre
+between the four lane clock pins, and moves every register and clock gate
+to a root buffer there, so that the tree builder grows the register tree
+from the centre. ``clock_blocks.tcl`` then branches from the trunk's end to
+each lane pin and balances the two: each lane's registers are its pin's
+arrival plus the insertion that the lane's slow view gives (2.34 ns), and
+delay buffers go ahead of the register root when the lanes are late, or in
+the branches when they are early. With buffers 200 um apart the trunk took
+2.3 ns to the centre; at 400 um it takes about 1.3 ns, and the lane pins
+see the clock at 1.94 to 1.96 ns.
+
+The table below gives the balance after the final tree.
+
+======================== ==========
+Point                    Slow corner
+======================== ==========
+Lane clock pins          1.944 to 1.963 ns
+Lane registers (view)    4.288 to 4.307 ns
+Top registers, mean      4.338 ns
+Root delay buffers       7
+======================== ==========
+
+2.3 Hold at the fill inputs
+---------------------------
+
+At 4.3 ns of insertion the fill inputs need about 2 ns of hold delay at the
+fast corner, seven or eight delay cells each. Hold repair inserted 2,162 to
+2,403 cells, and the spur, 119.52 um wide, could not hold them: legalization
+failed on 787 cells, and with a reach of 1,000 um it scattered the miss
+arbiter over the band and lost 7.7 ns of setup inside it. Two fences that
+held the arbiter in the band did not help. Fencing its registers alone left
+its logic behind (-1.7 ns at placement), and fencing its logic cones as well
+over-filled the region (GPL-0301, 118%).
+
+The flow therefore leaves hold at the fill inputs unrepaired: the top's SDC
+sets a hold false path from them only when the flow's
+``hold_unrepaired_inputs`` is set, and sign-off times them. The clock tree
+stage then inserted 658 hold cells and met hold elsewhere with its 0.1 ns
+margin.
+
+3 Results
+=========
+
+Global routing finished with congestion::
+
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+The congestion report lists 3,993 gcells, nearly all between x = 1,000 and
+1,800 um and y = 1,600 and 2,200 um, which is the band's middle below the
+spur and the spur's mouth, many of them with no capacity at the lanes'
+edges. The spur, 119.52 um wide, carries the 128 fill data inputs, the tile
+requests and the arbiter's wiring to the band. Setup on global-route
+parasitics was -8.68 ns (TNS -1,913 ns), on paths whose weak cells drive
+0.2 to 0.3 pF of detoured wire, such as the register port's
+``access_addr`` to ``border``.
+
+Detailed routing was cut to 8 iterations for this pass; its violations fell
+from 34,689 in the first pass to 4,457. The routing stage took 3,645 s at 8
+threads. The ECO stage made no repair round. The table below gives the top
+after each stage; figures after routing use extracted parasitics.
+
+================ ========== ============ ========== =================================
+Stage            Setup WNS  Setup TNS    Hold WNS   Other
+================ ========== ============ ========== =================================
+place            -0.221     -1.887       -0.610     ideal clocks
+cts              -2.284     -345.923     +0.100     658 hold cells, ports miss setup
+global route     -8.683     -1,913.041   -0.797     3,993 congested gcells
+route (final)    -9.971     -1,871.715   -0.298     4,457 violations, 27 antenna nets
+================ ========== ============ ========== =================================
+
+The final top has 46,767 cells (828,736 um2, 61.6% of the rows) in the
+2,752.80 x 2,910.60 um die. Its picture is ``cancale_gcu_route.png``.
+
+The GDS step also showed a fault of its own: KLayout's LEF/DEF reader left
+the lane's cell empty although the lane's GDS was given with the macro
+layouts, and the script stopped without a message and with exit status 0,
+so that make failed only on the missing file. The lane's layout is now read
+over its abstract, and a missing layout raises an error that KLayout
+reports with exit status 1 (seen on the same DEF without the lane's GDS).
+
+4 Not done
+==========
+
+The north and east output registers are not clocked at the early side of
+the port window, and with 4.3 ns of insertion the pixel and tile request
+ports miss setup by up to 2.3 ns after the tree. The fill inputs' hold is
+not repaired. A narrower insertion needs a faster trunk (upper metal with a
+non-default rule) or the clock pin nearer the centre.
