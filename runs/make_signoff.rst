@@ -51,9 +51,46 @@ wrote the lane's row of ``runs/signoff.csv``.
 3 Top sign-off
 ==============
 
-TOP_SIGNOFF
+The top was taken to GDS at commit 7a25679 (``make final LEVEL=cancale_gcu
+LANE_VIEWS=built``, with the lane as built above) and judged with
+``signoff run signoff/cancale_gcu.toml --record -j 12``. A first start of
+that run was stopped after LVS reported three lanes off their places in the
+GDS; the GDS step was mended (runs/top_route.rst) and the run started again.
+TOP_VERDICT
+
+The top passes lock, design, size, placement, grid, bench, parasitics,
+corners, equivalence, macros, clocks, constrained, exceptions, SDC,
+coverage, power, IR and RTL. Its failures, each in ``signoff/pending`` with
+its figures, come from three causes:
+
+- Congestion at the spur's mouth and the cut-short routing: slack (-11.63 ns
+  setup), electrical (371 slew and 155 capacitance misses), antenna (27
+  nets) and routing.
+- Clock insertion of about 4.3 ns against the planned 3.0 ns: the port
+  output misses (-2.72 ns) and the unrepaired fill input hold (-4.79 ns).
+- Configuration and bench items not yet written: the unread reg_wdata bits
+  under [[allow]], the 104 crossings without an entry, and the lanes'
+  protocol assertions in test mode (gate-level simulation).
 
 4 Project checks
 ================
 
-CHECKS
+The checks that ``scripts/signoff.sh`` runs after the two sign-off runs
+were run by hand with the same commands. Their results are listed below.
+
+================================ ======= ==================================================
+Command                          Result  Figures
+================================ ======= ==================================================
+``scripts/scan_shift.sh``        PASS    20 chains, 29,409 flops, all delivered, 308 s
+``scripts/flat_timing.sh``       FAIL    setup -11.63 ns, hold -4.79 ns (func, slow);
+                                         clk insertion 5.117 ns, skew 1.553 ns;
+                                         11 lane budget checks missed (worst -1.100 ns); 66 s
+``scripts/ir_sum.py``            IR_RESULT
+``scripts/four_state.sh``        FOUR_STATE
+``scripts/fill_latency.sh``      FILL_LATENCY
+================================ ======= ==================================================
+
+The commits after 9b0ad4d change ``route.tcl``, ``eco.tcl`` and ``gds.py``
+with settings whose defaults keep the lane's behaviour, but the stages'
+inputs are hashed by content, so the lane's route, ECO and final stages
+will run again at the next ``make``; they were not rerun here.

@@ -8,69 +8,108 @@ corrected picture as 32-pixel stripes on a 120-bit pixel stream. The top level,
 arbiter and the merge. The lane partition, `gcu_lane`, is hardened once and
 placed four times.
 
-<img src="runs/cancale_gcu_place.png" width="320" alt="cancale_gcu placed">
+<img src="runs/gcu_lane_route.png" width="320" alt="gcu_lane routed">
 
-The design is **not signed off**. Both levels are placed at their designed
-floorplans. The lane's clock tree meets setup and hold at the slow corner, and
-its routing leaves 16 DRC violations.
-Clean routing, GDS, the top's clock tree and the full sign-off run are not done.
+The design is **not signed off**. Both levels have been taken to GDS and
+through a full sign-off run (`make signoff`, runs/make_signoff.rst), and
+both verdicts are FAIL. The lane passes 26 checks, DRC, LVS, antenna,
+equivalence and gate-level simulation among them, and misses setup by
+0.44 ns at the slow corner and the slew limit at the banks' write address
+pins. The top routes with congestion at the spur's mouth, and
+its run fails slack, electrical, antenna, routing and four more checks; the
+flat timing, clock skew and lane budget checks fail with it (open items
+below).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the latest
-measured figure and the run that gave it. Figures from placement use ideal
-clocks and placed-stage lane views, so they are estimates.
+measured figure and the run that gave it. Figures marked sign-off come from
+the `make signoff` run of commit 9b0ad4d for the lane and from the
+run of commit 7a25679 for the top (runs/make_signoff.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (fill bus 96% busy) | bench `test=workload`, runs/throughput.rst |
 | Pixel rate, edge stripe (reported) | reported | 2.03 | bench `test=edge` |
-| Core clock, slow corner, lane | 7.14 ns | setup WNS +0.20 ns placed; +0.188 ns setup and +0.097 ns hold after the clock tree; routed with 16 DRC and 12 antenna nets left | runs/lane_place.rst, runs/lane_route.rst |
-| Core clock, slow corner, top | 7.14 ns | setup WNS -0.21 ns placed, with scan stitched | runs/top_place.rst |
-| Hold at the fast corner | met | not run |  |
-| Flat timing with extracted parasitics | every target | not run |  |
+| Core clock, slow corner, lane | 7.14 ns | setup -0.441 ns (66 endpoints, fill inputs and tile cache), hold +0.236 ns | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.082 ns, setup +1.67 ns | sign-off |
+| Core clock, top | 7.14 ns | setup -11.63 ns, port outputs -2.72 ns, hold -4.79 ns (fill inputs, unrepaired) at the slow corner; 4,457 routing violations left | sign-off |
+| Flat timing with extracted parasitics | every target | setup -11.63 ns, hold -4.79 ns (func, slow); setup +0.161 ns at the fast corner | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 5.117 ns / 1.553 ns (clk, slow); reg_clk 1.246 ns / 0.460 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | 11 port checks missed, worst -1.100 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | not run (no top clock tree) |  |
-| Starting utilization | 53% lane, 55% top regions | 53% lane (56.9% after placement), 55% band and spur at floorplan (59.9% after placement) | runs/lane_place.rst, runs/top_place.rst |
-| Aspect ratio 1:1 to 1.25:1 | 1:1 to 1.25:1 | 1.05 (2,804 x 2,945 um) | runs/top_place.rst |
+| Starting utilization | 53% lane, 55% top regions | 53% lane (57.0% placed, 66.5% routed), 55% band and spur at floorplan (55.5% placed) | runs/lane_route.rst, runs/top_route.rst |
+| Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop | 3% (1.5% a level) | not run |  |
-| Lane cells (estimate 19,000), WEIGHT_BITS 7 | limit 38,000 | 30,027 after synthesis (27,837 without buffers) | runs/lane_place.rst |
-| Top cells (estimate 13,000) | limit 26,000 | 36,257 after synthesis without buffers | runs/top_place.rst |
+| Static IR drop, both levels added | 3% a rail | IR_DROP | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (308 s) | `scripts/scan_shift.sh` |
+| Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
+| Coverage, CI | 90% lines and branches | lane 100% lines, 98.3% branches; top 99.6%, 98.9% | sign-off, CI |
+| Lane cells (estimate 19,000, planned 38,000) | at most 1.5 x planned | 30,027 after synthesis (27,829 logic cells) | sign-off size check passes |
+| Top cells (estimate 13,000, planned 26,000) | at most 1.5 x planned | 39,523 after synthesis (36,176 without buffers); size check passes | sign-off |
+| Lane power, workload | reported | 48.4 mW (14.3 mW in the banks) | sign-off |
 
-The lane figures come from `make place LEVEL=gcu_lane` on a clean checkout of
-commit a6575ee, with `WEIGHT_BITS` set to 7 (the setting nearest the planned lane
-size; section 2.2 of the specification gives the counts at each setting). A
-clean `.ci/run` of commit 4bec15a took 8 min 50 s at 8 threads. The top's
-figures come from a placement with views of the lane at `WEIGHT_BITS` 9.
+## RTL freeze and outline
+
+The RTL is frozen at commit 3b84224. Later RTL changes need a reason from a
+report, a review or a failing test. The outline that the starting
+utilizations give for the frozen RTL is:
+
+| Level | Die | Area |
+|---|---|---|
+| `gcu_lane` | 1,316.64 x 1,190.70 um | 1.568 mm2 |
+| `cancale_gcu` | 2,752.80 x 2,910.60 um | 8.012 mm2 |
+
+Both floorplan scripts still derive the outline from the synthesized cell
+area, which gives these figures for the frozen RTL; `die_size` in each level's
+`config.tcl` is not yet set to them.
 
 ## Building and testing
 
 The project needs these installed tools: the `signoff` command (the
-project's sign-off), Yosys with read_slang, OpenROAD, Verilator, KLayout,
-Python 3 and, for `make model` only, rumur. The IHP SG13G2 kit is read from
-`$PDK_ROOT` and the flow platform from `$FLOW_HOME/platforms/ihp-sg13g2`.
+project's sign-off), Yosys with read_slang, OpenROAD, Verilator, Icarus
+Verilog, KLayout, Python 3 and, for `make model` only, rumur. The IHP SG13G2 kit
+is read from `$PDK_ROOT` and the flow platform from
+`$FLOW_HOME/platforms/ihp-sg13g2`.
 
 The test command, which `.ci/run` calls:
 
     make ci
 
 It runs the sign-off groups lock, design, bench, coverage and mutants at both
-levels,
-the lane through placement with the floorplan check, and the early sign-off
-checks of both levels. Other targets:
+levels, the four-state simulation and the fill latency measurement, the lane
+through placement with its floorplan check, and the early sign-off checks of
+both levels (the top's with the placed lane's views). A clean `.ci/run` of
+commit 9b0ad4d took 8 min 43 s. Other targets:
 
 | Command | Does |
 |---|---|
+| `make signoff` | both levels to GDS, the full sign-off run of each, then the project's own checks (`scripts/signoff.sh`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
-| `make checks` | the four-state simulation and the fill latency measurement (also in CI) |
+| `make checks` | the four-state simulation and the fill latency measurement |
 | `make model` | the two protocol models (about five minutes, outside CI) |
-| `make place LEVEL=gcu_lane` | the lane through placement (`synth`, `floorplan`, `pdn`, `place`, then `cts`, `route`, `eco`, `views`) |
-| `make place LEVEL=cancale_gcu` | the top through placement, with placed-stage lane views |
+| `make final views LEVEL=gcu_lane` | the lane to GDS and its timing views (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views`) |
+| `make final LEVEL=cancale_gcu` | the top to GDS, building the lane first; `LANE_VIEWS=placed` uses placed-lane estimates instead |
 
 Make `build/` a link to a scratch folder before building. A stage reruns only
-when the content of its inputs changes.
+when the content of its inputs changes; the flow runs at 8 threads, which is
+part of every stage's inputs.
+
+### The project's own checks
+
+Sign-off does not measure some targets of the requirements. These scripts do,
+after the sign-off runs, and each has been seen to fail on a bad input
+(`--bad-input` or a case under `tests/cases/`):
+
+| Script | Checks |
+|---|---|
+| `scripts/flat_timing.sh` | both final netlists linked, each lane instance's parasitics read by path, at the slow and fast corners in both modes; clock insertion and skew over both levels; the lane budget table against every boundary path of all four lanes |
+| `scripts/scan_shift.sh` | traces the 20 chains through both netlists and shifts a pattern through each in an Icarus simulation of the assembled block |
+| `scripts/ir_sum.py` | the two levels' static IR drops added per rail, against 3% |
+| `scripts/four_state.sh` | a four-state Icarus simulation in which no control output is unknown after reset |
+| `scripts/fill_latency.sh` | fill latency in cycles from the port to each lane's bank |
+| `make check-place LEVEL=...` | utilization, outline, channels, macro orientation, pin sides and the keep-outs over the lanes |
 
 ## Repository
 
@@ -80,27 +119,46 @@ when the content of its inputs changes.
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `lane/`, `top/` |
 | `tb/` | top-level testbench, which also tests the lanes in place |
 | `model/` | bit-exact reference model, case generator, protocol models |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py` |
+| `tests/` | bench vectors written by `model/gen_cases.py`, and the own checks' benches and bad inputs |
 | `constraints/` | SDC by mode, lane budget table, lane pin order |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and `flow.mk` |
+| `scripts/` | the project's own checks and `signoff.sh` |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items
 
-Misses that the sign-off command judges stand in `signoff/pending`. The
-others are listed here.
+Misses that the sign-off command judges stand in `signoff/pending`, with
+their figures. The others are listed here.
 
-- The top's placement and its floorplan check are not in CI, which places
-  only the lane (the requirements ask for the main partition).
-- The lane routes with 16 DRC violations and 12 antenna nets left, and its
-  ECO stage fails on pin access (runs/lane_route.rst). The top's clock tree, routing, GDS, the lane's timing
-  views from a routed database, flat timing, IR drop and the full sign-off run
-  have not been run.
-- The scan shift simulation through every chain and the budget check on all
-  four placements are not written yet. The four-state simulation covers the
-  idle block and one register read, not a stripe.
+- The top's global routing leaves 3,993 congested gcells around the spur's
+  mouth, where the miss arbiter, the fill registers and the fill and tile
+  request wiring share a spur 119.52 um wide; detailed routing was cut to 8
+  iterations and the ECO stage made no repair round for this pass
+  (runs/top_route.rst). The spur needs to be wider, or the arbiter moved
+  into the band.
+- Sign-off's LVS finds 1,734 top wires touching the lanes' inner Metal2 in
+  the northern lanes, up to about 500 um from their pin edges, although the
+  floorplan check finds every lane covered by keep-outs and the lane's pins
+  only 1 um deep. They lie beside the congested spur mouth, where the
+  cut-short detailed routing appears to have left wires through the
+  keep-outs; this is not yet confirmed.
+- The lanes' registers arrive 0.6 ns ahead of the top's on average (flat
+  skew 1.55 ns): the trunk was balanced to the lane view's largest insertion
+  (2.34 ns) rather than its mean.
+- Clock insertion is about 4.3 ns at the slow corner against the planned
+  3.0 ns: the trunk from the southwest pin takes 1.3 ns to the centre and the
+  lane's view gives 2.34 ns inside the lane. The north and east output
+  registers are not clocked early, so the pixel and tile request ports miss
+  setup, and the fill inputs would need about 1,000 hold delay cells, for
+  which the spur has no room. The flow leaves their hold to sign-off.
+- The lane's gated branches are not balanced against the free-running tree
+  (its view gives 1.18 to 2.34 ns of insertion at the slow corner).
+- The lane's remaining setup misses and bank write-address slew (see
+  `signoff/pending`) need one more ECO round and a stronger driver for the
+  shared write address.
+- `die_size` is not yet set in the levels' settings to the frozen outline.
+- The four-state simulation covers the idle block and one register read, not
+  a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
   queue and the row setup sized for one row every 10 cycles.
-- RTL freeze has not been declared. Coverage runs in CI (top: 99.6% of lines,
-  98.9% of branches).
