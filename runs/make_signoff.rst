@@ -56,7 +56,17 @@ LANE_VIEWS=built``, with the lane as built above) and judged with
 ``signoff run signoff/cancale_gcu.toml --record -j 12``. A first start of
 that run was stopped after LVS reported three lanes off their places in the
 GDS; the GDS step was mended (runs/top_route.rst) and the run started again.
-TOP_VERDICT
+It took 25 min 43 s, most of it in DRC, and ended::
+
+    SIGNOFF FAIL cancale_gcu (not signed off): 20 passed; failed: gatesim,
+    structure, crossings, routing, antenna, drc, lvs, slack, electrical,
+    levels; not applicable: frozen, rebuilt, faults, record
+
+Its main figures are 264.2 mW of power with each lane at its own run's
+48.35 mW, 0.221% of IR drop, 4,712 router violations and 554 DRC
+violations, 46,767 placed cells with 828,736 um2 of cells, and 147,482
+cells over both levels. The run wrote the top's rows of
+``runs/signoff.csv``.
 
 The top passes lock, design, size, placement, grid, bench, parasitics,
 corners, equivalence, macros, clocks, constrained, exceptions, SDC,
@@ -85,9 +95,10 @@ Command                          Result  Figures
 ``scripts/flat_timing.sh``       FAIL    setup -11.63 ns, hold -4.79 ns (func, slow);
                                          clk insertion 5.117 ns, skew 1.553 ns;
                                          11 lane budget checks missed (worst -1.100 ns); 66 s
-``scripts/ir_sum.py``            IR_RESULT
-``scripts/four_state.sh``        FOUR_STATE
-``scripts/fill_latency.sh``      FILL_LATENCY
+``scripts/ir_sum.py``            PASS    VDD 0.37% (lane 0.15 + top 0.22), VSS 0.30%
+``scripts/four_state.sh``        PASS    no unknown control output after reset
+``scripts/fill_latency.sh``      PASS    5 cycles, limit 5
+``make check-place``             PASS    every floorplan rule, at both levels
 ================================ ======= ==================================================
 
 The commits after 9b0ad4d change ``route.tcl``, ``eco.tcl`` and ``gds.py``

@@ -23,9 +23,12 @@ lane sign-off 9b0ad4d   gcu_lane     sign-off     -0.441    -10.17     +0.082   
 top_cts macro tree      cancale_gcu  clock tree   -6.872    -5214.967  -8.448     -         -      not recorded
 top_cts trunk 9b0ad4d   cancale_gcu  clock tree   -2.284    -345.923   +0.100     -         -      not recorded
 top_route 9b0ad4d       cancale_gcu  global route -8.683    -1913.041  -0.797     3,993     -      not recorded
+top_route 7a25679       cancale_gcu  route        -9.971    -1871.715  -0.298     3,993     4,457  828,736
+top sign-off 7a25679    cancale_gcu  sign-off     -11.63    -2192      -4.792     3,993     554    828,736
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
 make_signoff.rst, and throughput.rst for the bench runs that set the pixel rate.
-The lane sign-off row gives sign-off's figures (hold at the fast corner);
+The sign-off rows give sign-off's figures (the lane's hold at the fast
+corner, the top's at the slow corner, and the top's DRC from the kit's deck);
 the others are the flow's. Overflow counts congested gcells.

@@ -1,4 +1,19 @@
 name,figure,value
+cancale_gcu,bench_cycles,7086
+cancale_gcu,bench_pixels_per_cycle,2.1677
+cancale_gcu,cell_area_um2,828736
+cancale_gcu,core_area_um2,8.0123e+06
+cancale_gcu,die_area_um2,8.0123e+06
+cancale_gcu,excepted_endpoints,264
+cancale_gcu,exceptions,14
+cancale_gcu,hold_slack_ns,-4.7923
+cancale_gcu,max_delays_ns,47.14
+cancale_gcu,period_ns,7.14
+cancale_gcu,power_mw,264.229
+cancale_gcu,setup_slack_ns,-11.6299
+cancale_gcu,synth_cells,39523
+cancale_gcu,timed_endpoints,31387
+cancale_gcu,wire_length_um,4.09478e+06
 gcu_lane,bench_cycles,7086
 gcu_lane,bench_pixels_per_cycle,2.1677
 gcu_lane,cell_area_um2,711263

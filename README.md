@@ -16,9 +16,11 @@ both verdicts are FAIL. The lane passes 26 checks, DRC, LVS, antenna,
 equivalence and gate-level simulation among them, and misses setup by
 0.44 ns at the slow corner and the slew limit at the banks' write address
 pins. The top routes with congestion at the spur's mouth, and
-its run fails slack, electrical, antenna, routing and four more checks; the
-flat timing, clock skew and lane budget checks fail with it (open items
-below).
+its run passes 20 checks and fails ten: slack, electrical, antenna,
+routing, DRC (554), LVS, structure, crossings, gate-level simulation and
+levels. The flat timing, clock skew and lane budget checks fail with it,
+and the scan shift, IR sum, four-state and fill latency checks pass (open
+items below).
 
 ## Targets and results
 
@@ -38,16 +40,16 @@ run of commit 7a25679 for the top (runs/make_signoff.rst).
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 5.117 ns / 1.553 ns (clk, slow); reg_clk 1.246 ns / 0.460 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | 11 port checks missed, worst -1.100 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane (57.0% placed, 66.5% routed), 55% band and spur at floorplan (55.5% placed) | runs/lane_route.rst, runs/top_route.rst |
+| Starting utilization | 53% lane, 55% top regions | 53% lane (57.0% placed, 66.5% routed), 55% band and spur at floorplan (60.7% after placement) | runs/lane_route.rst, runs/top_route.rst |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | IR_DROP | `scripts/ir_sum.py` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.37%, VSS 0.30% (lane 0.15% + top 0.22% on VDD) | `scripts/ir_sum.py` |
 | Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (308 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | Coverage, CI | 90% lines and branches | lane 100% lines, 98.3% branches; top 99.6%, 98.9% | sign-off, CI |
 | Lane cells (estimate 19,000, planned 38,000) | at most 1.5 x planned | 30,027 after synthesis (27,829 logic cells) | sign-off size check passes |
 | Top cells (estimate 13,000, planned 26,000) | at most 1.5 x planned | 39,523 after synthesis (36,176 without buffers); size check passes | sign-off |
-| Lane power, workload | reported | 48.4 mW (14.3 mW in the banks) | sign-off |
+| Power, workload | reported | 264.2 mW in all, 48.4 mW a lane (14.3 mW in its banks) | sign-off |
 
 ## RTL freeze and outline
 
