@@ -931,10 +931,12 @@ The die is square when 2W + 120 = 2H + 350, so W = H + 115, and W x H =
 
 The four banks are stacked in a column at the outer (west) end in two facing
 pairs. The lower bank of a pair is flipped so that both pin edges face a shared
-pin channel of 100 um, which holds the pair's read data, address and write
-registers and the delay cells for the SRAMs' input hold. A pair with its outer
-halos is 20 + 137 + 100 + 137 + 20 = 414 um high, so the two pairs take 828 um
-of the 1,045 um, and the remaining 217 um between the pairs is logic. The column
+pin channel of 70 um, which holds the pair's read data, address and write
+registers and the delay cells for the SRAMs' input hold. During placement the
+channel is fenced for the cells wired to its pair's banks, because other logic
+placed there can leave only by the channel's east end. A pair with its outer
+halos is 20 + 137 + 70 + 137 + 20 = 384 um high, so the two pairs take 768 um
+of the 1,168 um core height, and the rest above them is logic. The column
 is 743 um wide with its halos, which leaves 417 um between it and the inner end
 for the filter and the rest of the lane. The registers in a pin channel lie
 within about 300 um of the bank pins that they serve.
