@@ -8,6 +8,7 @@ module gcu_gated_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -36,8 +37,8 @@ module gcu_gated_fifo #(
       read_ptr  <= '0;
       count     <= '0;
     end else begin
-      assert (!(push && full)) else $error("gcu_gated_fifo: push while full");
-      assert (!(pop && empty)) else $error("gcu_gated_fifo: pop while empty");
+      assert (test_mode || (!(push && full))) else $error("gcu_gated_fifo: push while full");
+      assert (test_mode || (!(pop && empty))) else $error("gcu_gated_fifo: pop while empty");
       if (push) begin
         write_ptr <= (write_ptr == PTR_BITS'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
       end

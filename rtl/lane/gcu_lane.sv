@@ -194,6 +194,7 @@ module gcu_lane
     .clk         (clk),
     .lookup_clk  (lookup_clk),
     .rst_n       (lane_rst_n),
+    .test_mode   (test_mode),
     .scan_en     (scan_en),
     .seed_valid  (seed_valid_q),
     .seed_data   (seed_data_q),
@@ -212,6 +213,7 @@ module gcu_lane
     .clk                    (clk),
     .lookup_clk             (lookup_clk),
     .rst_n                  (lane_rst_n),
+    .test_mode              (test_mode),
     .frame_w                (frame_w),
     .frame_h                (frame_h),
     .pixel_valid            (pixel_valid),
@@ -267,6 +269,7 @@ module gcu_lane
   gcu_tile_cache u_tile_cache (
     .clk                    (clk),
     .rst_n                  (lane_rst_n),
+    .test_mode              (test_mode),
     .scan_en                (scan_en),
     .frame_w                (frame_w),
     .frame_h                (frame_h),
@@ -342,6 +345,7 @@ module gcu_lane
   gcu_lane_out u_out (
     .clk          (clk),
     .rst_n        (lane_rst_n),
+    .test_mode    (test_mode),
     .scan_en      (scan_en),
     .reserve      (read_go),
     .space        (out_space),

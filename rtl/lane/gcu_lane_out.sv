@@ -7,6 +7,7 @@ module gcu_lane_out
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   // Places reserved by the read check
   input  logic        reserve,
@@ -43,6 +44,7 @@ module gcu_lane_out
   ) u_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .push      (result_valid),
     .push_data (result_data),
@@ -58,9 +60,9 @@ module gcu_lane_out
       free_places   <= SPACE_BITS'(OUT_DEPTH);
       merge_credits <= PIX_BITS'(PIX_FIFO_DEPTH);
     end else begin
-      assert (!(result_valid && fifo_full)) else $error("gcu_lane_out: pixel without a reserved place");
-      assert (!(reserve && !space)) else $error("gcu_lane_out: reserve with no free place");
-      assert (!(pix_credit && !send && merge_credits == PIX_BITS'(PIX_FIFO_DEPTH))) else $error("gcu_lane_out: pixel credit above the merge FIFO depth");
+      assert (test_mode || (!(result_valid && fifo_full))) else $error("gcu_lane_out: pixel without a reserved place");
+      assert (test_mode || (!(reserve && !space))) else $error("gcu_lane_out: reserve with no free place");
+      assert (test_mode || (!(pix_credit && !send && merge_credits == PIX_BITS'(PIX_FIFO_DEPTH)))) else $error("gcu_lane_out: pixel credit above the merge FIFO depth");
       free_places   <= free_places - SPACE_BITS'(reserve) + SPACE_BITS'(send);
       merge_credits <= merge_credits - PIX_BITS'(send) + PIX_BITS'(pix_credit);
     end

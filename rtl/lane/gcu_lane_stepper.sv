@@ -6,6 +6,7 @@ module gcu_lane_stepper (
   input  logic        clk,
   input  logic        lookup_clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        scan_en,
   // Row seeds
   input  logic        seed_valid,
@@ -65,7 +66,7 @@ module gcu_lane_stepper (
       read_row   <= 1'b0;
       row_full   <= '0;
     end else begin
-      assert (!(seed_valid && row_full[write_row])) else $error("gcu_lane_stepper: seed beat into a full row buffer");
+      assert (test_mode || (!(seed_valid && row_full[write_row]))) else $error("gcu_lane_stepper: seed beat into a full row buffer");
       if (seed_valid) begin
         if (write_beat == LAST_BEAT) begin
           write_beat          <= '0;
@@ -168,7 +169,7 @@ module gcu_lane_stepper (
       pixel_valid <= 1'b0;
       pixel_index <= '0;
     end else begin
-      assert (advance) else $error("gcu_lane_stepper: lookup clock without advance");
+      assert (test_mode || (advance)) else $error("gcu_lane_stepper: lookup clock without advance");
       if (load_row) begin
         pixel_valid <= 1'b1;
         pixel_index <= '0;

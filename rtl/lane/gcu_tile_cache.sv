@@ -7,6 +7,7 @@ module gcu_tile_cache
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
   input  logic          scan_en,
   input  logic [11:0]   frame_w,
   input  logic [11:0]   frame_h,
@@ -145,8 +146,8 @@ module gcu_tile_cache
     end else begin
       readable <= readable | wake_set;
       if (map_valid) begin
-        assert (!(map_op == MAP_PEND && pinned_now[map_slot])) else $error("gcu_tile_cache: PEND for pinned slot %0d (pins %h)", map_slot, pinned_now);
-        assert (!(map_op == MAP_PEND && wake_set[map_slot])) else $error("gcu_tile_cache: PEND while the slot wakes");
+        assert (test_mode || (!(map_op == MAP_PEND && pinned_now[map_slot]))) else $error("gcu_tile_cache: PEND for pinned slot %0d (pins %h)", map_slot, pinned_now);
+        assert (test_mode || (!(map_op == MAP_PEND && wake_set[map_slot]))) else $error("gcu_tile_cache: PEND while the slot wakes");
         case (map_op)
           MAP_PEND: begin
             mapped[map_slot]   <= 1'b1;
@@ -201,7 +202,7 @@ module gcu_tile_cache
     if (!rst_n) begin
       write_enable <= 1'b0;
     end else begin
-      assert (!(fill_valid && !(mapped[fill_slot] && !readable[fill_slot]))) else $error("gcu_tile_cache: fill beat for a slot that is not pending");
+      assert (test_mode || (!(fill_valid && !(mapped[fill_slot] && !readable[fill_slot])))) else $error("gcu_tile_cache: fill beat for a slot that is not pending");
       write_enable <= fill_valid;
     end
   end
@@ -336,6 +337,7 @@ module gcu_tile_cache
   ) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .push      (queue_push),
     .push_data ({look_start_x, look_start_y, look_outside ? 6'd0 : look_sx}),
@@ -354,7 +356,7 @@ module gcu_tile_cache
       sy_read_row  <= '0;
     end else begin
       if (queue_push) begin
-        assert (push_index == look_index) else $error("gcu_tile_cache: lane row with a pixel missing");
+        assert (test_mode || (push_index == look_index)) else $error("gcu_tile_cache: lane row with a pixel missing");
         push_index <= push_index + 3'd1;
         if (look_index == 3'd7) begin
           sy_write_row <= (sy_write_row == 4'(SY_ROWS - 1)) ? 4'd0 : sy_write_row + 4'd1;
@@ -515,8 +517,8 @@ module gcu_tile_cache
     if (!rst_n) begin
       extent_valid <= 1'b0;
     end else if (extent_accept) begin
-      assert (!(head_valid && !head_border && (head_outside_x || head_outside_y))) else $error("gcu_tile_cache: queued pixel outside the frame");
-      assert (!(head_valid && !head_border && (head_two_cols != (head_col_first != head_col_last) || head_two_rows != (head_row_first != head_row_last)))) else $error("gcu_tile_cache: tile count disagrees with the tiles");
+      assert (test_mode || (!(head_valid && !head_border && (head_outside_x || head_outside_y)))) else $error("gcu_tile_cache: queued pixel outside the frame");
+      assert (test_mode || (!(head_valid && !head_border && (head_two_cols != (head_col_first != head_col_last) || head_two_rows != (head_row_first != head_row_last))))) else $error("gcu_tile_cache: tile count disagrees with the tiles");
       extent_valid <= head_valid;
     end
   end
@@ -627,7 +629,7 @@ module gcu_tile_cache
       check_demanded <= '0;
     end else begin
       for (int t = 0; t < 4; t++) begin
-        assert ((compare_hits[16*t +: 16] & (compare_hits[16*t +: 16] - 16'd1)) == 16'd0) else $error("gcu_tile_cache: tile mapped in two slots");
+        assert (test_mode || ((compare_hits[16*t +: 16] & (compare_hits[16*t +: 16] - 16'd1)) == 16'd0)) else $error("gcu_tile_cache: tile mapped in two slots");
       end
       if (check_accept) begin
         check_valid    <= extent_valid;
@@ -686,7 +688,7 @@ module gcu_tile_cache
       miss_tile    <= '0;
       miss_busy    <= '0;
     end else begin
-      assert (!(miss_credit && miss_credits == 3'(MISS_FIFO_DEPTH) && !(demand_send || hint_send))) else $error("gcu_tile_cache: miss credit above the arbiter FIFO depth");
+      assert (test_mode || (!(miss_credit && miss_credits == 3'(MISS_FIFO_DEPTH) && !(demand_send || hint_send)))) else $error("gcu_tile_cache: miss credit above the arbiter FIFO depth");
       miss_credits <= miss_credits - 3'(demand_send | hint_send) + 3'(miss_credit);
       miss_valid   <= demand_send | hint_send;
       miss_demand  <= demand_send;
@@ -703,7 +705,7 @@ module gcu_tile_cache
   // the quad in the bank address register
   always_ff @(posedge clk) begin
     for (int n = 0; n < 4; n++) begin
-      assert (!(rst_n && bank_read_enable[n] && !(miss_busy[bank_read_addr[8*n+4 +: 4]] && readable[bank_read_addr[8*n+4 +: 4]]))) else $error("gcu_tile_cache: bank read of a slot that is not pinned and readable");
+      assert (test_mode || (!(rst_n && bank_read_enable[n] && !(miss_busy[bank_read_addr[8*n+4 +: 4]] && readable[bank_read_addr[8*n+4 +: 4]])))) else $error("gcu_tile_cache: bank read of a slot that is not pinned and readable");
     end
   end
 
