@@ -39,3 +39,57 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the flow after global placement"
+
+# The register map's writable fields are at most 30 bits wide (Interface
+# specification, register map), so the holding register keeps
+# reg_wdata[29:0] and the top two bits are never read
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field uses bits 31 and 30; the holding register keeps bits 29 to 0"
+
+# Clock-domain crossings of the register port (Architecture, register port):
+# four flags cross through two-flop synchronizers, and the held access and
+# the response cross as data qualified by those flags
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_blocked", "u_reg_port.core_open"]
+reason = "handshake flags of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_reg_port.hold_wdata"]
+to     = ["scan_out"]
+reason = "the register clock's scan chain ends on a holding register; scan_out is read only in shift mode"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "the holding registers are stable while the request flag is high; the core captures them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.response"]
+reason = "the response is stable while the acknowledge flag is high; reg_rdata loads it only once the synchronized acknowledge is seen"
+
+# Resets: each is asserted asynchronously and released through its own
+# domain's two-flop synchronizer. In shift mode the synchronizers are
+# bypassed so that scan controls the resets.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
+modes  = ["func"]
+reason = "reset synchronizers: asynchronous assertion, release after two flops of the domain's own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed and the resets are held by the tester during shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane*.scan_in"]
+reason = "the scan inputs are read only in shift mode; in functional mode scan_en holds every scan mux on its functional input"
