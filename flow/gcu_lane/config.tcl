@@ -16,7 +16,7 @@ set abc_period_ps       7140
 # until die_size is set to {width height} at RTL freeze
 set core_utilization    0.53
 set core_aspect         [expr {1045.0 / 1160.0}]
-set die_size            {}
+set die_size            {1316.64 1190.70}
 set core_margin         {10.08 11.34}
 set macro_halo          10.0
 set bank_channel        70.0
@@ -25,6 +25,10 @@ set pin_zone            600.0
 set fence_overhang      20.0
 set fence_max_pins      12
 set fence_capture       25.0
+
+# Port registers: rows under the pin edge that hold them until the tree
+# (port_registers.tcl)
+set port_register_rows  12
 
 # Power grid
 set grid_metal5_width   2.2
@@ -57,6 +61,12 @@ set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
 set sram_tap_delay       0.15
 set hold_margin          0.1
+
+# ECO round: slew and capacitance repaired with a 20% margin, before and
+# after hold repair, and setup with 0.35 ns, the gap by which sign-off read
+# the port paths worse than the flow's own extraction (lane run of 9b0ad4d)
+set eco_slew_margin      20
+set eco_setup_margin     0.35
 
 # Routing. The adjustments move wires off Metal2 and Metal3, where the
 # detailed router found 27,000 violations after its first pass at 0.2, and

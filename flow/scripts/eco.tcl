@@ -44,6 +44,11 @@ set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
+foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0} {
+  if {![info exists $setting]} {
+    set $setting $value
+  }
+}
 set eco_wanted [expr {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0}]
 if {$eco_wanted && [info exists eco_repair] && !$eco_repair} {
   puts "ECO: repair turned off for this level"
@@ -54,9 +59,15 @@ if {$eco_wanted} {
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
   remove_fillers
   global_route -start_incremental
-  repair_design
-  repair_timing -setup -repair_tns 100
+  # Margins: sign-off found the lane's port paths 0.32 ns and its bank
+  # address slews 1.4 ns worse than this stage's own extraction read them,
+  # so slew, capacitance and setup are repaired with room to spare
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin $hold_margin
+  # Hold cells can drive long wires (a delay cell on a bank's write
+  # address): their slews are repaired again after them
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   legalize
   global_connect
   global_route -end_incremental -allow_congestion

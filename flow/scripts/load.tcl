@@ -109,6 +109,19 @@ proc drop_fences {} {
   foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
   }
+  # A level's fences may also be hard blockages, with the registers they
+  # keep room for fixed in place (the top's spur): both are released
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isSequential] &&
+        ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
 }
 
 proc save_stage {} {
