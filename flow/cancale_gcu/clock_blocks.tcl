@@ -18,6 +18,22 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 }
 puts [format "Lane insertion from its view: %.3f ns" $lane_insertion]
 
+# The top's registers are balanced to the lane's flip-flops' mean arrival,
+# which the routed lane's views give beside the Liberty file; the view's
+# largest insertion (the latest flip-flop) would put the top's registers
+# late by half the lane's own spread. Placed-lane estimates have no such
+# file, and keep the largest.
+set mean_file [file join $block_dir [lindex $blocks 0]_slow_insertion.txt]
+if {[file exists $mean_file]} {
+  set handle [open $mean_file]
+  set mean_text [read $handle]
+  close $handle
+  if {![regexp {mean ([0-9.]+)} $mean_text -> lane_insertion]} {
+    error "clock_blocks: no mean insertion in $mean_file"
+  }
+  puts [format "Lane flip-flops' mean insertion: %.3f ns" $lane_insertion]
+}
+
 # Branches from the trunk's end, each ending in a buffer beside its pin
 set hub [trunk_buffer $trunk_end $centre_x [expr {$centre_y - 6.0}]]
 set branches {}
@@ -92,7 +108,7 @@ foreach branch $branches {
 
 set handle [open $stage_dir/lane_clock.txt w]
 puts $handle [format "%-28s %8.3f ns" "top registers, mean" $register_arrival]
-puts $handle [format "%-28s %8.3f ns" "lane insertion (view)" $lane_insertion]
+puts $handle [format "%-28s %8.3f ns" "lane insertion (balanced)" $lane_insertion]
 foreach branch $branches {
   set arrival [arrival_at [lindex $branch 0]]
   puts $handle [format "%-28s %8.3f ns  lane registers %.3f ns" [lindex $branch 0] $arrival \

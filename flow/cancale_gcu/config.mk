@@ -26,6 +26,11 @@ endif
 export LANE_VIEW_DIR
 BLOCK_VIEWS   := $(LANE_VIEW_DIR)/gcu_lane.lef \
                  $(foreach corner,slow typ fast,$(LANE_VIEW_DIR)/gcu_lane_$(corner).lib)
+# The routed lane's views also give its flip-flops' mean insertion, to
+# which the top's registers are balanced
+ifneq ($(LANE_VIEWS),placed)
+BLOCK_VIEWS   += $(LANE_VIEW_DIR)/gcu_lane_slow_insertion.txt
+endif
 BLOCK_LEFS    := build/gcu_lane/views/gcu_lane.lef
 BLOCK_GDS     := build/gcu_lane/final/gcu_lane.gds
 LANE_PLACED   := build/gcu_lane/place/gcu_lane.odb
