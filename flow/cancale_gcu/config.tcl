@@ -32,8 +32,12 @@ set abc_period_ps  7140
 # cells fill the band and spur at the starting utilization. A die_size of
 # {width height} freezes the outline.
 set core_utilization 0.55
-set die_size         {}
+set die_size         {2752.80 2910.60}
 set macro_halo       5.0
+
+# North port registers, held in the spur during global placement
+# (fences.tcl); everything else is kept out of it until then
+set spur_port_names  {fill_valid fill_id* fill_data* tile_req_valid tile_req_id* tile_req_tile*}
 
 # Placement
 set place_density       0.60
@@ -81,8 +85,9 @@ set balance_tolerance   0.05
 set max_balance_buffers 40
 
 # Legalization reach in um across and up. Hold cells at the patch SRAMs and
-# the spur crowd their neighbourhoods.
-set legal_displacement  {2000 300}
+# the spur crowd their neighbourhoods; the spur's cells may need to move
+# down it by most of its length.
+set legal_displacement  {2000 1200}
 
 # Hold at the fill inputs is not repaired in the flow (see the SDC). About
 # 1,000 delay cells would be needed at 3.7 ns of insertion, and the spur

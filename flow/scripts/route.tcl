@@ -89,6 +89,13 @@ global_route -congestion_iterations 40 -allow_congestion \
 estimate_parasitics -global_routing
 report_timing_summary timing_global
 
+# Trial runs stop here (ROUTE_GLOBAL_ONLY=1, outside make): ideas are
+# judged on the congestion report and the global-route timing
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  write_db $stage_dir/global.odb
+  exit
+}
+
 # Hold repair on global-route parasitics, so that the ECO after extraction
 # has only the last misses to mend. Setup reads pessimistic here and is
 # left to the ECO.
