@@ -148,9 +148,10 @@ Y offset at START               8 Y_OFFSET
 
 The lookahead stops while a patch is loaded and shifted.
 
-``gcu_miss_arbiter`` is split between the north spur and the band centre. The
-spur holds the fill input register, the tile request output register, the
-per-lane miss FIFOs, the master map, the eviction timer and the request FIFO.
+``gcu_miss_arbiter`` is split between the north spur and the band. The spur
+holds the fill input register and the tile request output register under
+their pins; the per-lane miss FIFOs, the master map, the eviction timer and
+the request FIFO sit in the band below the spur's mouth (section 10.4).
 The broadcast register at the band centre drives the ``map_`` and ``fill_``
 links of all four lanes with one latency. Each lane's ``miss_busy`` vector is
 registered on arrival.
@@ -947,6 +948,12 @@ inputs and 70 outputs). The ``fill_``, ``miss_`` and ``map_`` pins are nearest
 the inner end, and the ``clk`` pin is at the outer end of the pin zone, near the
 middle of the edge.
 
+Each port's register (an input's first register, an output's last) is set in
+the 12 rows under the pin edge at its pin's x, and held there through
+placement. The lane's inputs need hold delay cells, since its input minimum
+delay is 0 ns at the clock pin; with the register beside its pin, each delay
+cell drives a short wire.
+
 10.4 Band and spur
 ------------------
 
@@ -959,10 +966,18 @@ holds about 1,560 cells at 55%, enough for the register side of the register
 port, its synchronizers and the patch store registers of the west pair. The core
 side of the register port sits east of the pair, beside row setup at the centre.
 
-The spur holds the miss arbiter (2,500 cells, 47,500 um^2) and the delay cells
-of the fill inputs (132 inputs at about 7.5 cells of 16 um^2, 16,000 um^2). At
-55% that is 115,500 um^2, which over the 1,045 um of the northern lanes gives
-111 um, so the spur is 120 um wide.
+The spur was planned for the miss arbiter (2,500 cells, 47,500 um^2) and the
+delay cells of the fill inputs (132 inputs at about 7.5 cells of 16 um^2,
+16,000 um^2). At 55% that is 115,500 um^2, which over the 1,045 um of the
+northern lanes gives 111 um, so the spur is 120 um wide; it spans the
+southern row's three channels, so that both rows of lanes are equally wide.
+The synthesized arbiter has 8,361 cells and 135,700 um^2, about the whole
+spur, and placed there it left the spur's mouth congested at global route
+(Run Record: Top Clock Tree and Routing). The spur therefore holds only the
+152 fill input and tile request registers, set in rows at its north end
+under their pins, and keeps every other cell out until global placement is
+done; buffers, repair and hold cells may then use it. The rest of the
+arbiter sits in the band below the spur's mouth.
 
 The top needs 13,000 x 19 = 247,000 um^2 of cells, or 449,000 um^2 at 55%. The
 band outside its SRAM pairs, with the two pin channels and the spur, offers
