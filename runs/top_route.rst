@@ -119,3 +119,62 @@ the port window, and with 4.3 ns of insertion the pixel and tile request
 ports miss setup by up to 2.3 ns after the tree. The fill inputs' hold is
 not repaired. A narrower insertion needs a faster trunk (upper metal with a
 non-default rule) or the clock pin nearer the centre.
+
+5 Second pass: trials at global route
+=====================================
+
+The trials below started from the top's netlist at commit 51289ab with the
+lane's views of commit 9b0ad4d, in a separate build folder at 8 threads.
+Each was taken through the tree stage and then stopped after global
+routing (``ROUTE_GLOBAL_ONLY=1``, which saves ``global.odb`` and ends
+``route.tcl`` there). They were judged on the congestion report and the
+global-route timing.
+
+5.1 Tree balanced to the lane's mean
+------------------------------------
+
+The lane's views now give its flip-flops' mean clock arrival (1.849 ns at
+the slow corner; 1.531 to 2.344 ns), and ``clock_blocks.tcl`` balances the
+top's registers to it. In every trial below the lane pins saw the clock at
+1.943 to 1.962 ns and the top's registers at 3.822 ns mean, with no delay
+buffers at the register root (4.338 ns and seven buffers before). The top's
+register tree is 12 to 13 buffers deep from the centre (755 buffers), which
+leaves about 2.5 ns of the insertion inside it.
+
+5.2 The spur
+------------
+
+The miss arbiter (8,361 cells, 135,706 um2 after synthesis) had filled the
+spur. The trials kept every cell out of the spur during global placement,
+except the 152 fill input and tile request registers.
+
+=== ============================================ ========== ========= ============ ==========
+Run Spur during global placement                 Hold cells Congested GR setup WNS GR hold
+=== ============================================ ========== ========= ============ ==========
+0   open (commit 7a25679's run)                  658        3,993     -8.683       -0.797
+A   exclusive fence with the registers alone     stopped at global placement (GPL-0305)
+B   blockage, registers in rows; fill hold on    2,142      19,865    -9.478       -1.295
+C   as B, fill hold left to sign-off             711        2,660     -6.397       -0.727
+D   as C, registers column by column             753        3,857     -6.226       -0.649
+=== ============================================ ========== ========= ============ ==========
+
+- A: the placer's separate pass for the fence (152 registers at a density
+  of 0.06) never spread them and diverged.
+- B: with the fill inputs' hold repaired in the spur, 2,142 delay cells
+  strung out over up to 381 um of legalization, and the fill data wires
+  then ran up and down the spur and over the lanes (12,422 of the gcells
+  name a fill_data net). Setup after the tree fell to -2.938 ns on
+  pix_ready, which took nine delay cells (6 ns at the slow corner) for hold.
+- C: 2,660 congested gcells, now at the spur's north end (x 1,000 to 1,600
+  um, y 2,600 um and up; 2,107 name a fill_data net), and 3,993 at the mouth
+  before. Setup at global route improved by 2.3 ns.
+- D: filling the rows column by column, so that each column lies under its
+  pins, left more congestion, not less.
+
+The flow keeps C's arrangement, with one difference that was not itself
+tried at global route: in C the registers were set before the pins were
+placed, in the order of the port list, and the flow now sets them after
+the pins, in the pins' order west to east. The congestion at the spur's
+north end, where 155 pins fall on 110 um of edge, is not yet understood;
+the pins' layers and the grid's straps over the spur are the next things
+to read.
