@@ -149,8 +149,8 @@ Y offset at START               8 Y_OFFSET
 The lookahead stops while a patch is loaded and shifted.
 
 ``gcu_miss_arbiter`` is split between the north spur and the band. The spur
-holds the fill input register and the tile request output register under
-their pins; the per-lane miss FIFOs, the master map, the eviction timer and
+holds the fill input register at its mouth and the tile request output
+register under their pins; the per-lane miss FIFOs, the master map, the eviction timer and
 the request FIFO sit in the band below the spur's mouth (section 10.4).
 The broadcast register at the band centre drives the ``map_`` and ``fill_``
 links of all four lanes with one latency. Each lane's ``miss_busy`` vector is
@@ -974,10 +974,11 @@ southern row's three channels, so that both rows of lanes are equally wide.
 The synthesized arbiter has 8,361 cells and 135,700 um^2, about the whole
 spur, and placed there it left the spur's mouth congested at global route
 (Run Record: Top Clock Tree and Routing). The spur therefore holds only the
-152 fill input and tile request registers, set in rows at its north end
-under their pins, and keeps every other cell out until global placement is
-done; buffers, repair and hold cells may then use it. The rest of the
-arbiter sits in the band below the spur's mouth.
+tile request registers, in rows at its north end under their pins, and the
+fill input registers, in rows at its mouth, so that only the port wires run
+its length; every other cell is kept out until global placement is done,
+and buffers, repair and hold cells may then use it. The rest of the arbiter
+sits in the band below the spur's mouth.
 
 The top needs 13,000 x 19 = 247,000 um^2 of cells, or 449,000 um^2 at 55%. The
 band outside its SRAM pairs, with the two pin channels and the spur, offers

@@ -156,6 +156,7 @@ A   exclusive fence with the registers alone     stopped at global placement (GP
 B   blockage, registers in rows; fill hold on    2,142      19,865    -9.478       -1.295
 C   as B, fill hold left to sign-off             711        2,660     -6.397       -0.727
 D   as C, registers column by column             753        3,857     -6.226       -0.649
+E   as C, input registers at the spur's mouth    736        498       -7.618       -0.204
 === ============================================ ========== ========= ============ ==========
 
 - A: the placer's separate pass for the fence (152 registers at a density
@@ -171,10 +172,18 @@ D   as C, registers column by column             753        3,857     -6.226    
 - D: filling the rows column by column, so that each column lies under its
   pins, left more congestion, not less.
 
-The flow keeps C's arrangement, with one difference that was not itself
-tried at global route: in C the registers were set before the pins were
-placed, in the order of the port list, and the flow now sets them after
-the pins, in the pins' order west to east. The congestion at the spur's
-north end, where 155 pins fall on 110 um of edge, is not yet understood;
-the pins' layers and the grid's straps over the spur are the next things
-to read.
+- E: with the fill input registers in rows at the spur's mouth and only
+  the tile request registers at its north end, only the port wires run the
+  spur's length. Global routing left 498 congested gcells, none of them in
+  the spur or over a lane: they lie in the band's west end, around the
+  register port and the western patch SRAMs, and at its east end. The
+  worst setup paths are pix_ready into the merge's 120 output registers
+  (its hold padding, which grows with the insertion) and the register
+  port's decode into its settings registers (-5.3 ns).
+
+In B to D the registers were set before the pins were placed, in the port
+list's order; in E after them, in the pins' order west to east. In C, a
+guide of fill_data[18] (pin to register 120 um straight down) stepped east
+on Metal2 and Metal3 across lane 1: the spur's vertical tracks were full
+with every port wire and every register output running its length. The
+flow keeps E's arrangement.

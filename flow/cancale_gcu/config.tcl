@@ -94,10 +94,11 @@ set legal_displacement  {2000 1200}
 # has no room for them: legalizing them scattered the arbiter.
 set hold_unrepaired_inputs {fill_valid fill_id[*] fill_data[*]}
 
-# Routing effort for this pass. Global routing left 3,993 congested gcells
-# around the spur's mouth (runs/top_route.rst), so detailed routing is cut
-# short, hold is not repaired on global-route parasitics and the ECO stage
-# writes the routed database without a repair round.
+# Routing effort. Global routing leaves 498 congested gcells, in the band
+# (runs/top_route.rst); hold is not repaired on global-route parasitics
+# (-0.20 ns there), detailed routing stops after 32 iterations, and the
+# ECO stage writes the routed database without a repair round, which
+# would reroute every wire once more.
 set route_hold_repair 0
-set droute_end_iter   8
+set droute_end_iter   32
 set eco_repair        0

@@ -6,12 +6,16 @@
 # way from the north pins to the band. Left open, the placer filled it with
 # the miss arbiter (135,000 um2 of cells against the spur's 140,000 um2),
 # and global routing then overflowed at its mouth while the fill inputs'
-# hold delay cells found no room. The fill input and tile request
-# registers are set in rows at the spur's north end, under their pins, and
-# held fixed, and a hard blockage keeps every other cell out of the spur.
-# Both are released after global placement (drop_fences), so that port
-# buffers, repair and hold cells may use the free spur. (An exclusive fence
-# for the registers alone stopped the placer: GPL-0305 at 0.06 density.)
+# hold delay cells found no room. The fill input registers are set in rows
+# at the spur's mouth and the tile request registers in rows at its north
+# end, under their pins, and held there, and a hard blockage keeps every
+# other cell out of the spur. Both are released after global placement
+# (drop_fences), so that port buffers, repair and hold cells may use the
+# free spur. With all the registers at the north end, their inputs and
+# outputs both ran the spur's length and global routing left 2,660
+# congested gcells there; with the inputs at the mouth, 498 in the band and
+# none in the spur (runs/top_route.rst). An exclusive fence for the
+# registers alone stopped the placer (GPL-0305 at a density of 0.06).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,6 +51,7 @@ set right [expr {$spur_east - $halo}]
 # Registers on the north ports: a flip-flop whose data input is an input
 # port's net, or whose output is an output port's net; with its pin's x
 set found {}
+set direction {}
 foreach pattern $spur_port_names {
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} {
@@ -66,6 +71,7 @@ foreach pattern $spur_port_names {
       if {([$bterm getIoType] eq "INPUT" && $pin eq "D") ||
           ([$bterm getIoType] eq "OUTPUT" && $pin eq "Q")} {
         dict set found [$inst getName] $pin_x
+        dict set direction [$inst getName] [$bterm getIoType]
       }
     }
   }
@@ -74,29 +80,44 @@ if {[dict size $found] == 0} {
   error "port_registers: no north port register found for the spur"
 }
 
-# Rows from the spur's north end down, in the pins' order west to east.
-# The die's last row is cut (floorplan.tcl), so the first row is the one
-# below it. (Filled column by column instead, the registers left 3,857
-# congested gcells at global route against 2,660.)
-set order [lsort -integer -stride 2 -index 1 $found]
-set y [expr {([$die yMax] / $row_dbu - 2) * $row_dbu}]
-set x $left
-set rows 1
-foreach {name pin_x} $order {
-  set inst [$block findInst $name]
-  set width [[$inst getMaster] getWidth]
-  if {$x + $width > $right} {
-    set x $left
-    set y [expr {$y - $row_dbu}]
-    incr rows
+# Output registers in rows from the spur's north end down, under their
+# pins; input registers in rows from the spur's mouth up, so that only the
+# port wires run the spur's length. Each group in the pins' order west to
+# east. The die's last row is cut (floorplan.tcl).
+proc spur_rows {block names_x left right first_row step} {
+  set row_dbu [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+  set row $first_row
+  set x $left
+  set rows 1
+  foreach {name pin_x} [lsort -integer -stride 2 -index 1 $names_x] {
+    set inst [$block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $right} {
+      set x $left
+      incr row $step
+      incr rows
+    }
+    $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $inst setLocation $x [expr {$row * $row_dbu}]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + $width}]
   }
-  $inst setOrient [expr {($y / $row_dbu) % 2 ? "MX" : "R0"}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $width}]
+  return $rows
 }
+set inputs {}
+set outputs {}
+dict for {name pin_x} $found {
+  if {[dict get $direction $name] eq "INPUT"} {
+    dict set inputs $name $pin_x
+  } else {
+    dict set outputs $name $pin_x
+  }
+}
+set rows [spur_rows $block $outputs $left $right [expr {[$die yMax] / $row_dbu - 2}] -1]
+set mouth_row [expr {($band_top + 2 * $halo + $row_dbu - 1) / $row_dbu}]
+incr rows [spur_rows $block $inputs $left $right $mouth_row 1]
 set blockage [odb::dbBlockage_create $block [expr {$spur_west + $halo}] [expr {$band_top + $halo}] \
   [expr {$spur_east - $halo}] [$die yMax]]
-puts [format "Spur: %d north port registers in %d rows at its north end; blockage %.2f x %.2f um" \
-  [dict size $found] $rows [expr {($spur_east - $spur_west - 2 * $halo) / double($dbu)}] \
+puts [format "Spur: %d output registers under the pins, %d input registers at the mouth, %d rows; blockage %.2f x %.2f um" \
+  [dict size $outputs] [dict size $inputs] $rows [expr {($spur_east - $spur_west - 2 * $halo) / double($dbu)}] \
   [expr {([$die yMax] - $band_top - $halo) / double($dbu)}]]
