@@ -62,9 +62,13 @@ utilizations give for the frozen RTL is:
 | `gcu_lane` | 1,316.64 x 1,190.70 um | 1.568 mm2 |
 | `cancale_gcu` | 2,752.80 x 2,910.60 um | 8.012 mm2 |
 
-Both floorplan scripts still derive the outline from the synthesized cell
-area, which gives these figures for the frozen RTL; `die_size` in each level's
-`config.tcl` is not yet set to them.
+`die_size` in each level's `config.tcl` holds this outline.
+
+RTL changes after the freeze, each with its reason:
+
+| Commit | Change | Reason |
+|---|---|---|
+| 28dbf27 | The lane units' protocol assertions hold in functional mode only (each unit with assertions takes `test_mode`) | the top's gate-level simulation failed `test=run_writes`: in the bench's scan phase the top's scan chains shift arbitrary data into the lanes and `gcu_tile_cache`'s miss credit assertion fired. The lane's synthesized netlist is byte-identical. |
 
 ## Building and testing
 
