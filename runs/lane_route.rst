@@ -105,3 +105,54 @@ The picture of the routed lane is ``gcu_lane_route.png``.
 A second ECO round for the last setup misses was not run. The gated branches
 are still not balanced against the free-running tree (about 0.5 ns between the
 view's minimum and maximum insertion at the slow corner).
+
+6 Second pass (make signoff at commit 9ac5dce)
+==============================================
+
+The lane was rebuilt from a clean checkout by ``make signoff`` at 8 threads
+(runs/make_signoff.rst). Three things changed since section 4:
+
+- Port registers under their pins (``port_registers.tcl``): the 346 port
+  registers are set in the 12 rows under the pin edge, at most 8.4 um from
+  their pins' x, and held there until the clock tree. In section 4 the
+  fill data registers sat towards the banks, and each input's hold delay
+  cell drove up to 273 fF; sign-off found the fill inputs 0.44 ns short.
+- The ECO round repairs slew and capacitance with a 20% margin, before and
+  after hold repair, and setup with a 0.35 ns margin.
+- The views stage writes the flip-flops' mean clock arrival beside each
+  Liberty file (slow: 1.931 ns mean, 1.524 to 2.241 ns), which the top
+  balances to.
+
+================ ========== ========== ========== ========== =======================
+Stage            Setup WNS  Setup TNS  Hold WNS   Time       Other
+================ ========== ========== ========== ========== =======================
+place            -0.039     -0.039     -0.658     68 s       port registers held
+cts              +0.010     0.000      +0.099     64 s
+global route     -0.399     -3.675     -0.029     \-
+route            \-         \-         \-         760 s      0 violations
+eco (before)     -0.219     -0.342     +0.008     \-         15 antenna nets, 32 slew misses
+eco (final)      +0.065     0.000      +0.083     5,311 s    0 violations, 0 antenna
+================ ========== ========== ========== ========== =======================
+
+The ECO stage took 88 minutes against 21 before: after every wire was
+taken off, the detailed router held at 66 to 131 violations for about 15
+iterations before it cleared them, and each of the antenna rounds (19 nets
+in the first) ran the router again. The final lane has 37,328 cells
+(713,328 um2, 66.7% of the rows).
+
+Sign-off (``signoff run signoff/gcu_lane.toml --record -j 5``, 1,115 s)
+ended OPEN with 26 checks passed:
+
+- slack: setup -0.306 ns at the slow corner, 14 of 11,690 endpoints (-1.55
+  ns in all), on footprint and tile cache paths into
+  ``u_tile_cache.miss_tile`` and ``miss_busy``, which the flow read at
+  +0.065 ns. The fill inputs no longer miss. Hold is +0.078 ns at the fast
+  corner.
+- electrical: the banks' shared write address still slews 1.202 ns at the
+  slow corner (limit 0.595 ns, 32 pins; 2.0 ns before), and one register
+  tree buffer drives 10 loads against a limit of 8. No capacitance miss is
+  left (5 before).
+
+The flow's own extraction and sign-off disagree by about 0.37 ns on these
+paths; the cause is not yet found (the same rules file and via
+resistances are used, and the SPEFs were not compared net by net).
