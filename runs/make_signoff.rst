@@ -2,8 +2,60 @@
 Run Record: make signoff
 ========================
 
-1 Run
-=====
+1 Second run, from a clean checkout
+===================================
+
+``make signoff`` was started at 03:03 UTC on a clean clone of commit
+dcd4428 with an empty build folder (8 threads, sign-off of the lane with
+-j 5 beside the top's flow). While the lane's ECO stage ran, the clone
+was brought to commit 9ac5dce, which changes only the top's
+``port_registers.tcl`` and ``config.tcl`` (fill input registers at the
+spur's mouth, detailed routing to 32 iterations) and two documents; the
+top's flow, started later by the same script, read those.
+
+==================== ======== =================================================
+Step                 Time     Result
+==================== ======== =================================================
+flow_lane            6,333 s  lane to GDS and views; the ECO stage took 5,311 s
+signoff_lane         1,115 s  SIGNOFF OPEN gcu_lane: 26 passed; open: slack,
+                              electrical
+flow_top             \-       see below
+==================== ======== =================================================
+
+The lane's figures are in runs/lane_route.rst, section 6: setup -0.306 ns
+on 14 endpoints at the slow corner, hold +0.078 ns at the fast corner, the
+banks' write address at 1.202 ns of slew (limit 0.595 ns), one register
+tree buffer with 10 loads (limit 8), 0 router and 0 DRC violations,
+49.48 mW, IR drop 0.245%, 37,328 cells. Both failures stand in
+``signoff/pending``, so the verdict is OPEN. The run wrote the lane's row
+of ``runs/signoff.csv``.
+
+The top's flow reached detailed routing: the tree stage ended at -4.447 ns
+setup (pix_ready into the merge's output registers) and +0.100 ns hold with
+741 hold cells, and global routing left 469 congested gcells, none in the
+spur, at -10.376 ns setup (pix_ready) and -0.523 ns hold.
+
+Detailed routing started at about 05:10 UTC. After 9 of its 32 allowed
+iterations (05:48 UTC) it still had 5,433 violations, falling by about 5%
+an iteration, at 3 to 4 minutes each. The run was stopped there, before
+the top's ECO, GDS, sign-off run and the project's checks, since the
+session's work had to land; ``make signoff`` therefore has not yet run end
+to end. The top's last full sign-off is the earlier run's (section 2.3).
+
+A gate-level simulation of that earlier top netlist with the changed lane
+RTL (commit 28dbf27, lane assertions off in test mode) was run on its own
+(``signoff run signoff/cancale_gcu.toml --only gatesim``, 131 s): all 24
+bench items pass, where test=run_writes had failed, and sign-off asked for
+the pending row to be removed; it is.
+
+
+2 First run
+===========
+
+This is the record of the run of the previous pass, kept for comparison.
+
+2.1 Run
+-------
 
 ``make signoff`` was run at commit 9b0ad4d in the working build folder, so
 the lane's flow stages were already up to date. It brought the lane to GDS
@@ -15,8 +67,8 @@ detailed route and no ECO round, and its sign-off run and the project's
 checks were started by hand with the commands that ``scripts/signoff.sh``
 runs. Every figure below names the command that gave it.
 
-2 Lane sign-off
-===============
+2.2 Lane sign-off
+-----------------
 
 ``signoff run signoff/gcu_lane.toml --record -j 5`` took 19 min 22 s and
 ended::
@@ -48,8 +100,8 @@ Mutants                         93.3%, control 80.0%
 The two failures stand in ``signoff/pending`` with their figures. The run
 wrote the lane's row of ``runs/signoff.csv``.
 
-3 Top sign-off
-==============
+2.3 Top sign-off
+----------------
 
 The top was taken to GDS at commit 7a25679 (``make final LEVEL=cancale_gcu
 LANE_VIEWS=built``, with the lane as built above) and judged with
@@ -82,8 +134,8 @@ its figures, come from three causes:
   under [[allow]], the 104 crossings without an entry, and the lanes'
   protocol assertions in test mode (gate-level simulation).
 
-4 Project checks
-================
+2.4 Project checks
+------------------
 
 The checks that ``scripts/signoff.sh`` runs after the two sign-off runs
 were run by hand with the same commands. Their results are listed below.

@@ -25,6 +25,14 @@ top_cts trunk 9b0ad4d   cancale_gcu  clock tree   -2.284    -345.923   +0.100   
 top_route 9b0ad4d       cancale_gcu  global route -8.683    -1913.041  -0.797     3,993     -      not recorded
 top_route 7a25679       cancale_gcu  route        -9.971    -1871.715  -0.298     3,993     4,457  828,736
 top sign-off 7a25679    cancale_gcu  sign-off     -11.63    -2192      -4.792     3,993     554    828,736
+top trial B 51289ab     cancale_gcu  global route -9.478    -1911.344  -1.295     19,865    -      not recorded
+top trial C 51289ab     cancale_gcu  global route -6.397    -1064.029  -0.727     2,660     -      not recorded
+top trial D 51289ab     cancale_gcu  global route -6.226    -1256.470  -0.649     3,857     -      not recorded
+top trial E 51289ab     cancale_gcu  global route -7.618    -1683.911  -0.204     498       -      not recorded
+lane_route 9ac5dce      gcu_lane     route        +0.065    0.000      +0.083     0         0      713,328
+lane sign-off 9ac5dce   gcu_lane     sign-off     -0.306    -1.552     +0.078     0         0      713,328
+top_cts 9ac5dce         cancale_gcu  clock tree   -4.447    -594.411   +0.100     -         -      not recorded
+top_route 9ac5dce       cancale_gcu  global route -10.376   -1372.532  -0.523     469       -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -11,36 +11,37 @@ placed four times.
 <img src="runs/gcu_lane_route.png" width="320" alt="gcu_lane routed">
 
 The design is **not signed off**. Both levels have been taken to GDS and
-through a full sign-off run (`make signoff`, runs/make_signoff.rst), and
-both verdicts are FAIL. The lane passes 26 checks, DRC, LVS, antenna,
-equivalence and gate-level simulation among them, and misses setup by
-0.44 ns at the slow corner and the slew limit at the banks' write address
-pins. The top routes with congestion at the spur's mouth, and
-its run passes 20 checks and fails ten: slack, electrical, antenna,
-routing, DRC (554), LVS, structure, crossings, gate-level simulation and
-levels. The flat timing, clock skew and lane budget checks fail with it,
-and the scan shift, IR sum, four-state and fill latency checks pass (open
+through a full sign-off run. In the latest `make signoff` run, from a clean
+checkout (runs/make_signoff.rst), the lane's verdict is OPEN: it passes 26
+checks, DRC, LVS, antenna, routing, equivalence and gate-level simulation
+among them, and its two failures, setup -0.306 ns on 14 endpoints at the
+slow corner and the slew at the banks' shared write address, are listed in
+`signoff/pending`. That run's top was still in detailed routing at the end
+of the session; the top's last full verdict is FAIL, from commit 7a25679,
+before the spur, crossing and configuration changes of this pass. The
+flat timing, clock skew and lane budget checks failed with that top, and
+the scan shift, IR sum, four-state and fill latency checks passed (open
 items below).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the latest
 measured figure and the run that gave it. Figures marked sign-off come from
-the `make signoff` run of commit 9b0ad4d for the lane and from the
+the `make signoff` run of commit 9ac5dce for the lane and from the
 run of commit 7a25679 for the top (runs/make_signoff.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (fill bus 96% busy) | bench `test=workload`, runs/throughput.rst |
 | Pixel rate, edge stripe (reported) | reported | 2.03 | bench `test=edge` |
-| Core clock, slow corner, lane | 7.14 ns | setup -0.441 ns (66 endpoints, fill inputs and tile cache), hold +0.236 ns | sign-off |
-| Core clock, fast corner, lane | hold met | hold +0.082 ns, setup +1.67 ns | sign-off |
+| Core clock, slow corner, lane | 7.14 ns | setup -0.306 ns (14 endpoints, tile cache), hold +0.253 ns | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.078 ns, setup +1.89 ns | sign-off |
 | Core clock, top | 7.14 ns | setup -11.63 ns, port outputs -2.72 ns, hold -4.79 ns (fill inputs, unrepaired) at the slow corner; 4,457 routing violations left | sign-off |
 | Flat timing with extracted parasitics | every target | setup -11.63 ns, hold -4.79 ns (func, slow); setup +0.161 ns at the fast corner | `scripts/flat_timing.sh` |
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 5.117 ns / 1.553 ns (clk, slow); reg_clk 1.246 ns / 0.460 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | 11 port checks missed, worst -1.100 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane (57.0% placed, 66.5% routed), 55% band and spur at floorplan (60.7% after placement) | runs/lane_route.rst, runs/top_route.rst |
+| Starting utilization | 53% lane, 55% top regions | 53% lane (66.7% routed), 55% band and spur at floorplan (60.7% after placement) | runs/lane_route.rst, runs/top_route.rst |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
 | Static IR drop, both levels added | 3% a rail | VDD 0.37%, VSS 0.30% (lane 0.15% + top 0.22% on VDD) | `scripts/ir_sum.py` |
@@ -49,7 +50,7 @@ run of commit 7a25679 for the top (runs/make_signoff.rst).
 | Coverage, CI | 90% lines and branches | lane 100% lines, 98.3% branches; top 99.6%, 98.9% | sign-off, CI |
 | Lane cells (estimate 19,000, planned 38,000) | at most 1.5 x planned | 30,027 after synthesis (27,829 logic cells) | sign-off size check passes |
 | Top cells (estimate 13,000, planned 26,000) | at most 1.5 x planned | 39,523 after synthesis (36,176 without buffers); size check passes | sign-off |
-| Power, workload | reported | 264.2 mW in all, 48.4 mW a lane (14.3 mW in its banks) | sign-off |
+| Power, workload | reported | 264.2 mW in all with 48.4 mW a lane (top run of 7a25679); the lane of 9ac5dce 49.5 mW (14.3 mW in its banks) | sign-off |
 
 ## RTL freeze and outline
 
@@ -137,33 +138,41 @@ after the sign-off runs, and each has been seen to fail on a bad input
 Misses that the sign-off command judges stand in `signoff/pending`, with
 their figures. The others are listed here.
 
-- The top's global routing leaves 3,993 congested gcells around the spur's
-  mouth, where the miss arbiter, the fill registers and the fill and tile
-  request wiring share a spur 119.52 um wide; detailed routing was cut to 8
-  iterations and the ECO stage made no repair round for this pass
-  (runs/top_route.rst). The spur needs to be wider, or the arbiter moved
-  into the band.
-- Sign-off's LVS finds 1,734 top wires touching the lanes' inner Metal2 in
-  the northern lanes, up to about 500 um from their pin edges, although the
-  floorplan check finds every lane covered by keep-outs and the lane's pins
-  only 1 um deep. They lie beside the congested spur mouth, where the
-  cut-short detailed routing appears to have left wires through the
-  keep-outs; this is not yet confirmed.
-- The lanes' registers arrive 0.6 ns ahead of the top's on average (flat
-  skew 1.55 ns): the trunk was balanced to the lane view's largest insertion
-  (2.34 ns) rather than its mean.
-- Clock insertion is about 4.3 ns at the slow corner against the planned
-  3.0 ns: the trunk from the southwest pin takes 1.3 ns to the centre and the
-  lane's view gives 2.34 ns inside the lane. The north and east output
-  registers are not clocked early, so the pixel and tile request ports miss
-  setup, and the fill inputs would need about 1,000 hold delay cells, for
-  which the spur has no room. The flow leaves their hold to sign-off.
-- The lane's gated branches are not balanced against the free-running tree
-  (its view gives 1.18 to 2.34 ns of insertion at the slow corner).
-- The lane's remaining setup misses and bank write-address slew (see
-  `signoff/pending`) need one more ECO round and a stronger driver for the
-  shared write address.
-- `die_size` is not yet set in the levels' settings to the frozen outline.
+- The latest `make signoff` run did not finish in the session: its top was
+  in detailed routing (32 iterations allowed) when the session's work had to
+  land, so the top's sign-off, the flat timing, the scan shift and the IR
+  sum have not been run on this pass's top.
+- The top's global routing now leaves 469 congested gcells, in the band's
+  west and east ends and none in the spur or over a lane, with the spur
+  kept for the north port registers (3,993 at the spur's mouth before;
+  runs/top_route.rst, section 5). Detailed routing still converges slowly
+  (5,433 violations after 9 iterations).
+- Clock insertion is about 3.9 ns at the slow corner against the planned
+  2.7 ns: the trunk takes about 1.96 ns to the lane pins, the lane's
+  flip-flops add 1.93 ns on average, and the top's register tree is 12 to
+  13 buffers deep. Every input whose minimum delay is 0 ns at its pin then
+  needs hold delay of about the insertion at the fast corner, which is two
+  to three times as long at the slow corner: pix_ready, which enables the
+  merge's 120 output registers, takes up to nine delay cells and misses
+  setup by 4.4 ns after the tree and 10.4 ns at global route. The fill
+  inputs' hold is left to sign-off for the same reason. The tile request
+  and pixel outputs miss setup too.
+- The lane's registers now balance with the top's on the lane flip-flops'
+  mean (1.93 ns), but the lane's own flip-flops spread over 1.52 to 2.24 ns,
+  which alone exceeds the 0.6 ns skew target; its gated branches are not
+  balanced against the free-running tree.
+- The lane's flow reads its routed setup about 0.37 ns better than
+  sign-off does (+0.065 against -0.306 ns on the same paths); the cause is
+  not found.
+- The lane's banks share one write address: a single buffer drives it to
+  all four banks across both pin channels (1.202 ns of slew, limit 0.595).
+  It needs one driver for each pin channel.
+- The lane's ECO stage took 88 minutes in the latest run against 21 before,
+  mostly in detailed routing after every wire is taken off.
+- The top's gate-level simulation failed on the lanes' assertions in test
+  mode; the RTL change of 28dbf27 addresses it, and a gate-level run of the
+  earlier top netlist with the changed lane RTL is recorded in
+  runs/make_signoff.rst.
 - The four-state simulation covers the idle block and one register read, not
   a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
