@@ -37,7 +37,8 @@ spur, at -10.376 ns setup (pix_ready) and -0.523 ns hold.
 
 Detailed routing started at about 05:10 UTC. After 9 of its 32 allowed
 iterations (05:48 UTC) it still had 5,433 violations, falling by about 5%
-an iteration, at 3 to 4 minutes each. The run was stopped there, before
+an iteration, at 3 to 4 minutes each; the tenth had not finished at
+06:05 UTC, after 17 minutes. The run was stopped there, before
 the top's ECO, GDS, sign-off run and the project's checks, since the
 session's work had to land; ``make signoff`` therefore has not yet run end
 to end. The top's last full sign-off is the earlier run's (section 2.3).
