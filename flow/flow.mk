@@ -119,7 +119,7 @@ $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/route.tcl
 
 $(BUILD_DIR)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(OR_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/timing.tcl
+	@$(STAMP) $@ $(ROUTE_DB) $(OR_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/timing.tcl
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/eco.tcl

@@ -87,6 +87,31 @@ foreach lane $lanes {
 }
 
 # ----------------------------------------------------------------------------
+# Routing keep-outs over the patch SRAMs
+# ----------------------------------------------------------------------------
+# Inside the SRAM, Metal4 holds supply pins 2.8 um wide every 11.2 um and
+# obstructions between them, so that no Metal4 track crosses it; the global
+# router counts only the obstructions, and sent Metal4 wires over the SRAMs
+# that the detailed router then shorted to the supply pins (95% of the
+# top's routing violations, runs/top_route.rst). Metal4 is therefore
+# blocked over each SRAM beyond a strip along its pin edge; Metal5 and
+# TopMetal1 cross it.
+set sram_pin_strip 2.0
+foreach sram $srams {
+  set box [$sram getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$sram getOrient] in {R0 MY}} {
+    set y0 [expr {$y0 + $sram_pin_strip}]
+  } else {
+    set y1 [expr {$y1 - $sram_pin_strip}]
+  }
+  create_obstruction -region [list $x0 $y0 $x1 $y1] -layer Metal4 -except_pg
+}
+
+# ----------------------------------------------------------------------------
 # Placement keep-outs in the southern channels
 # ----------------------------------------------------------------------------
 # The channels carry the clock trunk and the scan wiring. Soft blockages

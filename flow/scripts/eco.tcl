@@ -11,17 +11,21 @@ read_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints flow
 
-# The routed database and DEF as they stand: extraction drops the router's
-# patches, so both are written before it
+# The routed database and DEF as they stand
 write_db $stage_dir/$top.odb.tmp
 write_def $stage_dir/$top.def
 
-# Extracted parasitics with the kit's rules
+# Extracted parasitics with the kit's rules, from a session of its own
+# (extract.tcl), so that this database keeps the router's patch wires
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
+  $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $stage_dir/routed.spef
+}
 
-# The timer sees extracted parasitics only once they are read back
+# After the repair round, parasitics are extracted here, once the
+# database is written, and read back for the final reports
 proc read_extracted {} {
   global stage_dir top
   write_spef $stage_dir/$top.spef
@@ -29,17 +33,20 @@ proc read_extracted {} {
     read_spef -corner $corner $stage_dir/$top.spef
   }
 }
-read_extracted
 report_timing_summary timing_routed
 
 # One repair round when extraction shows a miss: fill out, incremental
-# global route, repair, then every signal wire off and a detailed route
-# from the guides. Keeping the old wires failed: the router rejects its own
-# slanted access wires at off-grid pins on reading them back (DRT-1010) and
-# finds pins of untouched cells without access (DRT-1231).
+# global route, repair with cells that were not touched held in place, and
+# a detailed route of only the nets that changed. Wires come off the nets
+# of new, resized and moved cells, of their neighbours within 3 um (whose
+# pin access may change: DRT-1231 on untouched nets otherwise), and of the
+# macros' and ports' nets, whose slanted access wires at off-grid pins the
+# router rejects on reading them back (DRT-1010). Taking every wire off
+# instead cost the lane 59 minutes of detailed routing against 6.
 set setup_wns [sta::worst_slack_cmd max]
 set hold_wns  [sta::worst_slack_cmd min]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
@@ -58,6 +65,10 @@ if {$eco_wanted} {
   puts [format "ECO: setup %.3f ns, hold %.3f ns, repairing" \
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
   remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
   global_route -start_incremental
   # Margins: sign-off found the lane's port paths 0.32 ns and its bank
   # address slews 1.4 ns worse than this stage's own extraction read them,
@@ -68,19 +79,87 @@ if {$eco_wanted} {
   # Hold cells can drive long wires (a delay cell on a bank's write
   # address): their slews are repaired again after them
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  # Cells that repair left as they were are locked through legalization
+  # and antenna repair, so that only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   legalize
   global_connect
   global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Changed cells, and their neighbours through a grid of 20 um squares
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] ||
+        [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend changed $inst
+    }
+  }
+  set touched [dict create]
+  foreach inst $changed {
+    dict set touched [$inst getName] 1
+  }
+  set square [expr {20 * $dbu}]
+  set reach  [expr {3 * $dbu}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      lassign [$inst getLocation] x y
+      dict lappend grid [list [expr {$x / $square}] [expr {$y / $square}]] $inst
+    }
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set gx [expr {[$box xMin] / $square}]
+    set gy [expr {[$box yMin] / $square}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+        if {![dict exists $grid $key]} {
+          continue
+        }
+        foreach near [dict get $grid $key] {
+          set near_box [$near getBBox]
+          if {[$near_box xMax] + $reach >= [$box xMin] && [$near_box xMin] - $reach <= [$box xMax] &&
+              [$near_box yMax] + $reach >= [$box yMin] && [$near_box yMin] - $reach <= [$box yMax]} {
+            dict set touched [$near getName] 1
+          }
+        }
+      }
+    }
+  }
   set cleared 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set take [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $touched [$inst getName]] || [[$inst getMaster] isBlock]} {
+        set take 1
+        break
+      }
+    }
+    if {$take} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  puts "ECO: wires taken off $cleared nets"
-  estimate_parasitics -global_routing
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+  puts "ECO: [llength $changed] cells changed, [dict size $touched] with neighbours; wires taken off $cleared nets"
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
   # Antenna repair on the routed wires, then the router again on the
@@ -96,12 +175,14 @@ if {$eco_wanted} {
   global_connect
   write_db $stage_dir/$top.odb.tmp
   write_def $stage_dir/$top.def
+  define_process_corner -ext_model_index 0 $rcx_rules
   extract_parasitics -ext_model_file $rcx_rules
   read_extracted
 } else {
   puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
   file copy -force $build_dir/route/drc.rpt $stage_dir/drc.rpt
+  file copy -force $stage_dir/routed.spef $stage_dir/$top.spef
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 
