@@ -20,18 +20,14 @@ write_def $stage_dir/$top.def
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
   $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/routed.spef
-}
+read_corner_spef $stage_dir/routed.spef {slow fast}
 
 # After the repair round, parasitics are extracted here, once the
 # database is written, and read back for the final reports
 proc read_extracted {} {
   global stage_dir top
   write_spef $stage_dir/$top.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/$top.spef
-  }
+  read_corner_spef $stage_dir/$top.spef {slow fast}
 }
 report_timing_summary timing_routed
 

@@ -213,3 +213,33 @@ proc serpentine {items band north_first} {
   }
   return $order
 }
+
+# Extracted parasitics as sign-off reads them: its SPEF for the slow corner
+# scales every capacitance by 1.12 and for the fast corner by 0.88 (the
+# C_UNIT of its parasitics files), resistance by 1. The flow read the same
+# extraction unscaled at both corners, and its routed setup came out up to
+# 0.37 ns better than sign-off's on the lane's long paths. Each corner gets
+# a copy of the file with sign-off's unit; with one corner loaded, the
+# copy is read without -corner.
+set ::spef_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_corner_spef {path corners} {
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line {^\*C_UNIT 1 PF$} $text]} {
+    error "read_corner_spef: $path has no '*C_UNIT 1 PF' line to scale"
+  }
+  foreach corner $corners {
+    set scaled [file rootname $path]_$corner.scaled.spef
+    set handle [open $scaled w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text \
+      "*C_UNIT [dict get $::spef_cap_scale $corner] PF"]
+    close $handle
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $scaled
+    } else {
+      read_spef $scaled
+    }
+  }
+}

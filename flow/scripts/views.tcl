@@ -18,7 +18,7 @@ set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rcx_rules
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $stage_dir/${top}_$corner.spef
-read_spef $stage_dir/${top}_$corner.spef
+read_corner_spef $stage_dir/${top}_$corner.spef $corner
 write_timing_model -library_name ${top}_$corner -cell_name $top $stage_dir/${top}_$corner.lib
 
 if {$corner eq "slow"} {
