@@ -156,3 +156,43 @@ ended OPEN with 26 checks passed:
 The flow's own extraction and sign-off disagree by about 0.37 ns on these
 paths; the cause is not yet found (the same rules file and via
 resistances are used, and the SPEFs were not compared net by net).
+
+7 ECO of the changed nets only (trial on the databases of section 6)
+====================================================================
+
+The ECO stage of section 6 spent 59 minutes in its first detailed route
+and 24 in the antenna round. Two causes were found:
+
+- Extraction, run in the ECO's own session, drops the router's patch wires
+  from the database in memory. Every wire had therefore to be taken off
+  and routed again: a trial that kept the wires of untouched nets found
+  309,761 violations in the first iteration.
+- Legalization after repair was free to move any cell (6,454 um of
+  displacement over the lane), so that no wire could be trusted.
+
+``eco.tcl`` now reads its parasitics from ``extract.tcl``, run as a
+separate OpenROAD session on the routed database, and keeps its own
+database whole. Cells that repair leaves as they were are locked through
+legalization and antenna repair. Wires come off only the nets of new,
+resized and moved cells, of their neighbours within 3 um, and of the
+macros' and ports' nets (the router rejected its own slanted access wires
+at the off-grid port pins on reading them back, DRT-1010, in a first
+trial that kept them).
+
+Trial, from the routed lane of section 6 (commit 9ac5dce), 7 threads:
+
+=============================== ================== ==================
+Step                            Section 6          Trial
+=============================== ================== ==================
+cells changed by repair         \-                 177 (1,043 with neighbours)
+nets rerouted                   35,660             3,264
+first detailed route            59 min, 26 iter.   6 min 12 s, 9 iter.
+antenna round                   24 min (19 nets)   2 min 20 s (6 nets)
+whole ECO stage                 88.5 min           14.7 min
+violations left                 0                  0
+flow setup / hold (slow, fast)  +0.065 / +0.083 ns -0.094 / +0.095 ns
+=============================== ================== ==================
+
+The setup miss of the trial is one endpoint (TNS -0.094 ns). The stage
+with this change runs in ``make signoff`` at commit f0fced5
+(runs/make_signoff.rst).

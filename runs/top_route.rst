@@ -187,3 +187,31 @@ guide of fill_data[18] (pin to register 120 um straight down) stepped east
 on Metal2 and Metal3 across lane 1: the spur's vertical tracks were full
 with every port wire and every register output running its length. The
 flow keeps E's arrangement.
+
+6 Third pass: why detailed routing did not converge
+===================================================
+
+In the ``make signoff`` run of commit 9ac5dce the top's detailed routing
+still had 4,970 violations after 10 of its 32 iterations (80 minutes), of
+which Metal4 shorts were 2,492 and Metal5 shorts 1,184 at iteration 8. The
+route stage was run again from that run's clock-tree database, in a folder
+of its own at 7 threads, and stopped after four iterations so that the
+router wrote its violation report (30,292, 14,364, 12,394 and 7,105
+violations).
+
+Of the 7,105 violations, 6,724 lie over the four patch SRAMs or within
+15 um of their edges, and 6,405 of those are on Metal4, Via4 or Metal5;
+4,410 of all markers name VDD or VSS. The other 381 are spread over the
+band. The SRAM's abstract holds supply pins on Metal4, 2.8 um wide every
+11.24 um, and obstructions between them, so that not one of its 1,243
+Metal4 tracks crosses it free (counted from the kit's LEF with the
+spacing of 0.21 um). The global router counts the obstructions but not the
+supply pins, and sent vertical wires over the SRAMs on Metal4, which the
+detailed router then shorted to the pins or dropped onto with Via4
+through the Metal5 straps.
+
+``macros.tcl`` now blocks Metal4 over each patch SRAM beyond a 2 um strip
+along its pin edge, for signal nets only. At global route, in the same
+folder with the lane's views of commit 9ac5dce, this gave 481 congested
+gcells against 469 (still mostly over the SRAMs, now on Metal5), setup
+-11.358 ns against -10.376 ns and hold -0.696 ns against -0.523 ns.
