@@ -94,11 +94,15 @@ set legal_displacement  {2000 1200}
 # has no room for them: legalizing them scattered the arbiter.
 set hold_unrepaired_inputs {fill_valid fill_id[*] fill_data[*]}
 
-# Routing effort. Global routing leaves 498 congested gcells, in the band
-# (runs/top_route.rst); hold is not repaired on global-route parasitics
-# (-0.20 ns there), detailed routing stops after 32 iterations, and the
-# ECO stage writes the routed database without a repair round, which
-# would reroute every wire once more.
+# Routing effort. Global routing leaves about 480 congested gcells, most
+# of them over the patch SRAMs, where only Metal5 and TopMetal1 cross
+# (runs/top_route.rst, section 6). Hold is not repaired on global-route
+# parasitics (-0.20 ns there). Detailed routing stops after 8 iterations:
+# over the SRAMs it still had about 5,000 violations after 4 and fell by
+# about 5% an iteration, and from the ninth on an iteration took 9 to 16
+# minutes, so that 32 did not end within a session. The violations left
+# are listed at sign-off. The ECO stage writes the routed database without
+# a repair round, whose detailed route would meet the same violations.
 set route_hold_repair 0
-set droute_end_iter   32
+set droute_end_iter   8
 set eco_repair        0

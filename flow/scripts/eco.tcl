@@ -22,6 +22,12 @@ exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit 
   $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
 read_corner_spef $stage_dir/routed.spef {slow fast}
 
+# A net's pins, as instance/pin and port names
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+
 # After the repair round, parasitics are extracted here, once the
 # database is written, and read back for the final reports
 proc read_extracted {} {
@@ -64,6 +70,10 @@ if {$eco_wanted} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set pins_before [dict create]
+  foreach net [$block getNets] {
+    dict set pins_before [$net getName] [net_pins $net]
   }
   global_route -start_incremental
   # Margins: sign-off found the lane's port paths 0.32 ns and its bank
@@ -142,7 +152,11 @@ if {$eco_wanted} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    set take [expr {[llength [$net getBTerms]] > 0}]
+    # Ports, and nets whose pins changed: buffers taken out (their loads
+    # join the driver's net) and swapped pins on cells that stayed as they
+    # were (an open on the lane in a run that missed them)
+    set take [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]] ||
+                    [dict get $pins_before [$net getName]] ne [net_pins $net]}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[dict exists $touched [$inst getName]] || [[$inst getMaster] isBlock]} {
@@ -159,12 +173,23 @@ if {$eco_wanted} {
   detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
 
   # Antenna repair on the routed wires, then the router again on the
-  # touched nets, in the same session
+  # touched nets, in the same session; every other cell is locked, so that
+  # placing the diodes moves no cell under its wires
   for {set round 1} {$round <= 3} {incr round} {
     if {[check_antennas] == 0} {
       break
     }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
   }
   filler_placement $fill_cells
