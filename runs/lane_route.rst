@@ -196,3 +196,33 @@ flow setup / hold (slow, fast)  +0.065 / +0.083 ns -0.094 / +0.095 ns
 The setup miss of the trial is one endpoint (TNS -0.094 ns). The stage
 with this change runs in ``make signoff`` at commit f0fced5
 (runs/make_signoff.rst).
+
+8 Third pass (make signoff at commit 131ef7a)
+=============================================
+
+Rebuilt from a clean checkout by ``make signoff`` at 8 threads. Since
+section 6: the ECO of section 7, with nets whose pins changed rerouted as
+well (a run of commit ece4139 left one net open at a pin swapped on a cell
+that stayed, which sign-off's routing and LVS checks found); extracted
+parasitics read with sign-off's corner scaling (capacitance x1.12 at the
+slow corner, x0.88 at the fast one); TopMetal1 tracks every 3.28 um.
+
+================ ========== ========== ========== ========== =======================
+Stage            Setup WNS  Setup TNS  Hold WNS   Time       Other
+================ ========== ========== ========== ========== =======================
+route            \-         \-         \-         714 s      0 violations
+eco (before)     -0.577     -10.225    0.000      \-         13 antenna nets, 38 slew misses
+eco (final)      -0.007     -0.007     +0.094     961 s      0 violations, 0 antenna
+sign-off         -0.0066    -0.0066    +0.094     1,109 s    OPEN, 26 passed
+================ ========== ========== ========== ========== =======================
+
+The whole lane flow took 1,875 s (6,333 s in section 6). The ECO round
+inserted 34 buffers and 81 hold cells and resized 104 cells; 278 cells
+changed and 4,442 nets were rerouted. The flow's slack now equals
+sign-off's to the picosecond: the 0.37 ns between them in section 6 was
+the capacitance scaling. One endpoint (check_tile_mask[1] to
+miss_busy[10]) misses by 6.6 ps; hold is +0.094 ns at the fast corner.
+The banks' write address still slews 1.261 ns at the slow corner (32
+pins) and one register tree buffer drives 10 loads. The lane has 37,103
+cells (712,513 um2); its flip-flops' clock arrives at 1.975 ns on average
+(1.572 to 2.305 ns) at the slow corner; power 49.48 mW, IR drop 0.264%.

@@ -2,7 +2,61 @@
 Run Record: make signoff
 ========================
 
-1 Second run, from a clean checkout
+1 Third run, from a clean checkout, end to end
+==============================================
+
+``make signoff`` was started at 08:38 UTC on a clean clone of commit
+131ef7a with an empty build folder (8 threads, the lane's sign-off with
+-j 5 beside the top's flow) and ran to its end in 7,722 s (2 h 9 min).
+Both levels reached GDS, both sign-off runs and every project check ran.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            1,875 s  lane to GDS and views; ECO stage 961 s
+signoff_lane         1,109 s  SIGNOFF OPEN gcu_lane: 26 passed; open: slack,
+                              electrical
+flow_top             4,095 s  top to GDS; route stage 3,736 s (8 iterations)
+signoff_top          1,445 s  SIGNOFF FAIL cancale_gcu: 21 passed; failed:
+                              crossings, clocks; open: routing, antenna, drc,
+                              lvs, slack, electrical, levels
+flat_timing             52 s  FAIL: setup -14.499 ns, hold -3.502 ns;
+                              insertion 4.575 ns, skew 0.898 ns; 2 lane
+                              budget checks missed (scan_out max -1.069 ns)
+scan_shift             184 s  PASS: 20 chains, 29,409 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.44%, VSS 0.50% (limit 3%)
+four_state               1 s  PASS
+fill_latency            19 s  PASS (5 cycles)
+floorplan_lane          21 s  PASS
+floorplan_top           30 s  PASS
+==================== ======== ==================================================
+
+Lane (runs/lane_route.rst, section 8): setup -0.0066 ns on one endpoint at
+the slow corner, which the flow's own ECO read as -0.007 ns; hold +0.094
+ns; 0 router and 0 DRC violations, LVS clean; power 49.48 mW, IR drop
+0.264%, 37,103 cells. The banks' write address slews 1.261 ns (limit
+0.595 ns) and one tree buffer drives 10 loads.
+
+Top: global routing left 1,610 congested gcells, nearly all over the
+patch SRAMs (runs/top_route.rst, section 6), at -9.758 ns setup and
+-0.577 ns hold. Detailed routing went from 30,411 violations to 2,032
+after its 8 iterations (62 minutes). Sign-off found 2,075 router
+violations, 637 shorts in its trace, 10 LVS shorts, 199 DRC violations
+and 33 antenna nets, all over or beside the patch SRAMs; setup -14.499 ns
+(pix_ready into the merge's output registers), port outputs -2.72 ns,
+hold -3.15 ns at the unrepaired fill inputs, removal -3.50 ns in shift.
+Two checks fail that passed in the second run's top: crossings (the
+register clock's scan chain end against the [[crossing]] entries) and
+clocks (reg_clk pin slew up to 784.5 ps at the typical corner). Power
+267.5 mW, IR drop 0.281%, 46,310 cells. The clock reaches the lanes'
+registers at 3.94 to 3.96 ns and the top's at 3.91 ns mean at the tree
+stage; flat timing measured 4.575 ns at most and 0.898 ns of skew.
+
+Every failing item stands in ``signoff/pending`` with its figure, apart
+from crossings and clocks, which sign-off judges as failures of their own
+this time; their rows are added after the run.
+
+2 Second run, from a clean checkout
 ===================================
 
 ``make signoff`` was started at 03:03 UTC on a clean clone of commit
@@ -41,7 +95,7 @@ an iteration, at 3 to 4 minutes each; the tenth had not finished at
 06:05 UTC, after 17 minutes. The run was stopped there, before
 the top's ECO, GDS, sign-off run and the project's checks, since the
 session's work had to land; ``make signoff`` therefore has not yet run end
-to end. The top's last full sign-off is the earlier run's (section 2.3).
+to end. The top's last full sign-off is the earlier run's (section 3.3).
 
 A gate-level simulation of that earlier top netlist with the changed lane
 RTL (commit 28dbf27, lane assertions off in test mode) was run on its own
@@ -50,12 +104,12 @@ bench items pass, where test=run_writes had failed, and sign-off asked for
 the pending row to be removed; it is.
 
 
-2 First run
+3 First run
 ===========
 
 This is the record of the run of the previous pass, kept for comparison.
 
-2.1 Run
+3.1 Run
 -------
 
 ``make signoff`` was run at commit 9b0ad4d in the working build folder, so
@@ -68,7 +122,7 @@ detailed route and no ECO round, and its sign-off run and the project's
 checks were started by hand with the commands that ``scripts/signoff.sh``
 runs. Every figure below names the command that gave it.
 
-2.2 Lane sign-off
+3.2 Lane sign-off
 -----------------
 
 ``signoff run signoff/gcu_lane.toml --record -j 5`` took 19 min 22 s and
@@ -101,7 +155,7 @@ Mutants                         93.3%, control 80.0%
 The two failures stand in ``signoff/pending`` with their figures. The run
 wrote the lane's row of ``runs/signoff.csv``.
 
-2.3 Top sign-off
+3.3 Top sign-off
 ----------------
 
 The top was taken to GDS at commit 7a25679 (``make final LEVEL=cancale_gcu
@@ -135,7 +189,7 @@ its figures, come from three causes:
   under [[allow]], the 104 crossings without an entry, and the lanes'
   protocol assertions in test mode (gate-level simulation).
 
-2.4 Project checks
+3.4 Project checks
 ------------------
 
 The checks that ``scripts/signoff.sh`` runs after the two sign-off runs

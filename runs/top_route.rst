@@ -215,3 +215,26 @@ along its pin edge, for signal nets only. At global route, in the same
 folder with the lane's views of commit 9ac5dce, this gave 481 congested
 gcells against 469 (still mostly over the SRAMs, now on Metal5), setup
 -11.358 ns against -10.376 ns and hold -0.696 ns against -0.523 ns.
+
+A second four-iteration run with the keep-out (7 threads, beside other
+runs) left 5,164 violations after iteration 3 (7,105 before): 4,772 over
+or at the SRAMs and 392 in the band. The Metal4 shorts over the SRAMs
+fell but did not vanish: they are Via4 landings of wires that the router
+could not fit elsewhere, reported against the obstruction. Most of the
+rest are TopMetal1 spacing violations and shorts between signal wires over
+the SRAMs. The technology LEF gives TopMetal1 a pitch of 2.28 um with a
+width and a spacing of 1.64 um each, so wires on neighbouring tracks
+cannot both be legal, and the global router counted 1.44 times the real
+capacity. The floorplan now makes TopMetal1 tracks every 3.28 um. At
+global route (same folder, 8 threads) the congested gcells rose from 481
+to 1,617; 1,323 of them are vertical over the SRAMs (520 over the
+western lower one), 95 horizontal in the band elsewhere. Setup read
+-9.858 ns and hold -0.597 ns.
+
+So the top's routing is limited by the wires that must cross the band's
+ends vertically, between the lanes' pins and the band's logic, over the
+SRAMs, where only TopMetal1 is free. The next step is a floorplan one:
+logic or pin positions that keep those wires off the SRAMs, or SRAMs
+that leave a vertical channel. Until then, detailed routing is stopped
+after 8 iterations (config.tcl), and the violations left stand at
+sign-off.

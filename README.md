@@ -10,47 +10,48 @@ placed four times.
 
 <img src="runs/gcu_lane_route.png" width="320" alt="gcu_lane routed">
 
-The design is **not signed off**. Both levels have been taken to GDS and
-through a full sign-off run. In the latest `make signoff` run, from a clean
-checkout (runs/make_signoff.rst), the lane's verdict is OPEN: it passes 26
-checks, DRC, LVS, antenna, routing, equivalence and gate-level simulation
-among them, and its two failures, setup -0.306 ns on 14 endpoints at the
-slow corner and the slew at the banks' shared write address, are listed in
-`signoff/pending`. That run's top was still in detailed routing at the end
-of the session; the top's last full verdict is FAIL, from commit 7a25679,
-before the spur, crossing and configuration changes of this pass. The
-flat timing, clock skew and lane budget checks failed with that top, and
-the scan shift, IR sum, four-state and fill latency checks passed (open
-items below).
+The design is **not signed off**. `make signoff` now runs end to end from
+a clean checkout: at commit 131ef7a it took 2 h 9 min (runs/make_signoff.rst,
+section 1). The lane's verdict is OPEN: it passes 26 checks, DRC, LVS,
+antenna, routing, equivalence and gate-level simulation among them, and
+its two failures, setup -0.0066 ns on one endpoint at the slow corner and
+the slew at the banks' shared write address, are listed in
+`signoff/pending`. The top's verdict is FAIL: its detailed routing is
+stopped after 8 iterations with 2,075 violations over the patch SRAMs,
+its port and pix_ready paths miss setup by up to 14.5 ns, and the
+crossings and clocks checks failed; every item now has a pending row.
+Of the project's checks, flat timing, clock insertion and skew, and the
+lane budgets fail; the scan shift, IR sum, four-state, fill latency and
+floorplan checks pass.
 
 ## Targets and results
 
 The table below gives each target of the requirements against the latest
-measured figure and the run that gave it. Figures marked sign-off come from
-the `make signoff` run of commit 9ac5dce for the lane and from the
-run of commit 7a25679 for the top (runs/make_signoff.rst).
+measured figure and the run that gave it. Figures marked sign-off and the
+project's checks come from the `make signoff` run of commit 131ef7a
+(runs/make_signoff.rst, section 1).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (fill bus 96% busy) | bench `test=workload`, runs/throughput.rst |
 | Pixel rate, edge stripe (reported) | reported | 2.03 | bench `test=edge` |
-| Core clock, slow corner, lane | 7.14 ns | setup -0.306 ns (14 endpoints, tile cache), hold +0.253 ns | sign-off |
-| Core clock, fast corner, lane | hold met | hold +0.078 ns, setup +1.89 ns | sign-off |
-| Core clock, top | 7.14 ns | setup -11.63 ns, port outputs -2.72 ns, hold -4.79 ns (fill inputs, unrepaired) at the slow corner; 4,457 routing violations left | sign-off |
-| Flat timing with extracted parasitics | every target | setup -11.63 ns, hold -4.79 ns (func, slow); setup +0.161 ns at the fast corner | `scripts/flat_timing.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 5.117 ns / 1.553 ns (clk, slow); reg_clk 1.246 ns / 0.460 ns | `scripts/flat_timing.sh` |
-| Lane budgets on all four placements | every port | 11 port checks missed, worst -1.100 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
+| Core clock, slow corner, lane | 7.14 ns | setup -0.0066 ns (1 endpoint, tile cache), hold +0.248 ns | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.094 ns, setup +1.87 ns | sign-off |
+| Core clock, top | 7.14 ns | setup -14.50 ns (pix_ready), port outputs -2.72 ns, hold -3.15 ns (fill inputs, unrepaired) at the slow corner; 2,075 routing violations left | sign-off |
+| Flat timing with extracted parasitics | every target | setup -14.499 ns (func, slow), hold -3.502 ns (shift, slow) | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 4.575 ns / 0.898 ns (clk, slow); reg_clk 1.017 ns / 0.504 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | 2 port checks missed, worst -1.069 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
 | Starting utilization | 53% lane, 55% top regions | 53% lane (66.7% routed), 55% band and spur at floorplan (60.7% after placement) | runs/lane_route.rst, runs/top_route.rst |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.37%, VSS 0.30% (lane 0.15% + top 0.22% on VDD) | `scripts/ir_sum.py` |
-| Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (308 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.44%, VSS 0.50% (lane 0.16% + top 0.28% on VDD) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (184 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | Coverage, CI | 90% lines and branches | lane 100% lines, 98.3% branches; top 99.6%, 98.9% | sign-off, CI |
 | Lane cells (estimate 19,000, planned 38,000) | at most 1.5 x planned | 30,027 after synthesis (27,829 logic cells) | sign-off size check passes |
 | Top cells (estimate 13,000, planned 26,000) | at most 1.5 x planned | 39,523 after synthesis (36,176 without buffers); size check passes | sign-off |
-| Power, workload | reported | 264.2 mW in all with 48.4 mW a lane (top run of 7a25679); the lane of 9ac5dce 49.5 mW (14.3 mW in its banks) | sign-off |
+| Power, workload | reported | 267.5 mW in all; the lane 49.5 mW (14.3 mW in its banks) | sign-off |
 
 ## RTL freeze and outline
 
@@ -138,37 +139,35 @@ after the sign-off runs, and each has been seen to fail on a bad input
 Misses that the sign-off command judges stand in `signoff/pending`, with
 their figures. The others are listed here.
 
-- The latest `make signoff` run did not finish in the session: its top was
-  in detailed routing (32 iterations allowed) when the session's work had to
-  land, so the top's sign-off, the flat timing, the scan shift and the IR
-  sum have not been run on this pass's top.
-- The top's global routing now leaves 469 congested gcells, in the band's
-  west and east ends and none in the spur or over a lane, with the spur
-  kept for the north port registers (3,993 at the spur's mouth before;
-  runs/top_route.rst, section 5). Detailed routing still converges slowly
-  (5,433 violations after 9 iterations).
+- The top's routing is limited by the wires that cross the band's ends
+  vertically over the patch SRAMs, between the lanes' pins and the band's
+  logic, where only TopMetal1 is free (runs/top_route.rst, section 6).
+  With Metal4 blocked over the SRAMs and TopMetal1 tracks at a legal
+  pitch, global routing shows 1,617 congested gcells, 1,323 of them over
+  the SRAMs, and detailed routing is stopped after 8 iterations with the
+  violations left for sign-off. It needs a floorplan change: logic or
+  lane pin positions that keep those wires off the SRAMs, or a vertical
+  channel beside them.
 - Clock insertion is about 3.9 ns at the slow corner against the planned
-  2.7 ns: the trunk takes about 1.96 ns to the lane pins, the lane's
-  flip-flops add 1.93 ns on average, and the top's register tree is 12 to
-  13 buffers deep. Every input whose minimum delay is 0 ns at its pin then
-  needs hold delay of about the insertion at the fast corner, which is two
-  to three times as long at the slow corner: pix_ready, which enables the
-  merge's 120 output registers, takes up to nine delay cells and misses
-  setup by 4.4 ns after the tree and 10.4 ns at global route. The fill
-  inputs' hold is left to sign-off for the same reason. The tile request
-  and pixel outputs miss setup too.
-- The lane's registers now balance with the top's on the lane flip-flops'
-  mean (1.93 ns), but the lane's own flip-flops spread over 1.52 to 2.24 ns,
-  which alone exceeds the 0.6 ns skew target; its gated branches are not
-  balanced against the free-running tree.
-- The lane's flow reads its routed setup about 0.37 ns better than
-  sign-off does (+0.065 against -0.306 ns on the same paths); the cause is
-  not found.
-- The lane's banks share one write address: a single buffer drives it to
-  all four banks across both pin channels (1.202 ns of slew, limit 0.595).
-  It needs one driver for each pin channel.
-- The lane's ECO stage took 88 minutes in the latest run against 21 before,
-  mostly in detailed routing after every wire is taken off.
+  2.7 ns: the trunk takes about 1.96 ns to the lane pins (buffers of
+  0.18 ns a 400 um stage at the estimate's clock wire), the lane's
+  flip-flops add 1.93 ns on average, of which about 1.0 ns is a chain of
+  nine delay buffers at the lane's register root that the tree builder
+  adds to balance the register tree against the gated branches, and the
+  top's register tree is 12 to 13 buffers deep. Every input whose minimum
+  delay is 0 ns at its pin then needs hold delay of about the insertion at
+  the fast corner, which is two to three times as long at the slow corner:
+  pix_ready, which enables the merge's 120 output registers, takes up to
+  nine delay cells. The fill inputs' hold is left to sign-off for the
+  same reason. The tile request and pixel outputs miss setup too.
+- The lane's own flip-flops spread over 1.52 to 2.24 ns, which alone
+  exceeds the 0.6 ns skew target.
+- The lane's banks share one write address: a single buffer, placed about
+  630 um from its flip-flop, drives it to all four banks across both pin
+  channels (1.26 ns of slew at the slow corner, against the SRAM pin's
+  own limit of 0.595 ns in its Liberty). The flow's slew repair in the ECO
+  round leaves the net as it is; why was not found. One driver for each
+  pin channel, placed beside it, would mend it.
 - The top's gate-level simulation failed on the lanes' assertions in test
   mode; the RTL change of 28dbf27 addresses it, and a gate-level run of the
   earlier top netlist with the changed lane RTL is recorded in
