@@ -106,8 +106,8 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
 # Clock tree, routing, ECO, views
 # ----------------------------------------------------------------------------
 $(BUILD_DIR)/cts/inputs.sha: $(PLACE_DB) FORCE
-	@$(STAMP) $@ $(PLACE_DB) $(OR_COMMON) $(SCRIPTS)/cts.tcl $(SCRIPTS)/timing.tcl \
-	  $(wildcard $(LEVEL_DIR)/clock_trunk.tcl $(LEVEL_DIR)/clock_blocks.tcl)
+	@$(STAMP) $@ $(PLACE_DB) $(OR_COMMON) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/timing.tcl \
+	  $(wildcard $(LEVEL_DIR)/clock_trunk.tcl $(LEVEL_DIR)/clock_blocks.tcl $(LEVEL_DIR)/bank_drivers.tcl)
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/cts.tcl

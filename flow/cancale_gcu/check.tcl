@@ -74,18 +74,23 @@ foreach inst [concat $lanes $srams] orientation {MX R180 R0 MY R0 MX MY R180} {
 }
 level_rule [expr {[[$lane0 getBBox] yMax] == [$die yMax] && [[$lane2 getBBox] yMin] == [$die yMin]}] \
   "lane rows stand on the north and south edges"
+# Each SRAM stands against a lane row, within the band's ends and at most
+# one channel (40 um) in from the die edge, so that no band rows lie beyond
+# it and the west channel stays open up into the band
 foreach sram $srams {
   set box [$sram getBBox]
-  set inside [expr {[um [$box yMin]] >= $band_from && [um [$box yMax]] <= $band_to}]
-  set at_end [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
-  level_rule [expr {$inside && $at_end}] "[$sram getName] in the band, at the die edge"
+  set inside [expr {[um [$box yMin]] >= $band_from - 0.001 && [um [$box yMax]] <= $band_to + 0.001}]
+  set against [expr {abs([um [$box yMin]] - $band_from) < 0.01 || abs([um [$box yMax]] - $band_to) < 0.01}]
+  set inset [expr {min([um [$box xMin]], $die_width - [um [$box xMax]])}]
+  level_rule [expr {$inside && $against && $inset <= 40.0}] \
+    [format "%s in the band against a lane row, %.2f um from the die edge (at most 40)" [$sram getName] $inset]
 }
 set west_pins_from [um [[$sram1 getBBox] yMax]]
 set west_pins_to   [um [[$sram0 getBBox] yMin]]
 set east_pins_from [um [[$sram3 getBBox] yMax]]
 set east_pins_to   [um [[$sram2 getBBox] yMin]]
-level_rule [expr {abs($west_pins_to - $west_pins_from - 90.0) < 5.0 && abs($east_pins_to - $east_pins_from - 90.0) < 5.0}] \
-  [format "SRAM pin channels %.2f and %.2f um (about 90)" \
+level_rule [expr {$west_pins_to - $west_pins_from >= 90.0 && $east_pins_to - $east_pins_from >= 90.0}] \
+  [format "SRAM pin channels %.2f and %.2f um (at least 90)" \
     [expr {$west_pins_to - $west_pins_from}] [expr {$east_pins_to - $east_pins_from}]]
 
 # ----------------------------------------------------------------------------

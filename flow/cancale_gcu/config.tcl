@@ -65,9 +65,18 @@ set max_route_layer  TopMetal1
 # after it is built, clocked early.
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_split_buffer   sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 150
-set cts_buffer_distance  200
+# Buffers 400 um apart, as on the trunk, which takes about 0.15 ns a stage
+# at either distance: at 200 um the register tree from the die centre was
+# 12 to 13 buffers deep (1.8 ns at the slow corner)
+set cts_buffer_distance  400
+# Row setup's four clock gates drive 516 to 912 registers each across the
+# band (clock_gates.tcl)
+# At most 64 registers a group, so that its tree needs no more than eight
+# clusters under one root: groups of 80 got roots with 16 loads
+set clock_gate_max_sinks 64
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
 set sram_tap_delay       0.15
@@ -76,8 +85,11 @@ set hold_margin          0.1
 # Routing
 set route_adjustments   {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
-# Lane clock trunk (clock_trunk.tcl, clock_blocks.tcl). Buffers 400 um
-# apart take about 0.15 ns a stage, as at 200 um, and halve the trunk.
+# Lane clock trunk (clock_trunk.tcl, clock_blocks.tcl). A stage is mostly
+# the buffer's own delay: 0.13 to 0.19 ns at 200 and at 400 um, and the
+# trunk took 1.70 ns to the centre at 400 um. At 800 um it took 1.96 ns:
+# a stage of 800 um took 0.35 ns and the turn's stage of 1,450 um
+# 0.66 ns at the estimate's clock wire (runs/top_route.rst, section 7).
 set trunk_buffer        sg13g2_buf_16
 set trunk_step          400.0
 set trunk_offset        6.0
@@ -89,20 +101,19 @@ set max_balance_buffers 40
 # down it by most of its length.
 set legal_displacement  {2000 1200}
 
-# Hold at the fill inputs is not repaired in the flow (see the SDC). About
-# 1,000 delay cells would be needed at 3.7 ns of insertion, and the spur
-# has no room for them: legalizing them scattered the arbiter.
-set hold_unrepaired_inputs {fill_valid fill_id[*] fill_data[*]}
+# Hold at the fill inputs is repaired in the flow. Its delay cells go
+# beside the fill input registers, which stand in rows at the spur's mouth
+# in the band (port_registers.tcl); while those registers stood in the
+# spur, the cells found no room there (runs/top_route.rst, section 2.3).
 
-# Routing effort. Global routing leaves about 480 congested gcells, most
-# of them over the patch SRAMs, where only Metal5 and TopMetal1 cross
-# (runs/top_route.rst, section 6). Hold is not repaired on global-route
-# parasitics (-0.20 ns there). Detailed routing stops after 8 iterations:
-# over the SRAMs it still had about 5,000 violations after 4 and fell by
-# about 5% an iteration, and from the ninth on an iteration took 9 to 16
-# minutes, so that 32 did not end within a session. The violations left
-# are listed at sign-off. The ECO stage writes the routed database without
-# a repair round, whose detailed route would meet the same violations.
+# Routing effort. With the patch SRAMs against the lane rows, global
+# routing leaves 67 congested gcells, all at the spur's north end under the
+# fill and tile request pins, each over by one track (1,610 over the SRAMs
+# before; runs/top_route.rst, section 7). Hold is not repaired on
+# global-route parasitics (-0.14 ns there); the ECO round repairs setup,
+# hold and slew on extracted parasitics. Detailed routing is bounded at 24
+# iterations: the earlier runs over the SRAMs fell by only 5% an iteration
+# from the fourth on, at 9 to 16 minutes each (section 6).
 set route_hold_repair 0
-set droute_end_iter   8
-set eco_repair        0
+set droute_end_iter   24
+set eco_repair        1

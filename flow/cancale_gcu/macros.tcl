@@ -33,15 +33,22 @@ foreach lane $lanes x $lane_x y $lane_y orientation $lane_orientation {
 # ----------------------------------------------------------------------------
 # Patch SRAMs
 # ----------------------------------------------------------------------------
-# One facing pair at each end of the band, flush with the die edge. The
-# lower SRAM of a pair is mirrored so that both pin edges face the pair's
-# channel; the eastern pair mirrors the western one.
-set pair_height  [expr {2 * $sram_height + $sram_channel}]
-set pair_bottom  [expr {floor(($band_bottom + ($band_height - $pair_height) / 2) / $row_height) * $row_height}]
-set pair_top     [expr {$pair_bottom + $sram_height + $sram_channel}]
-set east_x       [expr {$die_width - $sram_width}]
-set sram_x           [list 0.0 0.0 $east_x $east_x]
-set sram_y           [list $pair_top $pair_bottom $pair_top $pair_bottom]
+# One facing pair at each end of the band. Each SRAM stands against a lane
+# row, so that the pair spans the band's height and its pin channel is the
+# band between them: no band rows lie beyond an SRAM, and no wire has to
+# cross one. With the pair centred in the band (a 90 um pin channel and
+# about 100 um of rows above and below it), the wires of the cells placed
+# beyond the SRAMs crossed them where only TopMetal1 runs upright, and
+# global routing left 1,323 congested gcells there (runs/top_route.rst,
+# sections 6 and 7). The pairs stand one channel width in from the die
+# edges, which leaves the clock trunk its way up the west channel into the
+# band. The lower SRAM of a pair is mirrored so that both pin edges face
+# the pair's channel; the eastern pair mirrors the western one.
+set west_x       $channel_width
+set east_x       [expr {$die_width - $channel_width - $sram_width}]
+set upper_y      [expr {$band_top - $sram_height}]
+set sram_x           [list $west_x $west_x $east_x $east_x]
+set sram_y           [list $upper_y $band_bottom $upper_y $band_bottom]
 set sram_orientation {R0 MX MY R180}
 foreach sram $srams x $sram_x y $sram_y orientation $sram_orientation {
   place_block $sram $x $y $orientation

@@ -54,11 +54,20 @@ set scan_skip           {*.stage1*}
 # 2.67 to 2.21 ns against 100 um, with about the same spread.
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_split_buffer   sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 150
 set cts_buffer_distance  200
+# Clock gates with more registers than this are split by position before
+# the tree is built (clock_gates.tcl): the filter's gate (636 registers)
+# and the lookup gate (401) set the depth to which the tree builder
+# balanced every other branch
+# At most 64 registers a group, so that its tree needs no more than eight
+# clusters under one root: groups of 80 got roots with 16 loads
+set clock_gate_max_sinks 64
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
+set bank_driver_buffer   sg13g2_buf_4
 set sram_tap_delay       0.15
 set hold_margin          0.1
 

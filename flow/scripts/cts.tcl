@@ -45,6 +45,12 @@ if {[llength $block_clock_pins] > 0} {
   source_level clock_trunk
 }
 
+# Clock gates with many registers are split by position (clock_gates.tcl)
+if {[info exists clock_gate_max_sinks]} {
+  source $flow_dir/scripts/clock_gates.tcl
+  estimate_parasitics -placement
+}
+
 # Tree. The kit's fanout limit of 8 binds the leaves too. Clock nets get
 # no wide-spacing rule: in the bank channels the global router spent over
 # 20 minutes taking such rules off one net at a time.
@@ -104,6 +110,15 @@ puts "Free-running clock tree drivers: [llength $tree_drivers]"
 set tap_target [expr {$register_arrival - $sram_clock_early - $sram_tap_delay}]
 set taps {}
 set tap_count 0
+# The kit's fanout limit of 8 binds the tree's nets too: a net with 8 loads
+# takes no further tap (one lane buffer drove 10 at sign-off)
+set tree_fanout_limit 8
+set tree_loads [dict create]
+foreach driver $tree_drivers {
+  set net [lindex $driver 0]
+  dict set tree_loads [$net getName] [llength [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+}
 foreach macro_pin $macro_clock_pins {
   lassign $macro_pin inst pin_name
   set iterm [$inst findITerm $pin_name]
@@ -114,7 +129,8 @@ foreach macro_pin $macro_clock_pins {
     lassign $driver net arrival driver_x driver_y
     set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
     set cost [expr {abs($arrival - $tap_target) * 1000.0 + $distance}]
-    if {$arrival <= $tap_target + 0.05 && $cost < $best_cost} {
+    if {$arrival <= $tap_target + 0.05 && $cost < $best_cost &&
+        [dict get $tree_loads [$net getName]] < $tree_fanout_limit} {
       set best $driver
       set best_cost $cost
     }
@@ -123,6 +139,7 @@ foreach macro_pin $macro_clock_pins {
     error "no tree net arrives early enough for [$inst getName]/$pin_name"
   }
   $iterm connect [lindex $best 0]
+  dict incr tree_loads [[lindex $best 0] getName]
   lappend taps [list [$inst getName]/$pin_name [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
@@ -136,10 +153,62 @@ foreach tap $taps {
   incr tap_count
 }
 estimate_parasitics -placement
+# A level's own buffering of nets shared by its macros (bank_drivers.tcl)
+source_level bank_drivers 0
+estimate_parasitics -placement
 if {[llength $block_clock_pins] > 0} {
   source_level clock_blocks
   estimate_parasitics -placement
 }
+
+# Clock nets over the kit's fanout limit: the tree builder gave the top's
+# reg_clk root 16 loads (90 sinks in two levels; sign-off of commit
+# 131ef7a). Each net over the limit has its loads split by position into
+# groups of at most the limit, and each group gets a buffer beside it.
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "clock split: pin $name not found by the timer"
+      }
+      lappend loads [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set count [llength $loads]
+  if {$count <= $tree_fanout_limit} {
+    continue
+  }
+  set groups [expr {int(ceil($count / double($tree_fanout_limit)))}]
+  if {$groups > $tree_fanout_limit} {
+    error "clock net [$net getName] has $count loads, too many to split in one level"
+  }
+  # Groups along the loads' longer extent
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set loads [lsort -real -index $index $loads]
+  set size [expr {int(ceil($count / double($groups)))}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell $clock_split_buffer -load_pins [lmap load $group {lindex $load 0}] \
+      -location [list $x $y] -buffer_name clock_split_$split_buffers -net_name clock_split_$split_buffers
+    incr split_buffers
+  }
+  puts [format "Clock net %s: %d loads split under %d buffers" [$net getName] $count $groups]
+}
+estimate_parasitics -placement
+
 set handle [open $stage_dir/sram_clock.txt w]
 foreach macro_pin $macro_clock_pins {
   lassign $macro_pin inst pin_name

@@ -1,0 +1,74 @@
+# ============================================================================
+# bank_drivers.tcl
+# One driver for each pin channel on nets shared by the banks
+# ============================================================================
+# Sourced by the clock tree stage, after the SRAM taps and before timing
+# repair. The four banks share their write address and other inputs, and
+# one buffer drove each such net to both pin channels: 1.26 ns of slew at
+# the banks' pins at the slow corner, against their own limit of 0.595 ns
+# (sign-off of commit 131ef7a). The flow's slew repair left those nets as
+# they were. Each net that reaches bank pins in more than one channel gets
+# a buffer in each channel, beside the pins that it drives there.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+# Pins of one channel lie within this height of each other (the banks of
+# a pair face each other across a 70 um channel; the pairs are 300 um apart)
+set channel_span 150.0
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bank_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend bank_pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  if {[llength $bank_pins] < 2} {
+    continue
+  }
+  # Channels: pins sorted by height, split where they lie apart
+  set channels {}
+  set current {}
+  set last_y {}
+  foreach pin [lsort -real -index 2 $bank_pins] {
+    if {$last_y ne "" && [lindex $pin 2] - $last_y > $channel_span} {
+      lappend channels $current
+      set current {}
+    }
+    lappend current $pin
+    set last_y [lindex $pin 2]
+  }
+  lappend channels $current
+  if {[llength $channels] < 2} {
+    continue
+  }
+  foreach channel $channels {
+    # Pins by object: get_pins reads a list of names with escaped
+    # instance names (g_bank\[0\]) as patterns that match nothing
+    set pins [lmap pin $channel {
+      set iterm [lindex $pin 0]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set found [sta::find_pin $name]
+      if {$found eq "NULL"} {
+        error "bank_drivers: pin $name not found by the timer"
+      }
+      set found
+    }]
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $channel {lindex $pin 1}]] / [llength $channel]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $channel {lindex $pin 2}]] / [llength $channel]}]
+    insert_buffer -buffer_cell $bank_driver_buffer -load_pins $pins \
+      -location [list $x $y] -buffer_name bank_driver_$split_buffers \
+      -net_name bank_net_$split_buffers
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Bank drivers: $split_buffers buffers on $split_nets nets shared across pin channels"
+if {$split_nets == 0} {
+  error "bank_drivers: no net reaches bank pins in two channels; the banks' layout has changed"
+}
