@@ -46,12 +46,6 @@ set_load 0.030 [all_outputs]
 set_input_delay  -clock clk -max 3.2 [get_ports {fill_valid fill_id[*] fill_data[*]}]
 set_input_delay  -clock clk -min 0.0 [get_ports {fill_valid fill_id[*] fill_data[*]}]
 
-# Flow only: the flow sets hold_unrepaired_inputs so that hold repair leaves
-# these inputs alone, since the spur has no room for their delay cells.
-# Sign-off reads this file without it and times their hold.
-if {[info exists ::hold_unrepaired_inputs]} {
-  set_false_path -hold -from [get_ports $::hold_unrepaired_inputs]
-}
 set_input_delay  -clock clk -max 3.2 [get_ports tile_req_ready]
 set_input_delay  -clock clk -min 0.0 [get_ports tile_req_ready]
 set_output_delay -clock clk -max 3.2 [get_ports {tile_req_valid tile_req_id[*] tile_req_tile[*]}]
@@ -78,9 +72,19 @@ set_output_delay -clock reg_clk -min 0.0  [get_ports {reg_ack reg_rdata[*]}]
 # ----------------------------------------------------------------------------
 # The chains shift only in scan shift mode, where these ports have their
 # budget. Here they carry nothing and have no budget, so each path through
-# them is bounded to one clk period instead.
-set_input_delay  -clock clk 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk 0.0 [get_ports {scan_out[*]}]
+# them is bounded to one clk period instead. Chain 19 is the register
+# clock's chain, so its ports are timed against reg_clk: timed against clk,
+# the chain's last register to scan_out[19] was a crossing of its own.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay  -clock clk     0.0 [get_ports $clk_scan_in]
+set_output_delay -clock clk     0.0 [get_ports $clk_scan_out]
+set_input_delay  -clock reg_clk 0.0 [get_ports {scan_in[19]}]
+set_output_delay -clock reg_clk 0.0 [get_ports {scan_out[19]}]
 set_max_delay 7.14 -from [get_ports {scan_in[*]}]
 set_max_delay 7.14 -to   [get_ports {scan_out[*]}]
 

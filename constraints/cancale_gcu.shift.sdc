@@ -27,6 +27,11 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # Scan shift: both resets come straight from their ports
 set_case_analysis 1 [get_ports test_mode]
+# Scan shift: the tester holds both resets inactive, since a register held
+# in reset does not shift. Timed as data, their release missed removal by
+# 3.5 ns at the slow corner against 4 ns of insertion (sign-off of commit
+# 131ef7a) on a transition that never happens while the chains shift.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
 # Drive and load
@@ -69,3 +74,15 @@ set_output_delay -clock clk     -max 16.0 $scan_outputs
 set_output_delay -clock clk     -min 0.0  $scan_outputs
 set_output_delay -clock reg_clk -max 16.0 $scan_outputs -add_delay
 set_output_delay -clock reg_clk -min 0.0  $scan_outputs -add_delay
+
+# ----------------------------------------------------------------------------
+# Paths between clk and reg_clk
+# ----------------------------------------------------------------------------
+# No chain mixes the clocks, so every path between them is a functional
+# path into a data input that a register does not take while scan_en is
+# high. As in functional mode, each is bounded to one period of its
+# capturing clock and has no hold check; the clocks are unrelated.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -57,12 +57,6 @@ from   = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_block
 reason = "handshake flags of the register port, each through a two-flop synchronizer"
 
 [[crossing]]
-scheme = "static"
-from   = ["u_reg_port.hold_wdata"]
-to     = ["scan_out"]
-reason = "the register clock's scan chain ends on a holding register; scan_out is read only in shift mode"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.hold_we", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
 reason = "the holding registers are stable while the request flag is high; the core captures them only once the synchronized request is seen"
