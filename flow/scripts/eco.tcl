@@ -186,10 +186,31 @@ if {$eco_wanted} {
         lappend locked $inst
       }
     }
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
+    # A net that gains a diode is routed again whole: the router, joining
+    # the diode's pin to the net's routed wire, left one net open at the
+    # top (DRT-0206 on _11989_, make signoff run of commit 8a9a7ff)
+    set rerouted 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr rerouted
+        }
+      }
+    }
+    puts "Antenna round $round: wires taken off $rerouted nets with new diodes"
     detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
   }
   filler_placement $fill_cells
