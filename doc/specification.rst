@@ -966,6 +966,17 @@ holds about 1,560 cells at 55%, enough for the register side of the register
 port, its synchronizers and the patch store registers of the west pair. The core
 side of the register port sits east of the pair, beside row setup at the centre.
 
+As built, the band is 529.20 um high, since the measured top cells need it
+(README, section RTL freeze and outline). Each SRAM of a pair
+stands against a lane row, one channel width (39.84 um) in from the die
+edge, so that the pair spans the band and its pin channel is the band
+between them, 291.64 um high. With the pair centred and a 90 um channel,
+the cells placed in the 100 um of rows beyond each SRAM had their wires
+cross it, where only TopMetal1 runs upright, and global routing failed
+there (Run Record: Top Clock Tree and Routing, sections 6 and 7). The
+40 um column between each pair and the die edge carries the clock trunk
+up the west side into the band.
+
 The spur was planned for the miss arbiter (2,500 cells, 47,500 um^2) and the
 delay cells of the fill inputs (132 inputs at about 7.5 cells of 16 um^2,
 16,000 um^2). At 55% that is 115,500 um^2, which over the 1,045 um of the

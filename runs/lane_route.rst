@@ -226,3 +226,48 @@ The banks' write address still slews 1.261 ns at the slow corner (32
 pins) and one register tree buffer drives 10 loads. The lane has 37,103
 cells (712,513 um2); its flip-flops' clock arrives at 1.975 ns on average
 (1.572 to 2.305 ns) at the slow corner; power 49.48 mW, IR drop 0.264%.
+
+9 Fourth pass: clock gates split, bank drivers (trial at commit 80a2965)
+========================================================================
+
+A trial in a separate build folder at 8 threads, from synthesis to the
+views, with the flow files of commit 80a2965, then a full ``signoff run``
+on it (without ``--record``).
+
+- ``clock_gates.tcl``: a clock gate with more than 64 registers is copied
+  once for each group of registers, bisected by position. The filter's
+  gate (636 registers) went to 16 copies and the lookup gate (401) to 8.
+  The tree builder's latency balancing then inserted 23 delay buffers
+  (48 before), and none of the chain of nine at the register root.
+- ``bank_drivers.tcl``: 18 buffers on the 9 nets that reach bank pins in
+  both pin channels, one beside each channel. A first run named the pins
+  by a list of names, which the timer read as patterns with escaped
+  instance names (``g_bank\[0\]``) and matched nothing; the run wrapper
+  stopped it on the warning. The pins are now found one by one.
+- SRAM taps only on tree nets with fewer than 8 loads.
+
+=========================== =================== ===================
+Figure (slow corner)        Section 8 (131ef7a) This trial
+=========================== =================== ===================
+flip-flop insertion, mean   1.975 ns            1.546 ns
+flip-flop insertion, range  1.572 to 2.305 ns   1.370 to 1.790 ns
+flow setup after ECO        -0.007 ns (1)       -0.281 ns (8)
+flow hold after ECO (fast)  +0.094 ns           +0.093 ns
+route / ECO time            714 s / 961 s       1,115 s / 631 s
+sign-off slack              OPEN, -0.0066 ns    OPEN, -0.281 ns
+sign-off electrical         B_ADDR slew 1.261   2 pins at 2.778 ns
+                            ns, fanout 10       (limit 2.507)
+=========================== =================== ===================
+
+Sign-off passed equivalence (every register's clock proved equal with the
+copied gates), clocks (slew and port skew), routing, LVS and DRC. The bank
+write address and the tree's fanout no longer fail. The record check
+failed on setup slack against the recorded -0.0066 ns, as a run without
+``--record`` does after such a change.
+
+The 8 setup misses are filter paths from ``texel_weight[2][4]`` to
+``product[2][*]``: launch and capture now hang on different copies of the
+filter's gate, 0.146 ns apart against the path, and two weak buffers on
+the weight's fanout take 1.8 ns. The ECO's setup repair read +0.025 ns
+before its reroute and -0.281 ns after it, on nets that it did not
+resize; a second repair round after the reroute is not written.

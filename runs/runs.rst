@@ -33,6 +33,11 @@ lane_route 9ac5dce      gcu_lane     route        +0.065    0.000      +0.083   
 lane sign-off 9ac5dce   gcu_lane     sign-off     -0.306    -1.552     +0.078     0         0      713,328
 top_cts 9ac5dce         cancale_gcu  clock tree   -4.447    -594.411   +0.100     -         -      not recorded
 top_route 9ac5dce       cancale_gcu  global route -10.376   -1372.532  -0.523     469       -      not recorded
+lane trial 80a2965      gcu_lane     route        -0.281    -1.750     +0.093     0         0      709,815
+lane sign-off trial     gcu_lane     sign-off     -0.281    -1.75      +0.093     0         0      709,815
+top trial F 945c8d8     cancale_gcu  global route -1.666    -334.446   -0.081     0         -      not recorded
+top trial G 80a2965     cancale_gcu  global route -2.066    -393.525   -0.081     65        -      not recorded
+top trial H 80a2965     cancale_gcu  global route -1.737    -323.543   -0.140     67        -      835,101 (after tree)
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

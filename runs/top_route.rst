@@ -238,3 +238,55 @@ logic or pin positions that keep those wires off the SRAMs, or SRAMs
 that leave a vertical channel. Until then, detailed routing is stopped
 after 8 iterations (config.tcl), and the violations left stand at
 sign-off.
+
+7 Fourth pass: SRAMs against the lane rows (trials at global route)
+===================================================================
+
+Trials in a separate build folder at 8 threads, each taken through the
+clock tree stage and stopped after global routing (``ROUTE_GLOBAL_ONLY=1``).
+
+- F: commit 945c8d8 with each patch SRAM against a lane row, one channel
+  (39.84 um) in from the die edge, so that the pair spans the band and no
+  band rows lie beyond an SRAM (``macros.tcl``); lane views of 131ef7a.
+- G: F with the flow of commit 80a2965 (clock gates over 64 registers
+  split by position, clock nets over 8 loads split, tree buffers 400 um
+  apart, fill input hold repaired, the SDC changes of 8a9a7ff), the lane
+  views of the lane trial in runs/lane_route.rst section 9, and trunk
+  buffers 800 um apart.
+- H: G with trunk buffers 400 um apart again.
+
+=== ========== ========== ========== ========== ========= ==========================
+Run Tree setup Registers  GR setup   GR hold    Congested Worst at global route
+=== ========== ========== ========== ========== ========= ==========================
+6   -4.447     3.791 ns   -9.858     -0.597     1,617     over the SRAMs
+F   -1.299     3.709 ns   -1.666     -0.081     0         pix_ready to skid_data
+G   -1.276     3.014 ns   -2.066     -0.081     65        pix_ready to skid_valid
+H   -1.329     3.072 ns   -1.737     -0.140     67        pix_ready to skid_valid
+=== ========== ========== ========== ========== ========= ==========================
+
+Registers is the top's mean register clock arrival at the slow corner
+as the tree builder left it, before the delay buffers at the register
+root that balance it to the lanes' registers (row 6 is the make signoff
+run of 131ef7a). In F the SRAM wires were
+gone from the congestion report, and global routing ended without the
+congestion warning. The 65 to 67 congested gcells of G and H lie at the
+spur's north end (x 1,300 to 1,500 um, y 2,800 um and up), on fill input
+nets under their pins, each over by one track.
+
+In G the trunk reached the centre at 1.96 ns against 1.70 ns at 400 um:
+a stage of 800 um took 0.35 ns and the stage round the corner (about
+1,450 um) 0.66 ns at the estimate's clock wire. H returns to 400 um. The
+lanes' pins see the clock at 2.00 to 2.09 ns, the lanes' registers at
+3.55 to 3.64 ns, and the top's own registers came out of the tree at
+3.07 ns on average, so five delay buffers at the register root take them
+to 3.59 ns; the lanes' insertion now sets the block's.
+
+The worst path at global route is pix_ready into the merge's skid
+register: twelve hold delay cells ahead of it (about 8 ns at the slow
+corner) hold it at the fast corner, where a delay cell is about a third
+as long while the clock is about half as long. The tile request outputs
+miss setup after the tree by about 1.3 ns, their registers being clocked
+at about 4.3 ns.
+
+The floorplan check's SRAM rule was run on the placement of 131ef7a, with
+the SRAMs centred in the band, and failed on all four SRAMs.
