@@ -194,24 +194,68 @@ if {$eco_wanted} {
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
-    # A net that gains a diode is routed again whole: the router, joining
-    # the diode's pin to the net's routed wire, left one net open at the
-    # top (DRT-0206 on _11989_, make signoff run of commit 8a9a7ff)
+    # Nets of the cells beside each new diode are routed again whole: the
+    # router, keeping their routed wires, left one such net open at the
+    # top (DRT-0206 on _11989_ at place11730/A, make signoff run of commit
+    # 8a9a7ff). The repair itself takes the diodes' own nets off.
     set rerouted 0
+    set diodes 0
     foreach inst [$block getInsts] {
       if {[dict exists $before [$inst getName]]} {
         continue
       }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr rerouted
+      incr diodes
+      set box [$inst getBBox]
+      set gx [expr {[$box xMin] / $square}]
+      set gy [expr {[$box yMin] / $square}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+          if {![dict exists $grid $key]} {
+            continue
+          }
+          foreach near [concat [list $inst] [dict get $grid $key]] {
+            set near_box [$near getBBox]
+            if {[$near_box xMax] + $reach < [$box xMin] || [$near_box xMin] - $reach > [$box xMax] ||
+                [$near_box yMax] + $reach < [$box yMin] || [$near_box yMin] - $reach > [$box yMax]} {
+              continue
+            }
+            foreach iterm [$near getITerms] {
+              set net [$iterm getNet]
+              if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
+              }
+            }
+          }
         }
       }
     }
-    puts "Antenna round $round: wires taken off $rerouted nets with new diodes"
-    detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    puts "Antenna round $round: $diodes diodes, wires taken off $rerouted nets beside them"
+    # A net that the router still leaves open (DRT-0206) loses its wires,
+    # and the router runs once more; a second failure stops the stage
+    set route_log $stage_dir/antenna_route_$round.log
+    if {[catch {tee -file $route_log [list detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
+      set handle [open $route_log]
+      set open_nets [regexp -all -inline -- {checkConnectivity break, net (\S+)} [read $handle]]
+      close $handle
+      set names {}
+      foreach {match name} $open_nets {
+        lappend names $name
+      }
+      set names [lsort -unique $names]
+      if {[llength $names] == 0} {
+        error "antenna round $round: $message, and no open net named in $route_log"
+      }
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "Antenna round $round: $message on [join $names {, }]; their wires taken off, routing again"
+      detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+    }
   }
   filler_placement $fill_cells
   global_connect
