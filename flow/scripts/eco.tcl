@@ -35,6 +35,114 @@ proc read_extracted {} {
   write_spef $stage_dir/$top.spef
   read_corner_spef $stage_dir/$top.spef {slow fast}
 }
+# Detailed routing of the nets without wires. The router can leave a net
+# open (DRT-0206, "pin not visited"): in the make signoff runs of commits
+# 8a9a7ff, 4231a58 and da0c1a7 the top's first antenna round left the
+# 2-pin net _11989_ open. It names such nets only on standard output, which
+# this stage's log receives (the logger's own copy does not), so the log is
+# read from where it stood. Each open net loses its wires, as do the nets of
+# the cells within 3 um of its pins, and diodes of this round within 5 um of
+# those pins are taken out again (a diode there can leave a pin without
+# access); the router then runs again, at most three times.
+proc route_eco {label diodes} {
+  global stage_dir block dbu
+  set log [file join $stage_dir [file tail $stage_dir].log]
+  if {![file exists $log]} {
+    error "$label: stage log $log not found"
+  }
+  for {set attempt 0} {1} {incr attempt} {
+    set offset [file size $log]
+    if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$attempt == 3} {
+      error "$label: detailed routing failed $attempt times, last: $message"
+    }
+    flush stdout
+    after 1000
+    set handle [open $log]
+    seek $handle $offset
+    set text [read $handle]
+    close $handle
+    set names {}
+    foreach {match name} [regexp -all -inline -line -- {checkConnectivity break, net (\S+)} $text] {
+      lappend names $name
+    }
+    foreach {match name} [regexp -all -inline -line -- {^Error: (\S+) [0-9]+ pins? not visited} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      error "$label: $message, and no open net named in $log after byte $offset"
+    }
+    set reach [expr {3 * $dbu}]
+    set diode_reach [expr {5 * $dbu}]
+    set boxes {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "$label: open net $name is not in the database"
+      }
+      foreach iterm [$net getITerms] {
+        lappend boxes [[$iterm getInst] getBBox]
+      }
+    }
+    set cleared 0
+    set removed 0
+    set kept {}
+    foreach diode $diodes {
+      set box [$diode getBBox]
+      set near 0
+      foreach pin_box $boxes {
+        if {[$box xMax] + $diode_reach >= [$pin_box xMin] && [$box xMin] - $diode_reach <= [$pin_box xMax] &&
+            [$box yMax] + $diode_reach >= [$pin_box yMin] && [$box yMin] - $diode_reach <= [$pin_box yMax]} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        lappend kept $diode
+        continue
+      }
+      foreach iterm [$diode getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+          }
+          $iterm disconnect
+        }
+      }
+      odb::dbInst_destroy $diode
+      incr removed
+    }
+    set diodes $kept
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set near 0
+      foreach pin_box $boxes {
+        if {[$box xMax] + $reach >= [$pin_box xMin] && [$box xMin] - $reach <= [$pin_box xMax] &&
+            [$box yMax] + $reach >= [$pin_box yMin] && [$box yMin] - $reach <= [$pin_box yMax]} {
+          set near 1
+          break
+        }
+      }
+      if {!$near} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+    puts "$label: $message on [join $names {, }]; $removed diodes beside them taken out, wires taken off $cleared nets, routing again"
+  }
+}
+
 report_timing_summary timing_routed
 
 # One repair round when extraction shows a miss: fill out, incremental
@@ -170,7 +278,7 @@ if {$eco_wanted} {
     }
   }
   puts "ECO: [llength $changed] cells changed, [dict size $touched] with neighbours; wires taken off $cleared nets"
-  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+  route_eco "repair round" {}
 
   # Antenna repair on the routed wires, then the router again on the
   # touched nets, in the same session; every other cell is locked, so that
@@ -200,11 +308,13 @@ if {$eco_wanted} {
     # 8a9a7ff). The repair itself takes the diodes' own nets off.
     set rerouted 0
     set diodes 0
+    set new_diodes {}
     foreach inst [$block getInsts] {
       if {[dict exists $before [$inst getName]]} {
         continue
       }
       incr diodes
+      lappend new_diodes $inst
       set box [$inst getBBox]
       set gx [expr {[$box xMin] / $square}]
       set gy [expr {[$box yMin] / $square}]
@@ -232,30 +342,7 @@ if {$eco_wanted} {
       }
     }
     puts "Antenna round $round: $diodes diodes, wires taken off $rerouted nets beside them"
-    # A net that the router still leaves open (DRT-0206) loses its wires,
-    # and the router runs once more; a second failure stops the stage
-    set route_log $stage_dir/antenna_route_$round.log
-    if {[catch {tee -file $route_log [list detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1]} message]} {
-      set handle [open $route_log]
-      set open_nets [regexp -all -inline -- {checkConnectivity break, net (\S+)} [read $handle]]
-      close $handle
-      set names {}
-      foreach {match name} $open_nets {
-        lappend names $name
-      }
-      set names [lsort -unique $names]
-      if {[llength $names] == 0} {
-        error "antenna round $round: $message, and no open net named in $route_log"
-      }
-      foreach name $names {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "Antenna round $round: $message on [join $names {, }]; their wires taken off, routing again"
-      detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
-    }
+    route_eco "antenna round $round" $new_diodes
   }
   filler_placement $fill_cells
   global_connect
