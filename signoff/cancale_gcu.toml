@@ -68,19 +68,15 @@ reason = "the response is stable while the acknowledge flag is high; reg_rdata l
 
 # Resets: each is asserted asynchronously and released through its own
 # domain's two-flop synchronizer. In shift mode the synchronizers are
-# bypassed so that scan controls the resets.
+# bypassed, and the shift SDC holds rst_n and reg_rst_n at 1 by case
+# analysis (the tester keeps both resets released while it shifts), so no
+# reset crossing exists there and none is listed.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 to     = ["u_core_reset.stage1", "u_core_reset.stage2", "u_port_reset.stage1", "u_port_reset.stage2"]
 modes  = ["func"]
 reason = "reset synchronizers: asynchronous assertion, release after two flops of the domain's own clock"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "reg_rst_n"]
-modes  = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and the resets are held by the tester during shift"
 
 [[crossing]]
 scheme = "static"

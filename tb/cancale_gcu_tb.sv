@@ -1133,6 +1133,21 @@ module cancale_gcu_tb;
       seed = 1;
     $display("run: test %s, seed %0d, clk period %.3f ns", test, seed, period_ns);
 
+    // Power-up: in the gate-level runs the lanes stay RTL, and their protocol
+    // assertions would judge power-up values at the first clock edge. The
+    // top's lane reset register may hold a random 1 there: its reset pin can
+    // be low from time 0, with no edge for the simulator to act on, so the
+    // register clears only on that edge. The assertions start on the third
+    // edge, while rst_n is still low (sign-off's final-netlist runs from a
+    // random start, make signoff run of commit d5431ec).
+    $assertoff;
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        $asserton;
+      end
+    join_none
+
     reset_both();
 
     case (test)
