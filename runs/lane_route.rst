@@ -271,3 +271,30 @@ filter's gate, 0.146 ns apart against the path, and two weak buffers on
 the weight's fanout take 1.8 ns. The ECO's setup repair read +0.025 ns
 before its reroute and -0.281 ns after it, on nets that it did not
 resize; a second repair round after the reroute is not written.
+
+10 Fifth pass (make signoff at commit d5431ec)
+==============================================
+
+The lane of the make signoff run of commit d5431ec (runs/make_signoff.rst,
+section 1.1) repeated the trial of section 9 to the last figure: flow setup
+-0.279 ns on 8 endpoints after the ECO, hold +0.093 ns at the fast corner,
+709,815 um2 of cells; sign-off OPEN with 26 passed and the same two open
+items (setup -0.279 ns, 2 pins at 2.784 ns of slew). Flow 2,552 s, of which
+the route stage took 1,364 s and the ECO 872 s.
+
+The worst path (slow corner, the ECO's own extraction): the register
+``u_filter.texel_weight[2][4]`` is clocked at 1.944 ns through copy 9 of
+the filter's gate and drives ``fanout10842`` (sg13g2_buf_1, 8 loads,
+0.181 pF, 1.145 ns of slew, 1.032 ns) and then ``place6885``
+(sg13g2_buf_1, 0.752 ns); ``product[2][31]`` is clocked 1.800 ns into the
+next cycle through copy 5. The ECO's setup repair resized 123 cells and
+read +0.025 ns before its reroute; it worked on these paths with the
+parasitics of the routed database, and the reroute of 5,778 nets changed
+them.
+
+Trial: a second ECO round (the ECO stage run again with this ECO's
+database as its input, in a separate build folder) read -0.714 ns after
+its reroute (``texel_weight[3][4]`` to ``product[3][27]``), worse than one
+round. Repeating the round is therefore not the cure; upsizing the weight
+bits' fanout buffers before routing, or one filter gate copy for each
+weight row and its products, is not yet tried.

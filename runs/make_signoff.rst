@@ -2,7 +2,114 @@
 Run Record: make signoff
 ========================
 
-1 Third run, from a clean checkout, end to end
+1 Fourth and fifth runs
+=======================
+
+1.1 Fourth run, from a clean checkout, end to end (commit d5431ec)
+------------------------------------------------------------------
+
+``make signoff`` was started at 17:54 UTC on a clean clone of commit
+d5431ec with an empty build folder (8 threads, the lane's sign-off with
+-j 5 beside the top's flow) and ran to its end at 20:09 UTC, in 8,074 s
+(2 h 15 min). Both levels reached GDS, both sign-off runs and every
+project check ran. Three earlier attempts in the previous session, at
+commits 8a9a7ff, 4231a58 and da0c1a7, stopped in the top's ECO stage on
+DRT-0206 (runs/top_route.rst, section 8); they reached no sign-off.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            2,552 s  lane to GDS and views; route 1,364 s, ECO 872 s
+signoff_lane         1,362 s  SIGNOFF OPEN gcu_lane: 26 passed; open: slack,
+                              electrical
+flow_top             3,378 s  top to GDS; route 1,140 s, ECO 1,811 s
+signoff_top          1,779 s  SIGNOFF FAIL cancale_gcu: 20 passed; failed:
+                              gatesim, antenna, drc, lvs, clocks; open:
+                              crossings, routing, slack, electrical, levels
+flat_timing             62 s  FAIL: setup -0.858 ns (func, slow), hold
+                              +0.058 ns; clk insertion 3.681 ns, skew
+                              0.897 ns; 2 lane budget checks missed
+                              (scan_out max -0.450 ns)
+scan_shift             231 s  PASS: 20 chains, 29,409 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.88%, VSS 0.45% (limit 3%)
+four_state               1 s  PASS
+fill_latency            23 s  PASS (5 cycles)
+floorplan_lane          20 s  PASS
+floorplan_top           28 s  FAIL: 1 top supply shape below TopMetal2 over
+                              the lanes
+==================== ======== ==================================================
+
+Lane (runs/lane_route.rst, section 10): setup -0.279 ns on 8 endpoints at
+the slow corner (filter weight bit to its products), hold +0.093 ns, 2
+pins at 2.784 ns of slew (limit 2.507 ns); DRC, LVS, antenna, routing,
+equivalence, clocks and gate-level simulation pass; power 49.77 mW,
+709,815 um2 of cells.
+
+Top (runs/top_route.rst, section 8): detailed routing converged to no
+violation in five iterations, and the ECO repaired setup from -1.805 to
+-0.857 ns and hold from -0.171 to +0.057 ns; antenna, DRC, LVS and clocks
+passed, and failed only because their pending rows named misses that are
+gone. The failures that remained: the gate-level runs from the second
+random start (a lane assertion at the first clock edge, before reset had
+reached the lanes), one short of a VDD rail over u_lane0 (rows left
+inside the lane), the shift-mode reset crossing entry, setup -0.857 ns,
+port outputs -0.512 ns and 20 capacitance pins. Power 268.86 mW, 47,448
+cells, 847,392 um2.
+
+The previous run (section 2) had the top at setup -14.499 ns, 2,075
+router violations, 10 LVS shorts, 199 DRC violations and 33 antenna nets.
+
+1.2 Fifth run, from a clean checkout of commit 8ae079f
+------------------------------------------------------
+
+Commit 8ae079f adds three changes to d5431ec, made for the fourth run's
+failures: the top's rows trimmed against every block's halo, the bench's
+assertions started at the third clock edge, and the shift-mode reset
+crossing entry removed; the pending rows were brought up to that run.
+``make signoff`` was started at 20:20 UTC on a clean clone of commit
+8ae079f, whose build folder held the lane's stages and the top's
+synthesis from the fourth run. Every stage checks the hashes of its
+inputs' content: no lane stage and not the top's synthesis had a changed
+input, so they were not run again, and the top was built again from its
+floorplan. The lane's sign-off run was repeated in full. The run ended at
+21:39 UTC, after 4,682 s (1 h 18 min).
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane                1 s  every lane stage up to date
+signoff_lane         1,220 s  SIGNOFF OPEN gcu_lane: 26 passed; open: slack,
+                              electrical
+flow_top             2,629 s  top from the floorplan to GDS; route 1,033 s,
+                              ECO 1,185 s
+signoff_top          1,706 s  SIGNOFF OPEN cancale_gcu: 27 passed; open:
+                              slack, electrical, levels
+flat_timing             55 s  FAIL: setup -0.359 ns (func, slow), hold
+                              +0.048 ns; clk insertion 3.628 ns, skew
+                              0.892 ns; 2 lane budget checks missed
+                              (scan_out max -0.886 ns, scan_in min
+                              -0.048 ns)
+scan_shift             215 s  PASS: 20 chains, 29,409 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.41%, VSS 0.49% (limit 3%)
+four_state               1 s  PASS
+fill_latency            22 s  PASS (5 cycles)
+floorplan_lane          21 s  PASS
+floorplan_top           32 s  PASS
+==================== ======== ==================================================
+
+Lane: as in section 1.1 (the same databases), sign-off OPEN on setup
+-0.279 ns and 2 slew pins; gate-level simulation, mutants and coverage
+passed with the changed bench.
+
+Top (runs/top_route.rst, section 8.1): routing, LVS, DRC, antenna,
+crossings, clocks, gate-level simulation (24 of 24) and equivalence
+pass. Open: setup -0.300 ns on 33 endpoints (patch SRAM 3's read data),
+port outputs -0.359 ns (tile requests), 4 SRAM input pins over the slew
+limit and 16 pins over the capacitance limit at the slow corner, and the
+levels check, which reads the lane's OPEN. Hold +0.047 ns. Power 269.07
+mW, 47,436 cells, 846,761 um2 (61.4% of the rows).
+
+2 Third run, from a clean checkout, end to end
 ==============================================
 
 ``make signoff`` was started at 08:38 UTC on a clean clone of commit
@@ -56,7 +163,7 @@ Every failing item stands in ``signoff/pending`` with its figure, apart
 from crossings and clocks, which sign-off judges as failures of their own
 this time; their rows are added after the run.
 
-2 Second run, from a clean checkout
+3 Second run, from a clean checkout
 ===================================
 
 ``make signoff`` was started at 03:03 UTC on a clean clone of commit
@@ -104,12 +211,12 @@ bench items pass, where test=run_writes had failed, and sign-off asked for
 the pending row to be removed; it is.
 
 
-3 First run
+4 First run
 ===========
 
 This is the record of the run of the previous pass, kept for comparison.
 
-3.1 Run
+4.1 Run
 -------
 
 ``make signoff`` was run at commit 9b0ad4d in the working build folder, so
@@ -122,7 +229,7 @@ detailed route and no ECO round, and its sign-off run and the project's
 checks were started by hand with the commands that ``scripts/signoff.sh``
 runs. Every figure below names the command that gave it.
 
-3.2 Lane sign-off
+4.2 Lane sign-off
 -----------------
 
 ``signoff run signoff/gcu_lane.toml --record -j 5`` took 19 min 22 s and
@@ -155,7 +262,7 @@ Mutants                         93.3%, control 80.0%
 The two failures stand in ``signoff/pending`` with their figures. The run
 wrote the lane's row of ``runs/signoff.csv``.
 
-3.3 Top sign-off
+4.3 Top sign-off
 ----------------
 
 The top was taken to GDS at commit 7a25679 (``make final LEVEL=cancale_gcu
@@ -189,7 +296,7 @@ its figures, come from three causes:
   under [[allow]], the 104 crossings without an entry, and the lanes'
   protocol assertions in test mode (gate-level simulation).
 
-3.4 Project checks
+4.4 Project checks
 ------------------
 
 The checks that ``scripts/signoff.sh`` runs after the two sign-off runs

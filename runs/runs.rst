@@ -38,6 +38,16 @@ lane sign-off trial     gcu_lane     sign-off     -0.281    -1.75      +0.093   
 top trial F 945c8d8     cancale_gcu  global route -1.666    -334.446   -0.081     0         -      not recorded
 top trial G 80a2965     cancale_gcu  global route -2.066    -393.525   -0.081     65        -      not recorded
 top trial H 80a2965     cancale_gcu  global route -1.737    -323.543   -0.140     67        -      835,101 (after tree)
+lane_route d5431ec      gcu_lane     route        -0.279    -1.736     +0.093     0         0      709,815
+lane sign-off d5431ec   gcu_lane     sign-off     -0.279    -1.736     +0.093     0         0      709,815
+lane ECO trial 2 rounds gcu_lane     route        -0.714    -2.686     +0.097     0         -      not recorded
+top_route d5431ec       cancale_gcu  global route -1.737    -323.543   -0.140     67        -      not recorded
+top_route d5431ec       cancale_gcu  route        -0.857    -18.086    +0.057     67        0      847,392
+top sign-off d5431ec    cancale_gcu  sign-off     -0.857    -18.08     +0.057     67        0      847,392
+top_place 8ae079f       cancale_gcu  place        -0.327    -2.515     -0.382     not run   -      not recorded
+top_route 8ae079f       cancale_gcu  global route -1.811    -365.680   -0.122     60        -      not recorded
+top_route 8ae079f       cancale_gcu  route        -0.359    -9.596     +0.047     60        0      846,761
+top sign-off 8ae079f    cancale_gcu  sign-off     -0.359    -9.59      +0.047     60        0      846,761
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

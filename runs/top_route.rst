@@ -152,7 +152,7 @@ except the 152 fill input and tile request registers.
 Run Spur during global placement                 Hold cells Congested GR setup WNS GR hold
 === ============================================ ========== ========= ============ ==========
 0   open (commit 7a25679's run)                  658        3,993     -8.683       -0.797
-A   exclusive fence with the registers alone     stopped at global placement (GPL-0305)
+A   exclusive fence with the registers alone     \-         \-        \-           \-
 B   blockage, registers in rows; fill hold on    2,142      19,865    -9.478       -1.295
 C   as B, fill hold left to sign-off             711        2,660     -6.397       -0.727
 D   as C, registers column by column             753        3,857     -6.226       -0.649
@@ -160,7 +160,8 @@ E   as C, input registers at the spur's mouth    736        498       -7.618    
 === ============================================ ========== ========= ============ ==========
 
 - A: the placer's separate pass for the fence (152 registers at a density
-  of 0.06) never spread them and diverged.
+  of 0.06) never spread them and diverged; the run stopped at global
+  placement (GPL-0305).
 - B: with the fill inputs' hold repaired in the spur, 2,142 delay cells
   strung out over up to 381 um of legalization, and the fill data wires
   then ran up and down the spur and over the lanes (12,422 of the gcells
@@ -290,3 +291,107 @@ at about 4.3 ns.
 
 The floorplan check's SRAM rule was run on the placement of 131ef7a, with
 the SRAMs centred in the band, and failed on all four SRAMs.
+
+8 Fifth pass: make signoff at commit d5431ec
+============================================
+
+The top of the make signoff run of commit d5431ec (runs/make_signoff.rst,
+section 1.1), with trial H's floorplan and flow and the lane of
+runs/lane_route.rst, section 10. Flow 3,378 s; route stage 1,140 s.
+
+- Global routing: setup -1.737 ns, hold -0.140 ns (as in trial H), and
+  the router's congestion warning.
+- Detailed routing: 19,144 violations after the first iteration, 5,213
+  after the second, none after the fifth.
+- ECO, on the routed database's extraction: setup -1.805 ns, hold
+  -0.171 ns, 61 antenna nets, 67 slew and 62 capacitance misses. The
+  repair changed 278 cells; wires came off 5,057 nets. Three antenna
+  rounds followed, with 16, 3 and 1 diodes. In the second the router
+  stopped again with DRT-0206 on ``_11989_`` (pin ``place11730/A`` not
+  reached), as in the three attempts of the previous session; the stage
+  now found the net named in its log, took the wires off it and the 28
+  nets of the cells beside its pins, and the router's second run was
+  clean. ECO 1,811 s.
+- After the ECO: setup -0.857 ns, hold +0.057 ns, no antenna violation;
+  47,448 cells, 847,392 um2, 61.0% of the rows.
+
+Sign-off of this database (SIGNOFF FAIL, 20 passed):
+
+=================== ========================================================
+Check               Result
+=================== ========================================================
+antenna, drc, lvs,  passed; they failed only because their pending rows
+clocks              named misses that are gone
+crossings           open: the shift-mode entry for rst_n and reg_rst_n
+                    matched nothing, since the shift SDC holds both resets
+                    by case analysis
+routing             open: 1 short, VDD to u_lane0's Metal1 obstruction at
+                    (978.312, 1,720.010) um
+gatesim             failed on the final netlist from the second random
+                    start, in every test: a lane assertion at the first
+                    clock edge (4 ns)
+slack               setup -0.857 ns (46 endpoints), port outputs -0.512 ns
+electrical          20 capacitance pins over at the slow corner
+=================== ========================================================
+
+Causes:
+
+- The short: ``cut_rows`` cut the rows beside each north patch SRAM but
+  not the lane above it, so rows 453 to 456 ran from x = 641.76 to
+  1,430.88 um at y = 1,712.34 to 1,727.46 um, 7.56 um into u_lane0. No
+  cell was placed in them, but the grid drew a VDD rail along their edge
+  at y = 1,719.9 um, half of it over the lane. The project's floorplan
+  check failed on the same rail (1 top supply shape below TopMetal2 over
+  the lanes). ``fences.tcl`` now cuts every row again against each
+  block's box grown by the halo, and stops if a row still overlaps a
+  block.
+- The gate-level failure: the top's lane reset register has its reset
+  pin low from time 0, when the bench drives rst_n low 1 ns in, if its
+  synchronizer started at 0; the simulator sees no falling edge then,
+  and the register keeps its random start of 1 until the first clock
+  edge. The lanes, which stay RTL in the top's gate-level runs, saw
+  rst_n high with random state at that edge. The bench now turns
+  assertions on at the third edge, while rst_n is still low; a
+  gate-level run of this database with that bench passed 24 of 24.
+- Setup: the worst paths run from ``u_row_setup.seed_step[1]`` to the
+  enables of the eight copies of a row setup clock gate. The gates'
+  clock arrives at 2.51 ns against 3.13 ns at the launching register,
+  and the gate's setup time is 0.52 ns, so the enable net (1.27 ns of
+  slew at the pin) has 0.6 ns less than a register path. The tile
+  request outputs miss by up to 0.512 ns.
+- Capacitance: a hold buffer (``hold15151``, 335.7 fF of 300 fF) and the
+  outputs of patch SRAM 3 (up to 88.6 fF of the SRAM's 64 fF).
+
+8.1 The fifth run (commit 8ae079f)
+----------------------------------
+
+The top built again from the floorplan with the rows trimmed (4 row
+pieces, 10,284 um2 of rows fewer; every pin and block in place as
+before), in the make signoff run of runs/make_signoff.rst, section 1.2.
+
+=========================== ==================== ====================
+Figure (slow corner)        Section 8 (d5431ec)  8ae079f
+=========================== ==================== ====================
+placement setup / hold      -0.222 / -0.386 ns   -0.327 / -0.382 ns
+global route setup / hold   -1.737 / -0.140 ns   -1.811 / -0.122 ns
+congested gcells            67                   60
+detailed route iterations   5, 1,140 s           5, 1,033 s
+ECO input setup / hold      -1.805 / -0.171 ns   -1.771 / -0.235 ns
+ECO cells changed           278                  385
+antenna rounds (diodes)     16, 3, 1             19, 3
+DRT-0206 retries            1                    0
+after ECO setup / hold      -0.857 / +0.057 ns   -0.359 / +0.047 ns
+sign-off setup              -0.857 ns            -0.300 ns
+sign-off port outputs       -0.512 ns            -0.359 ns
+cells / area                47,448 / 847,392 um2 47,436 / 846,761 um2
+=========================== ==================== ====================
+
+The worst paths moved with the placement: the row setup clock gates'
+enables now pass, and the worst are the tile request outputs
+(``tile_req_id``, ``tile_req_tile``, ``tile_req_valid``, -0.359 ns at the
+port) and the read data of patch SRAM 3 into ``setup_data``
+(-0.300 ns). Sign-off: routing (no short), LVS, DRC, antenna, crossings,
+clocks and the gate-level runs pass. The electrical misses are at the
+patch SRAMs' pins: the capacitance on SRAM read data outputs (up to
+93.9 fF against the SRAM's own 64 fF) and the slew at four data inputs
+of SRAM 0 (up to 0.970 ns against 0.595 ns).
