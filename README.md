@@ -10,17 +10,19 @@ placed four times.
 
 <img src="runs/gcu_lane_route.png" width="320" alt="gcu_lane routed">
 
-The design is **not signed off**. `make signoff` now runs end to end from
-a clean checkout: at commit 131ef7a it took 2 h 9 min (runs/make_signoff.rst,
-section 1). The lane's verdict is OPEN: it passes 26 checks, DRC, LVS,
-antenna, routing, equivalence and gate-level simulation among them, and
-its two failures, setup -0.0066 ns on one endpoint at the slow corner and
-the slew at the banks' shared write address, are listed in
-`signoff/pending`. The top's verdict is FAIL: its detailed routing is
-stopped after 8 iterations with 2,075 violations over the patch SRAMs,
-its port and pix_ready paths miss setup by up to 14.5 ns, and the
-crossings and clocks checks failed; every item now has a pending row.
-Of the project's checks, flat timing, clock insertion and skew, and the
+The design is **not signed off**. `make signoff` runs end to end: from a
+clean checkout of commit d5431ec with an empty build folder it took 2 h 15
+min, and from a clean checkout of commit 8ae079f, whose build folder held
+that run's lane stages (unchanged by content, so not run again), 1 h 18 min
+(runs/make_signoff.rst, section 1). Both verdicts of the second run are
+OPEN, with every open item in `signoff/pending`. The lane passes 26
+checks; it misses setup by 0.279 ns on 8 filter endpoints at the slow
+corner and has 2 pins over the slew limit. The top passes 27 checks, DRC,
+LVS, antenna, routing, crossings, clocks, equivalence and gate-level
+simulation among them; it misses setup by 0.300 ns on the read data of a
+patch SRAM and by 0.359 ns at the tile request outputs, has slew and
+capacitance misses at the patch SRAMs' pins, and its levels check reads
+the lane's OPEN. Of the project's checks, flat timing, clock skew and the
 lane budgets fail; the scan shift, IR sum, four-state, fill latency and
 floorplan checks pass.
 
@@ -28,30 +30,30 @@ floorplan checks pass.
 
 The table below gives each target of the requirements against the latest
 measured figure and the run that gave it. Figures marked sign-off and the
-project's checks come from the `make signoff` run of commit 131ef7a
-(runs/make_signoff.rst, section 1).
+project's checks come from the `make signoff` run of commit 8ae079f
+(runs/make_signoff.rst, section 1.2).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (fill bus 96% busy) | bench `test=workload`, runs/throughput.rst |
 | Pixel rate, edge stripe (reported) | reported | 2.03 | bench `test=edge` |
-| Core clock, slow corner, lane | 7.14 ns | setup -0.0066 ns (1 endpoint, tile cache), hold +0.248 ns | sign-off |
-| Core clock, fast corner, lane | hold met | hold +0.094 ns, setup +1.87 ns | sign-off |
-| Core clock, top | 7.14 ns | setup -14.50 ns (pix_ready), port outputs -2.72 ns, hold -3.15 ns (fill inputs, unrepaired) at the slow corner; 2,075 routing violations left | sign-off |
-| Flat timing with extracted parasitics | every target | setup -14.499 ns (func, slow), hold -3.502 ns (shift, slow) | `scripts/flat_timing.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 4.575 ns / 0.898 ns (clk, slow); reg_clk 1.017 ns / 0.504 ns | `scripts/flat_timing.sh` |
-| Lane budgets on all four placements | every port | 2 port checks missed, worst -1.069 ns (`scan_out` maximum) | `scripts/flat_timing.sh` |
+| Core clock, slow corner, lane | 7.14 ns | setup -0.279 ns (8 endpoints, filter) | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.093 ns (worst over the corners), setup met | sign-off |
+| Core clock, top | 7.14 ns | setup -0.300 ns (patch SRAM read data), port outputs -0.359 ns (tile requests) at the slow corner; hold +0.047 ns | sign-off |
+| Flat timing with extracted parasitics | every target | setup -0.359 ns (func, slow, tile_req_id[0]), hold +0.048 ns (func, fast); shift met | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.628 ns / 0.892 ns (clk, slow); reg_clk 0.593 ns / 0.012 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | 2 port checks missed: `scan_out` maximum (worst -0.886 ns) and `scan_in` minimum (-0.048 ns) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane (66.7% routed), 55% band and spur at floorplan (60.7% after placement) | runs/lane_route.rst, runs/top_route.rst |
+| Starting utilization | 53% lane, 55% top regions | 53% lane (66.7% routed), 55% band and spur at floorplan (58.5% of the trimmed rows after placement) | runs/lane_route.rst, runs/top_route.rst |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.44%, VSS 0.50% (lane 0.16% + top 0.28% on VDD) | `scripts/ir_sum.py` |
-| Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (184 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.41%, VSS 0.49% (lane 0.18% + top 0.23% on VDD) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,409 flops, all delivered (215 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | Coverage, CI | 90% lines and branches | lane 100% lines, 98.3% branches; top 99.6%, 98.9% | sign-off, CI |
 | Lane cells (estimate 19,000, planned 38,000) | at most 1.5 x planned | 30,027 after synthesis (27,829 logic cells) | sign-off size check passes |
 | Top cells (estimate 13,000, planned 26,000) | at most 1.5 x planned | 39,523 after synthesis (36,176 without buffers); size check passes | sign-off |
-| Power, workload | reported | 267.5 mW in all; the lane 49.5 mW (14.3 mW in its banks) | sign-off |
+| Power, workload | reported | 269.1 mW in all; the lane 49.8 mW | sign-off |
 
 ## RTL freeze and outline
 
@@ -139,39 +141,30 @@ after the sign-off runs, and each has been seen to fail on a bad input
 Misses that the sign-off command judges stand in `signoff/pending`, with
 their figures. The others are listed here.
 
-- The top's routing is limited by the wires that cross the band's ends
-  vertically over the patch SRAMs, between the lanes' pins and the band's
-  logic, where only TopMetal1 is free (runs/top_route.rst, section 6).
-  With Metal4 blocked over the SRAMs and TopMetal1 tracks at a legal
-  pitch, global routing shows 1,617 congested gcells, 1,323 of them over
-  the SRAMs, and detailed routing is stopped after 8 iterations with the
-  violations left for sign-off. It needs a floorplan change: logic or
-  lane pin positions that keep those wires off the SRAMs, or a vertical
-  channel beside them.
-- Clock insertion is about 3.9 ns at the slow corner against the planned
-  2.7 ns: the trunk takes about 1.96 ns to the lane pins (buffers of
-  0.18 ns a 400 um stage at the estimate's clock wire), the lane's
-  flip-flops add 1.93 ns on average, of which about 1.0 ns is a chain of
-  nine delay buffers at the lane's register root that the tree builder
-  adds to balance the register tree against the gated branches, and the
-  top's register tree is 12 to 13 buffers deep. Every input whose minimum
-  delay is 0 ns at its pin then needs hold delay of about the insertion at
-  the fast corner, which is two to three times as long at the slow corner:
-  pix_ready, which enables the merge's 120 output registers, takes up to
-  nine delay cells. The fill inputs' hold is left to sign-off for the
-  same reason. The tile request and pixel outputs miss setup too.
-- The lane's own flip-flops spread over 1.52 to 2.24 ns, which alone
-  exceeds the 0.6 ns skew target.
-- The lane's banks share one write address: a single buffer, placed about
-  630 um from its flip-flop, drives it to all four banks across both pin
-  channels (1.26 ns of slew at the slow corner, against the SRAM pin's
-  own limit of 0.595 ns in its Liberty). The flow's slew repair in the ECO
-  round leaves the net as it is; why was not found. One driver for each
-  pin channel, placed beside it, would mend it.
-- The top's gate-level simulation failed on the lanes' assertions in test
-  mode; the RTL change of 28dbf27 addresses it, and a gate-level run of the
-  earlier top netlist with the changed lane RTL is recorded in
-  runs/make_signoff.rst.
+- The top misses setup on the read data of patch SRAM 3 (-0.300 ns) and at
+  the tile request outputs (-0.359 ns against their port budget), and the
+  patch SRAMs' read outputs carry up to 93.9 fF against their 64 fF
+  limit. In the run before (commit d5431ec) the worst paths ended instead
+  at the enables of a row setup clock gate's copies, whose clock arrives
+  about 0.6 ns before the registers' (-0.857 ns): which of these binds
+  moves with the placement (runs/top_route.rst, section 8).
+- Clock skew over both levels is 0.9 ns against 0.6 ns. The lanes'
+  flip-flops spread over 1.37 to 1.79 ns of their own insertion, and the
+  top's tree adds the rest.
+- The lane's filter misses setup by 0.279 ns where a weight bit reaches
+  its products through two sg13g2_buf_1 and launch and capture hang on
+  different copies of the filter's clock gate. The ECO's repair reads the
+  path as met before its reroute; a second ECO round made it worse
+  (runs/lane_route.rst, section 10).
+- The ECO's repair works on the routed parasitics of the nets it does not
+  touch; for the nets it changes it has no estimate (its EST-0027
+  warning), and after the reroute the lane's slack moved from +0.025 to
+  -0.279 ns.
+- When the router leaves a net open in an ECO round (DRT-0206), the stage
+  reads the net's name from its own log, takes the wires off it and its
+  neighbours and routes again, at most three times. The open net of the
+  top's second antenna round (``_11989_``) routed on the first retry; why
+  the router left it open was not found.
 - The four-state simulation covers the idle block and one register read, not
   a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
