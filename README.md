@@ -90,7 +90,7 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit ab5fa8f took 10 min 48 s. Other targets:
+commit ab5ce37 with an empty HOME took 9 min 33 s. Other targets:
 
 | Command | Does |
 |---|---|
