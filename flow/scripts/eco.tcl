@@ -17,10 +17,22 @@ write_def $stage_dir/$top.def
 
 # Extracted parasitics with the kit's rules, from a session of its own
 # (extract.tcl), so that this database keeps the router's patch wires
-set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 exec [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
   $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
 read_corner_spef $stage_dir/routed.spef {slow fast}
+
+# Nets that extraction found starting at no pin (extract.tcl)
+proc read_open_nets {path} {
+  if {![file exists $path]} {
+    error "ECO: extraction wrote no list of open nets ($path)"
+  }
+  set handle [open $path]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lsearch -all -inline -not -exact $names ""]
+}
+set open_nets [read_open_nets $stage_dir/routed_open.txt]
+puts "ECO: [llength $open_nets] nets of the routed database start at no pin"
 
 # A net's pins, as instance/pin and port names
 proc net_pins {net} {
@@ -28,13 +40,6 @@ proc net_pins {net} {
   return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
 }
 
-# After the repair round, parasitics are extracted here, once the
-# database is written, and read back for the final reports
-proc read_extracted {} {
-  global stage_dir top
-  write_spef $stage_dir/$top.spef
-  read_corner_spef $stage_dir/$top.spef {slow fast}
-}
 # Detailed routing of the nets without wires. The router can leave a net
 # open (DRT-0206, "pin not visited"): in the make signoff runs of commits
 # 8a9a7ff, 4231a58 and da0c1a7 the top's first antenna round left the
@@ -118,29 +123,53 @@ proc route_eco {label diodes} {
       incr removed
     }
     set diodes $kept
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      set near 0
-      foreach pin_box $boxes {
-        if {[$box xMax] + $reach >= [$pin_box xMin] && [$box xMin] - $reach <= [$pin_box xMax] &&
-            [$box yMax] + $reach >= [$pin_box yMin] && [$box yMin] - $reach <= [$pin_box yMax]} {
-          set near 1
-          break
-        }
-      }
-      if {!$near} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-    }
+    incr cleared [clear_beside $names]
     puts "$label: $message on [join $names {, }]; $removed diodes beside them taken out, wires taken off $cleared nets, routing again"
   }
+}
+
+# Wires off the named nets and off every net of the cells within 3 um of
+# their pins, whose pin access may change; returns how many nets lost them
+proc clear_beside {names} {
+  global block dbu
+  set reach [expr {3 * $dbu}]
+  set boxes {}
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "clear_beside: net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach pin_box $boxes {
+      if {[$box xMax] + $reach >= [$pin_box xMin] && [$box xMin] - $reach <= [$pin_box xMax] &&
+          [$box yMax] + $reach >= [$pin_box yMin] && [$box yMin] - $reach <= [$pin_box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
 }
 
 report_timing_summary timing_routed
@@ -279,7 +308,8 @@ if {$eco_wanted} {
     # join the driver's net) and swapped pins on cells that stayed as they
     # were (an open on the lane in a run that missed them)
     set take [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]] ||
-                    [dict get $pins_before [$net getName]] ne [net_pins $net]}]
+                    [dict get $pins_before [$net getName]] ne [net_pins $net] ||
+                    [lsearch -exact $open_nets [$net getName]] >= 0}]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[dict exists $touched [$inst getName]] || [[$inst getMaster] isBlock]} {
@@ -361,16 +391,42 @@ if {$eco_wanted} {
   }
   filler_placement $fill_cells
   global_connect
-  write_db $stage_dir/$top.odb.tmp
-  write_def $stage_dir/$top.def
-  define_process_corner -ext_model_index 0 $rcx_rules
-  extract_parasitics -ext_model_file $rcx_rules
-  read_extracted
+  set open_nets {}
 } else {
   puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
     [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
   file copy -force $build_dir/route/drc.rpt $stage_dir/drc.rpt
   file copy -force $stage_dir/routed.spef $stage_dir/$top.spef
+}
+
+# Open nets. Each saved database is extracted in a session of its own
+# (extract.tcl), and a net whose wires start at no pin is rerouted with the
+# nets beside its pins, at most three times. The release run of 4a812a9
+# left two lane nets open after the ECO round's reroute (their Metal1 at a
+# flip-flop's Q did not reach a resized nor2's pins) with no router error;
+# sign-off's routing, LVS and parasitics checks each found them.
+set extract_needed $eco_wanted
+for {set round 1} {1} {incr round} {
+  if {$extract_needed} {
+    write_db $stage_dir/$top.odb.tmp
+    write_def $stage_dir/$top.def
+    exec env EXTRACT_DB=$stage_dir/$top.odb.tmp EXTRACT_SPEF=$stage_dir/$top.spef \
+      EXTRACT_OPEN=$stage_dir/open_nets.txt \
+      [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
+      $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
+    set open_nets [read_open_nets $stage_dir/open_nets.txt]
+    read_corner_spef $stage_dir/$top.spef {slow fast}
+  }
+  if {[llength $open_nets] == 0} {
+    break
+  }
+  if {$round > 3} {
+    error "ECO: nets still start at no pin after three reroutes: [join $open_nets {, }]"
+  }
+  set cleared [clear_beside $open_nets]
+  puts "ECO: open nets round $round: [join $open_nets {, }]; wires taken off $cleared nets, routing again"
+  route_eco "open nets round $round" {}
+  set extract_needed 1
 }
 check_antennas -report_file $stage_dir/antenna.rpt
 

@@ -9,8 +9,31 @@
 # whole.
 source [file join $::env(FLOW_DIR) scripts load.tcl]
 
-load_stage route
+# The database and the SPEF may be named by EXTRACT_DB and EXTRACT_SPEF
+# (the ECO stage's own database before it is saved). Nets whose wires do
+# not start at a pin (RCX-0114) are written, one a line, to EXTRACT_OPEN:
+# on the lane, both nets that the ECO round's reroute left open without a
+# router error drew this warning and no other (release run of 4a812a9).
+if {[info exists ::env(EXTRACT_DB)]} {
+  read_db $::env(EXTRACT_DB)
+} else {
+  load_stage route
+}
+set spef [expr {[info exists ::env(EXTRACT_SPEF)] ? $::env(EXTRACT_SPEF) : "$stage_dir/routed.spef"}]
+set open_file [expr {[info exists ::env(EXTRACT_OPEN)] ? $::env(EXTRACT_OPEN) : "$stage_dir/routed_open.txt"}]
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 $rcx_rules
+utl::teeStringBegin
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $stage_dir/routed.spef
+set messages [utl::teeStringEnd]
+set open_nets {}
+foreach {match name} [regexp -all -inline -line -- {RCX-0114\] Net [0-9]+ (\S+) does not start from} $messages] {
+  lappend open_nets $name
+}
+set handle [open $open_file w]
+foreach name [lsort -unique $open_nets] {
+  puts $handle $name
+}
+close $handle
+puts "extract: [llength [lsort -unique $open_nets]] nets whose wires start at no pin, listed in $open_file"
+write_spef $spef
