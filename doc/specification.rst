@@ -815,6 +815,13 @@ registers both conditions hold together only while that mean is at most
 both, and the branches are built to the port limits, so the skew window is
 missed (Cancale-GCU Design Review, R24).
 
+The sign-off configuration lists the 20 tile request registers as a timing
+offset, registers clocked apart for pin timing, so sign-off's port register
+check does not hold them within 0.5 ns of the mean arrival. With that entry
+the check passed on the release run's top database, where it had failed at
+0.688 ns. The skew window of the requirements is still measured over them by
+the flat timing check.
+
 Input minimum delays are 0 ns at the pin, so every fill input needs about
 1.8 ns of delay at the fast corner, the insertion of the fill input register
 there plus the hold uncertainty. This is seven or eight delay cells, added by

@@ -24,6 +24,14 @@ lef  = "$lane_views/gcu_lane.lef"
 lib  = { slow = "$lane_views/gcu_lane_slow.lib", typical = "$lane_views/gcu_lane_typ.lib", fast = "$lane_views/gcu_lane_fast.lib" }
 gds  = "build/gcu_lane/final/gcu_lane.gds"
 
+# The tile request output registers hang on a clock branch of their own,
+# clocked early so that their outputs meet the 3.2 ns output delay
+# (Cancale-GCU Specification, section 7.3: the insertion those ports can
+# stand is 2.95 ns, against a mean register arrival of about 3.2 ns)
+[[timing.offset]]
+name   = ["u_miss_arbiter.tile_req_valid*", "u_miss_arbiter.tile_req_id*", "u_miss_arbiter.tile_req_tile*"]
+reason = "tile request output registers on the early port branch, clocked at 2.85 ns at the slow corner for the output budget"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/cancale_gcu.func.sdc"]
