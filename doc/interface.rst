@@ -108,7 +108,8 @@ access can wait further for row setup (section 9). An access whose ``reg_ack``
 the host has seen high is complete. The host should withdraw a request (lower
 ``reg_req`` before ``reg_ack`` rises) only around a reset. A withdrawn write may
 or may not be performed, and the next request is served once the block has
-closed the withdrawn one.
+closed the withdrawn one. A withdrawn access ends without ``reg_ack``, so the
+first ``reg_ack`` after a withdrawal belongs to the next request.
 
 2.2 Register map
 ----------------

@@ -905,8 +905,61 @@ module cancale_gcu_tb;
     expect_quiet(2000);
     u_host.reg_write(ADDR_STATUS, 32'h0000_0002);
 
+    // Accesses raised just after a withdrawn one
+    run_withdrawn();
+
     // Clean stripe afterwards
     run_case("short_a");
+  endtask
+
+  // A request lowered before reg_ack, then an access to another register 1
+  // to 3 reg_clk cycles later. Every BORDER value has bit 13 set and no FRAME
+  // or STRIPE_Y value has, so data of the withdrawn access cannot pass for
+  // the next one's. Whether a withdrawn write lands is left open.
+  task automatic run_withdrawn();
+    logic [31:0] frame;
+    logic [31:0] border;
+    logic [31:0] stripe_y;
+    logic [31:0] data;
+    string       what;
+
+    phase    = "withdrawn register access";
+    allow(20000);
+    frame    = {4'd0, 12'd480, 4'd0, 12'd640};
+    border   = 32'h2AAA_6AAA;
+    stripe_y = 32'h0000_0055;
+    set_register(ADDR_FRAME, frame);
+    set_register(ADDR_BORDER, border);
+    set_register(ADDR_STRIPE_Y, stripe_y);
+
+    for (int held = 1; held <= 2; held++)
+      for (int gap = 1; gap <= 3; gap++) begin
+        // Write withdrawn, then a write
+        what     = $sformatf("STRIPE_Y write raised %0d edges after a BORDER write withdrawn at edge %0d", gap, held);
+        stripe_y = 32'h0000_0100 + 32'(16 * held + gap);
+        u_host.withdrawn_access(1'b1, ADDR_BORDER, border ^ 32'(16 * held + gap), held, gap,
+                                1'b1, ADDR_STRIPE_Y, stripe_y, data);
+        written[int'(ADDR_STRIPE_Y)] = stripe_y;
+        expect_held(ADDR_STRIPE_Y, stripe_y, what);
+
+        // Write withdrawn, then a read
+        what = $sformatf("FRAME read raised %0d edges after a BORDER write withdrawn at edge %0d", gap, held);
+        u_host.withdrawn_access(1'b1, ADDR_BORDER, border ^ 32'(256 * held + gap), held, gap,
+                                1'b0, ADDR_FRAME, 32'd0, data);
+        if (data != frame)
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, frame));
+
+        // Read withdrawn, then a read
+        what = $sformatf("STRIPE_Y read raised %0d edges after a BORDER read withdrawn at edge %0d", gap, held);
+        u_host.withdrawn_access(1'b0, ADDR_BORDER, 32'd0, held, gap, 1'b0, ADDR_STRIPE_Y, 32'd0, data);
+        if (data != stripe_y)
+          fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, data, stripe_y));
+      end
+
+    // BORDER is unknown after the withdrawn writes
+    written.delete(int'(ADDR_BORDER));
+    expect_held(ADDR_FRAME, frame, "FRAME after the withdrawn accesses");
+    expect_status(4'b1000, "STATUS after the withdrawn accesses");
   endtask
 
   task automatic run_fill_errors();
@@ -1199,6 +1252,7 @@ module cancale_gcu_tb;
         run_case("curve_rows");
       end
       "restart":         run_restart();
+      "withdrawn":       run_withdrawn();
       "constant_step":   run_constant_step();
       "evict_stress":    run_evict_stress(seed);
       default:           fail($sformatf("unknown test '%s'", test));

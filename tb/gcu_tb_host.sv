@@ -46,6 +46,7 @@ module gcu_tb_host (
   int       core_reset_edges     = 0;
   int       reg_reset_edges      = 0;
   int       ready_edges          = 0;
+  int       ack_rises            = 0;
 
   initial begin
     reg_req   = 1'b0;
@@ -154,6 +155,58 @@ module gcu_tb_host (
     end while (reg_ack && waited < limit);
   endtask
 
+  // Request lowered after held edges with reg_ack still low, then the next
+  // access raised gap edges later. The ports cannot tell whose reg_ack
+  // answers the next access, so the caller checks its effect or its data.
+  task automatic withdrawn_access(input logic we, input logic [15:0] addr, input logic [31:0] wdata,
+                                  input int held, input int gap,
+                                  input logic next_we, input logic [15:0] next_addr,
+                                  input logic [31:0] next_wdata, output logic [31:0] next_rdata);
+    int    rises;
+    bit    completed;
+    string what;
+
+    what = $sformatf("%s of address 0x%04h withdrawn at edge %0d", we ? "write" : "read", addr, held);
+
+    // Withdrawn request
+    @(posedge reg_clk);
+    while (!reg_rst_n || reg_ack)
+      @(posedge reg_clk);
+    rises = ack_rises;
+    #(DRIVE_DELAY);
+    reg_we    = we;
+    reg_addr  = addr;
+    reg_wdata = wdata;
+    reg_req   = 1'b1;
+    repeat (held)
+      @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    if (reg_ack)
+      fail($sformatf("%s: reg_ack already high, so no access was in flight", what));
+    reg_req = 1'b0;
+
+    // Gap with the request low
+    repeat (gap) begin
+      @(posedge reg_clk);
+      if (reg_ack)
+        fail($sformatf("%s: reg_ack high with the request low", what));
+    end
+    finish_time = $realtime;
+
+    // Next access
+    access(next_we, next_addr, next_wdata, next_rdata, completed);
+    if (!completed)
+      fail($sformatf("%s: next access cut by a register port reset", what));
+
+    // No late reg_ack
+    repeat (8)
+      @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    if (ack_rises - rises != 1)
+      fail($sformatf("%s: %0d reg_ack pulses for the %s of address 0x%04h raised %0d edges later, expected exactly 1",
+                     what, ack_rises - rises, next_we ? "write" : "read", next_addr, gap));
+  endtask
+
   task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
     logic [31:0] unused;
     bit          completed;
@@ -194,6 +247,8 @@ module gcu_tb_host (
       reset_in_access <= 1'b0;
     else if (!rst_n || !reg_rst_n)
       reset_in_access <= 1'b1;
+    if (reg_ack && !ack_before)
+      ack_rises <= ack_rises + 1;
     ack_before  <= reg_ack;
     core_before <= rst_n;
   end
