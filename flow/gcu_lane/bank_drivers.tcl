@@ -9,6 +9,12 @@
 # (sign-off of commit 131ef7a). The flow's slew repair left those nets as
 # they were. Each net that reaches bank pins in more than one channel gets
 # a buffer in each channel, beside the pins that it drives there.
+#
+# A net whose bank pins lie in one channel but whose driver stands more
+# than bank_driver_reach away from them gets such a buffer too: in the
+# release run of 4a812a9, a placement repair buffer in the channel of
+# banks 2 and 3 drove the port B enables of banks 0 and 1 over 1,070 um of
+# wire, at 1.301 ns of slew against 0.595 ns.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -17,6 +23,8 @@ set dbu [$block getDbUnitsPerMicron]
 set channel_span 150.0
 set split_nets 0
 set split_buffers 0
+set shared_nets 0
+set far_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -44,8 +52,30 @@ foreach net [$block getNets] {
     set last_y [lindex $pin 2]
   }
   lappend channels $current
-  if {[llength $channels] < 2} {
+  # The driver's distance from each channel's pins
+  set driver_xy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set driver_xy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  set split 0
+  foreach channel $channels {
+    set x [expr {[tcl::mathop::+ {*}[lmap pin $channel {lindex $pin 1}]] / [llength $channel]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap pin $channel {lindex $pin 2}]] / [llength $channel]}]
+    if {[llength $channels] >= 2 || $driver_xy eq "" ||
+        abs([lindex $driver_xy 0] - $x) + abs([lindex $driver_xy 1] - $y) > $bank_driver_reach} {
+      set split 1
+    }
+  }
+  if {!$split} {
     continue
+  }
+  if {[llength $channels] >= 2} {
+    incr shared_nets
+  } else {
+    incr far_nets
   }
   foreach channel $channels {
     # Pins by object: get_pins reads a list of names with escaped
@@ -68,7 +98,7 @@ foreach net [$block getNets] {
   }
   incr split_nets
 }
-puts "Bank drivers: $split_buffers buffers on $split_nets nets shared across pin channels"
-if {$split_nets == 0} {
+puts "Bank drivers: $split_buffers buffers on $split_nets nets, $shared_nets shared across pin channels, $far_nets driven from afar"
+if {$shared_nets == 0} {
   error "bank_drivers: no net reaches bank pins in two channels; the banks' layout has changed"
 }

@@ -80,6 +80,9 @@ set clock_balance_cells      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
 set bank_driver_buffer   sg13g2_buf_4
+# A driver further than this from a channel's bank pins gets a buffer beside
+# them (bank_drivers.tcl)
+set bank_driver_reach    100.0
 set sram_tap_delay       0.15
 set hold_margin          0.1
 set cts_setup_margin     0.2
@@ -98,4 +101,14 @@ set eco_parasitics_source placement
 # to three tracks once the leaves were balanced (lane trial after commit
 # e9d3444); a region adjustment there only takes tracks away.
 set max_route_layer     Metal5
+# The 5% most critical nets are routed first: in the release run of
+# 4a812a9 the seed data path's two longest nets were routed round the
+# crowded north-east corner, 1,013 and 1,147 um against 335 and 270 um
+# between their pins, and read 0.23 and 0.28 pF after detailed routing
+set route_critical_nets 5
+# No hold repair on global-route parasitics: hold read +0.028 ns there after
+# the tree's repair, and the 370 cells that a 0.1 ns margin added in the
+# pin rows made the seed data nets detour round them, -0.437 to -0.907 ns
+# (release run of 4a812a9). The ECO round repairs hold on extraction.
+set route_hold_repair   0
 set route_adjustments   {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}

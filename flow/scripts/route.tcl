@@ -84,18 +84,17 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_l
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 40 -allow_congestion \
-  -congestion_report_file $stage_dir/congestion.rpt
+# A level may route its most critical nets first (route_critical_nets, a
+# percentage of the nets), so that congestion detours fall on others
+set critical_option {}
+if {[info exists route_critical_nets] && $route_critical_nets > 0} {
+  set critical_option [list -critical_nets_percentage $route_critical_nets]
+}
+global_route -congestion_iterations 40 -allow_congestion {*}$critical_option \
+  -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary timing_global
 report_endpoint_slacks timing_global
-
-# Trial runs stop here (ROUTE_GLOBAL_ONLY=1, outside make): ideas are
-# judged on the congestion report and the global-route timing
-if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
-  write_db $stage_dir/global.odb
-  exit
-}
 
 # Hold repair on global-route parasitics, so that the ECO after extraction
 # has only the last misses to mend. Setup reads pessimistic here and is
@@ -109,7 +108,16 @@ if {![info exists route_hold_repair] || $route_hold_repair} {
   estimate_parasitics -global_routing
 }
 repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+estimate_parasitics -global_routing
 report_timing_summary timing_global_repaired
+
+# Trial runs stop here (ROUTE_GLOBAL_ONLY=1, outside make): ideas are
+# judged on the congestion report and the global-route timing that the
+# detailed router will follow
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  write_db $stage_dir/global.odb
+  exit
+}
 
 # Fill before detailed routing, without decap cells
 filler_placement $fill_cells
