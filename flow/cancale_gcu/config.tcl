@@ -39,10 +39,16 @@ set macro_halo       5.0
 # (fences.tcl); everything else is kept out of it until then
 set spur_port_names  {fill_valid fill_id* fill_data* tile_req_valid tile_req_id* tile_req_tile*}
 
-# Placement
+# Placement. Repair keeps 20% of slew and capacitance in hand: the release
+# run of 4a812a9 left four nets up to 11% over the 300 fF limit and a patch
+# SRAM read enable 6% over its slew limit. Barring sg13g2_buf_1 from repair
+# and a 0.2 ns setup margin, as in the lane, left hold repair after the
+# tree stopped at -0.24 ns with two cells inserted (top trial after commit
+# 27f2e64), so neither is set here.
 set place_density       0.60
 set timing_driven       1
 set place_repair_timing 1
+set place_slew_margin   20
 
 # Scan: the shared stitcher does not split chains by clock, so it stays off
 # and place_global.tcl stitches the top's four chains by domain. Chain
@@ -79,11 +85,14 @@ set cts_buffer_distance  400
 set clock_gate_max_sinks 64
 # Leaf nets earlier than the 90th percentile of the leaf means by more than
 # 30 ps get a buffer (clock_balance.tcl), before the register root is
-# balanced to the lanes
+# balanced to the lanes. No sg13g2_buf_1 or delay cell balances a leaf
+# here: in the release run of 4a812a9, 548 register clock pins behind 37
+# sg13g2_buf_1 and 41 sg13g2_dlygate4sd1_1 of this step slewed up to
+# 281 ps at the typical corner, against sign-off's 150 ps
 set clock_balance_percentile 90
 set clock_balance_tolerance  0.03
 set clock_balance_rounds     2
-set clock_balance_cells      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1}
+set clock_balance_cells      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
 # Read registers in the rows beside each patch SRAM's pins through global
@@ -136,3 +145,4 @@ set legal_displacement  {2000 1200}
 set route_hold_repair 0
 set droute_end_iter   24
 set eco_repair        1
+set eco_slew_margin   20
