@@ -276,7 +276,7 @@ resize; a second repair round after the reroute is not written.
 ==============================================
 
 The lane of the make signoff run of commit d5431ec (runs/make_signoff.rst,
-section 1.1) repeated the trial of section 9 to the last figure: flow setup
+section 2.1) repeated the trial of section 9 to the last figure: flow setup
 -0.279 ns on 8 endpoints after the ECO, hold +0.093 ns at the fast corner,
 709,815 um2 of cells; sign-off OPEN with 26 passed and the same two open
 items (setup -0.279 ns, 2 pins at 2.784 ns of slew). Flow 2,552 s, of which
@@ -385,3 +385,79 @@ The source named detailed_routing stopped ``repair_design`` with RSZ-0074
 (no global route for an untouched net), also after a full global route of
 the routed design. The ECO stage now sets the placement source after reading
 the extraction (commit 7b69871).
+
+12 Trials after release 1.0 (commits 31666bd and ca445e5)
+==========================================================
+
+The trials ran in scratch folders of their own at 8 threads, beside the
+release run of commit 27f2e64 (runs/make_signoff.rst, section 1.1), which
+built the same lane as the release run of 4a812a9 to the same figures
+(setup -0.833 ns, hold +0.089 ns).
+
+12.1 Open nets after the ECO reroute
+------------------------------------
+
+Both open nets of the release run, ``u_stepper.u_d1[13]`` and
+``u_stepper.u_d1[2]``, feed ``_38028_``, a nor2 that the ECO round resized,
+and two new repair buffers. The router reported nothing, but extraction
+warned on exactly these two nets::
+
+    [WARNING RCX-0114] Net 26897 u_stepper.u_d1\[13\] does not start from an iterm or a bterm.
+    [WARNING RCX-0114] Net 26915 u_stepper.u_d1\[2\] does not start from an iterm or a bterm.
+
+``extract.tcl`` now lists such nets, and the ECO stage extracts each saved
+database in a session of its own, reroutes every listed net with the nets
+beside its pins, and stops with an error after three rounds. Run on the
+release ECO database, the check listed the two nets. The ECO stage, run
+again on the release route database, found them again, rerouted them in one
+round, and the next extraction listed none. Sign-off's routing, LVS and
+parasitics groups on that database then found nothing (each failed only on
+its now empty pending row). Setup read -0.834 ns and hold +0.089 ns, as
+before. The second trial below met the same two nets and mended them the
+same way.
+
+12.2 Seed data detour and bank enables
+--------------------------------------
+
+In the release run global routing read -0.437 ns, and -0.907 ns after the
+route stage's hold repair, which put 370 delay cells into the pin rows to
+take hold from +0.028 ns to the 0.1 ns margin. The seed data nets then ran
+round the crowded north-east corner: ``seed_data_q[5]`` had 1,397 um of
+guides and 1,013 um of routed wire for 332 um between its pins, and the
+xnor2 net on the same path 1,147 um for about 270 um. They read 0.23 and
+0.28 pF after detailed routing, and the extraction -4.786 ns.
+
+The 14 bank pins over the slew limit were all port B pins of the banks. The
+worst, the port B enables of banks 0 and 1, were driven by a placement
+repair buffer in the channel of banks 2 and 3, over 1,070 um of wire. The
+bank driver script buffered only nets that reach two channels, and this net
+reached one.
+
+The trial made three changes: no hold repair on global-route parasitics in
+the lane (the ECO round repairs hold on extraction), the 5% most critical
+nets routed first, and a bank driver beside the pins of any bank net whose
+driver stands more than 100 um away (20 such nets, one shared net as
+before).
+
+=============================== ================ ================
+Figure (slow corner)            Release run      Trial
+=============================== ================ ================
+global route, before repair     -0.437 ns        -0.442 ns
+global route, as routed         -0.907 ns        -0.442 ns
+``seed_data_q[5]`` guides       1,397 um         454 um
+congested gcells                0                0
+route stage                     1,210 s          1,449 s
+extraction, before ECO          -4.786 ns        -1.118 ns
+ECO repair estimate             -0.080 ns        -0.016 ns
+after ECO setup / hold          -0.833 / +0.089  -0.556 / +0.090
+failing endpoints               23               8
+ECO stage                       1,386 s          1,819 s
+=============================== ================ ================
+
+After the ECO the worst paths run from the stepper's ``u_d1`` registers to
+``u_footprint.box_start_x``, the global route's worst paths in every run
+so far, which the ECO round leaves about 0.55 ns short of its estimate.
+Before the ECO the worst path was ``map_op_q[0]`` to
+``u_tile_cache.miss_tile``: the port register's output drove seven loads
+at 0.241 pF. Both are long nets out of registers with weak outputs, read
+light before detailed routing.
