@@ -488,3 +488,79 @@ corner against 150 ps: the leaf balancing's slower cells (``sg13g2_buf_1``
 and ``sg13g2_dlygate4sd1_1`` driving up to eight flip-flops) are the likely
 cause; the worst pin is ``u_miss_arbiter.slot_tile[15][4]``. Neither was
 seen at the trials, which stopped at global route.
+
+10 Trials after release 1.0 (commits 47b0c8d and 0415ae0)
+==========================================================
+
+10.1 Clock slew and port register skew
+--------------------------------------
+
+A timing run of the release top database confirmed the clock slew cause.
+All 548 register clock pins over 150 ps at the typical corner hang on leaf
+balancing cells: 37 ``sg13g2_buf_1`` and 41 ``sg13g2_dlygate4sd1_1``, up to
+eight flip-flops each, the worst ``clock_balance_23714233`` at 281 ps. The
+top now balances its leaves with ``sg13g2_buf_8``, ``buf_4`` and ``buf_2``
+only.
+
+The tile request registers stand on their early branch by design
+(Cancale-GCU Specification, section 7.3). The top's sign-off configuration
+lists them as a timing offset, registers clocked apart for pin timing. Its
+clocks group, run alone on the release database with that entry, no longer
+failed port register skew ("20 listed registers are not held to the mean
+arrival") and failed only the typical clock slew.
+
+10.2 Top trial
+--------------
+
+The trial built the top of commit 0415ae0 (the balancing cells above, and
+20% slew and capacitance margins at placement and in the ECO) on the lane
+of section 12 of the lane record (lane flip-flops' mean insertion
+1.684 ns). A first trial that also barred ``sg13g2_buf_1`` from repair and
+kept 0.2 ns of setup margin, as the lane does, read -1.207 ns at global
+route, and hold repair after the tree stopped at -0.243 ns (RSZ-0064).
+Neither setting was kept. Hold repair after the tree stopped short in the
+trial below as well (-0.287 ns, ``u_merge.stripe_last``), but not in a
+trial on the release lane (+0.098 ns), so the cause is not these settings
+alone and was not found; the ECO round repaired hold.
+
+=========================== ==================== ====================
+Figure (slow corner)        Release run          Trial
+=========================== ==================== ====================
+leaf balancing buffers      1,191                1,305
+leaf means after balancing  3.201 to 3.607 ns    3.177 to 3.784 ns
+tree setup / hold           -0.648 / +0.098 ns   -0.542 / -0.287 ns
+global route setup / hold   -0.875 / -0.167 ns   -1.133 / -0.194 ns
+congested gcells            111                  52
+extracted, before ECO       -1.159 / -0.194 ns   -1.308 / -0.278 ns
+ECO repair estimate         -0.075 / +0.100 ns   +0.023 / +0.100 ns
+after ECO setup / hold      -0.635 / +0.035 ns   -1.238 / +0.060 ns
+cell area                   866,518 um2          870,631 um2
+=========================== ==================== ====================
+
+Sign-off groups corners, parasitics, slack, clocks, electrical, routing and
+antenna ran on the trial's database; DRC, LVS and the others did not.
+
+=============================== ============================ ============================
+Sign-off item                   Release run                  Trial
+=============================== ============================ ============================
+clock slew, typical             548 pins, 281 ps             8 pins, 163 ps
+port register skew              0.688 ns (fail)              passes (timing offset)
+setup, slow, func               -0.635 ns, 35 endpoints      -1.238 ns, 11 endpoints
+slew pins, slow                 1 (SRAM 3 ``A_REN``)         2 (SRAM 0 ``A_DIN[41]``, ``[17]``, 1.017 ns)
+capacitance pins                4, worst 332.4 fF            1, 305.4 fF (``hold15899/X``)
+routing, antenna, parasitics    pass                         pass
+=============================== ============================ ============================
+
+The ECO round read +0.023 ns on its estimate and -1.238 ns once rerouted,
+all on the enables of ``u_row_setup.g_ring[0]``'s clock gate copies from
+``u_row_setup.seed_step[2]``. The top's ECO times the nets it changes with
+no wire (the placement source stopped repair there in the release run), so
+its estimate is optimistic on exactly the nets it reroutes. The gate
+enables are the top's worst paths in every run: the enable runs through
+about 20 cells from ``seed_step`` while the gate copies take their clock
+about 1 ns ahead of the launching registers. Flat timing on the trial's
+databases (``scripts/flat_timing.sh``) read setup -1.238 ns, hold
++0.060 ns, clock insertion 3.702 ns and skew 1.123 ns, and four lane budget
+checks missed (worst ``scan_in`` minimum -0.186 ns, u_lane0, func, fast).
+Stage times of the trials are not comparable with the release run's: three
+runs shared the machine.
