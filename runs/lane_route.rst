@@ -461,3 +461,17 @@ Before the ECO the worst path was ``map_op_q[0]`` to
 ``u_tile_cache.miss_tile``: the port register's output drove seven loads
 at 0.241 pF. Both are long nets out of registers with weak outputs, read
 light before detailed routing.
+
+12.3 Stepper to footprint path
+------------------------------
+
+The path that remains, ``u_stepper.u_d1`` to ``u_footprint.box_start_x``,
+is 37 cells deep at global route: after the stepper's compare logic it
+runs through a ripple carry of alternating ``sg13g2_a21oi_2`` and
+``sg13g2_inv_2`` cells, about 6.4 ns of logic at the slow corner on
+estimated wires of a few femtofarads each. A trial with 0.5 ns of setup
+margin at placement and after the tree in place of 0.2 ns reached only
++0.020 ns at placement and read -0.409 ns at global route (TNS -1.469 ns,
+against -0.442 and -6.565 ns), with the same path worst. It was not
+carried further: the path is bound by its logic depth, which repair does
+not change, and the fix lies in synthesis of that adder or in the RTL.

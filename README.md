@@ -71,7 +71,7 @@ RTL changes after the freeze, each with its reason:
 | Commit | Change | Reason |
 |---|---|---|
 | 28dbf27 | The lane units' protocol assertions hold in functional mode only (each unit with assertions takes `test_mode`) | the top's gate-level simulation failed `test=run_writes`: in the bench's scan phase the top's scan chains shift arbitrary data into the lanes and `gcu_tile_cache`'s miss credit assertion fired. The lane's synthesized netlist is byte-identical. |
-| aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. |
+| aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. The bench's `resets` run now withdraws register accesses and fails on the port before this change. |
 
 ## Building and testing
 
@@ -192,42 +192,42 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 ## Open items
 
 Misses that the sign-off command judges stand in `signoff/pending`, with
-their figures. Each is listed here with its cause.
+their figures from the trials of the current flow (runs/lane_route.rst,
+section 12, and runs/top_route.rst, section 10). Each is listed here with
+its cause.
 
-- Lane setup -0.833 ns (23 endpoints): the seed data port register
-  `seed_data_q[5]` and an xnor2 on its path to the stepper came out of
-  detailed routing at 0.23 and 0.28 pF, where global routing read them
-  short; the extraction before the ECO round read -4.786 ns there. The
-  filter's products, which bound the earlier runs, pass.
-- Lane slew: the bank 0 enables `B_MEN` and `B_WEN` reach 1.301 ns against
-  their 0.595 ns limit (14 pins in all at the slow corner). Not diagnosed.
-- Lane routing, LVS and parasitics: two nets (`u_stepper.u_d1[13]` and
-  `u_d1[2]`) were left open by the ECO round's reroute, with no open
-  reported by the router, so the stage's retry did not run. Cause not found.
-- Top setup -0.635 ns at the enables of the row setup seed clock gate
-  copies, whose clock arrives ahead of their registers'; the tile request
-  output misses by 0.076 ns on one endpoint (0.359 ns on 30 before).
-- Top clocks: sign-off's port register skew is 0.688 ns against 0.5 ns,
-  since the tile request registers' branch brings them 0.69 ns ahead of the
-  register mean, and 548 register clock pins have 281 ps of slew at the
-  typical corner against 150 ps, from the leaf balancing's slower cells
-  (`sg13g2_buf_1`, a delay cell) driving up to eight flip-flops.
-- Top electrical: patch SRAM 3's read enable at 0.628 ns of slew (limit
-  0.595 ns) and four nets over 300 fF.
-- `make handoff` fails its SPEF read-back: the lane's two open nets are
-  partly without parasitics, and the top's unread `reg_wdata[31:30]` have
-  none. Every GDS, LEF, Liberty, netlist and SDC read-back passes.
-- Clock skew 1.107 ns against 0.6 ns. The tile request registers must be
+- Lane setup -0.556 ns (8 endpoints, was -0.833 ns on 23): the stepper's
+  `u_d1` registers to `u_footprint.box_start_x`, 37 cells deep with a ripple
+  carry of about 6.4 ns of logic, the worst path at global route in every
+  run. More setup margin in repair did not move it; the fix lies in the
+  synthesis of that adder or in the RTL.
+- Lane slew: 4 bank pins at the slow corner (was 14), worst bank 1
+  `B_ADDR[6]` at 0.983 ns against 0.595 ns, driven from a placement repair
+  buffer in the other channel over 980 um of wire. The bank driver script
+  buffers such nets after the tree, but this one kept its far driver. Cause
+  not found.
+- Top setup -1.238 ns (11 endpoints; -0.635 ns in the release run) at the
+  enables of row setup's clock gate copies. The gate copies take their
+  clock about 1 ns ahead of the registers that launch the enable, through
+  about 20 cells, and the top's ECO estimates the nets it changes with no
+  wire, so its repair read +0.023 ns.
+- Top clocks: 8 register clock pins at 163 ps of slew at the typical
+  corner against 150 ps (548 at 281 ps in the release run).
+- Top electrical: two data inputs of patch SRAM 0 at 1.017 ns of slew
+  (limit 0.595 ns) and one hold cell output at 305.4 fF (limit 300 fF).
+- Clock skew 1.123 ns against 0.6 ns. The tile request registers must be
   clocked by about 2.95 ns for their output delay while the latest lane
-  flip-flop arrives at 3.58 ns, so no arrival satisfies both
-  (Design Review, R24). The lanes' flip-flops still spread over 0.5 ns
-  after leaf balancing. Cutting the insertion to the latest sink (a shorter
+  flip-flop arrives at 3.70 ns, so no arrival satisfies both
+  (Design Review, R24). Cutting the insertion to the latest sink (a shorter
   path to the lane pins, a shallower lane tree) is not tried.
-- Lane budgets: the top delivers `scan_in` and `seed_data` up to 0.086 ns
+- Lane budgets: the top delivers `scan_in` and `seed_data` up to 0.186 ns
   earlier than the 0 ns minimum that the lane was padded for.
-- Global routing of the top leaves 111 congested gcells at the spur's north
-  end (46 in the trial with the same settings but no pixel branch); the
-  lane's is clear.
+- `make handoff` fails its SPEF read-back on the top's unread
+  `reg_wdata[31:30]`, which have no parasitics. The lane's open nets of the
+  release run are mended by the ECO stage since 31666bd, but `make handoff`
+  has not run on a build of that flow.
+- Global routing of the top leaves 52 congested gcells at the spur's north
+  end (111 in the release run); the lane's is clear.
 - The four-state simulation covers the idle block and one register read, not
   a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
