@@ -14,13 +14,13 @@ which are asynchronous to each other, and one supply domain. The ports,
 registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
-The design is not yet signed off. Both verdicts of the latest sign-off run
-are OPEN, and every open item is listed in the README, section Open items.
-Measured figures below come from the ``make signoff`` run of commit 8ae079f
-(Run Record: make signoff, section 2.2) unless another run is named. The
-release run (section 1 of that record) changed the clock tree, the patch
-SRAM read registers and the port registers; its sign-off figures are in the
-README's table of targets and were not carried into this document.
+The design is not yet signed off. Release 1.0 is commit 4a812a9. In its
+release run the lane's sign-off verdict is SIGNOFF OPEN. The top's sign-off
+run did not finish, so the top has no verdict. By then 22 groups had passed,
+slack and electrical were open and clocks had failed, while DRC, LVS, levels
+and goals were still running. Every open item is listed in the README,
+section Open items. Measured figures below come from the release run (Run
+Record: make signoff, section 1) unless another run is named.
 
 2 Outline and pin sides
 =======================
@@ -123,26 +123,38 @@ Resets        ``rst_n``, ``reg_rst_n``                   own     asynchronous   
 ============= ========================================== ======= ============ ============ ============
 
 ``reg_wdata[31:30]`` are not read by any register. The measured port results
-at the slow corner are listed below (flat timing of both final netlists,
-``scripts/flat_timing.sh``, and the top's sign-off run, both of commit
-8ae079f).
+at the slow corner are listed below. They come from the timing groups of the
+top's sign-off run and from flat timing of both final netlists
+(``scripts/flat_timing.sh``), both in the release run. The top's sign-off run
+did not finish, but its timing groups did.
 
 ================================ ============ ==================================================
 Check                            Result       Note
 ================================ ============ ==================================================
-Tile request outputs, setup      -0.359 ns    Worst at ``tile_req_id[0]``, 30 of the 195 output
-                                              endpoints miss
-Other outputs, setup             met          The other 165 output endpoints
-Input ports, setup               met          The top's 33 failing internal endpoints are the
-                                              read data of patch SRAM 3 (worst -0.300 ns)
-Hold, every endpoint, ``func``   +0.048 ns    Fast corner
+Tile request outputs, setup      -0.076 ns    Only ``tile_req_valid`` misses, 1 of the 195
+                                              output endpoints. The other 19 tile request
+                                              outputs meet, the closest (``tile_req_id[0]``)
+                                              by 0.007 ns
+Other outputs, setup             met          Pixel stream worst +0.212 ns (``pix_data[78]``)
+Input ports, setup               -0.129 ns    Worst at ``fill_data[30]``. 16 endpoints behind
+                                              the fill inputs miss, and 2 behind ``pix_ready``
+                                              (-0.033 ns)
+Hold, every endpoint, ``func``   +0.035 ns    Slow corner (+0.058 ns at the fast)
 ``shift``, setup and hold        met
 ================================ ============ ==================================================
 
-The tile request outputs were planned with 0.43 ns of margin at 2.7 ns of
-clock insertion (Cancale-GCU Specification, section 7.3). The insertion
-measured at the slow corner is up to 3.628 ns, which takes that margin and
-0.359 ns more.
+The top's other 17 failing setup endpoints are internal: 13 are the enables
+of row setup's clock gate copies, launched from ``u_row_setup.seed_step[1]``
+(worst -0.635 ns), and 4 are registers of row setup and the miss arbiter.
+Inside the lanes flat timing reads -0.833 ns, which is the lane's own miss.
+
+The tile request outputs can stand 2.95 ns of insertion to their registers at
+the slow corner, and those registers hang on an early branch of the clock
+tree built to arrive 0.1 ns inside that limit (Cancale-GCU Specification,
+section 7.3). In the release run they arrived at 2.472 to 2.475 ns. The
+register of ``tile_req_valid`` drives its pin through three ``sg13g2_buf_16``
+in the release netlist, so its miss lies in that path and not in the
+register's clock.
 
 4 Clocks and resets
 ===================
@@ -151,22 +163,27 @@ measured at the slow corner is up to 3.628 ns, which takes that margin and
 ----------
 
 The clocks are listed below with their measured insertion and skew at the
-slow corner (``scripts/flat_timing.sh``, commit 8ae079f).
+slow corner (``scripts/flat_timing.sh``, release run).
 
 =========== ============ ========== =========== ============= ============================
 Clock       Pin          ``func``   ``shift``   Insertion     Skew
 =========== ============ ========== =========== ============= ============================
-``clk``     (20.16, 0)   7.14 ns    40 ns       3.628 ns      0.892 ns, limit 0.6 ns (miss)
-``reg_clk`` (0, 1316.28) 40 ns      40 ns       0.593 ns      0.012 ns
+``clk``     (20.16, 0)   7.14 ns    40 ns       3.758 ns      1.107 ns, limit 0.6 ns (miss)
+``reg_clk`` (0, 1316.28) 40 ns      40 ns       0.602 ns      0.012 ns
 =========== ============ ========== =========== ============= ============================
 
-The insertion limit is 5.1 ns (Cancale-GCU Specification, section 7.1). The
-chip's clock tree must treat ``clk`` as a sink balanced with the chip's
-registers on the far side of the fill, tile request and pixel ports, because
-the block's own insertion is already inside its port budgets. The two clocks
-need no phase relation. The only paths between them are the register port's
-flags, which cross through two-flop synchronizers and are bounded to one
-``clk`` period in ``func`` and to 40 ns in ``shift``, with no hold check.
+The requirements limit the insertion to 5.1 ns and the skew to 0.6 ns, which
+Cancale-GCU Specification, section 7.1 shares between the levels. The skew
+of ``clk`` runs from the tile request registers on their early branch
+(2.472 ns, mean of early and late arrival) to the latest lane flip-flop
+(3.579 ns). No arrival of those registers meets both their output delay
+and the skew window (Cancale-GCU Design Review, R24). The chip's clock tree
+must treat ``clk`` as a sink balanced with the chip's registers on the far
+side of the fill, tile request and pixel ports, because the block's own insertion is
+already inside its port budgets. The two clocks need no phase relation. The
+only paths between them are the register port's flags, which cross through
+two-flop synchronizers and are bounded to one ``clk`` period in ``func`` and
+to 40 ns in ``shift``, with no hold check.
 
 4.2 Resets
 ----------
@@ -235,8 +252,8 @@ The chains shift with ``scan_en`` and ``test_mode`` high, both clocks at
 its own clock. No chain mixes clock domains. In ``shift`` every port is
 timed at 0 to 16 ns against its clock, and the scan ports against both
 clocks. A shift through all 20 chains of the assembled block delivered its
-pattern on every chain, 29,409 scan flip-flops in all
-(``scripts/scan_shift.sh``, commit 8ae079f).
+pattern on every chain, 29,410 scan flip-flops in all
+(``scripts/scan_shift.sh``, release run).
 
 In functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 ``test_mode`` may change only while ``rst_n`` and ``reg_rst_n`` are both low,
@@ -291,25 +308,32 @@ touches them.
 The static IR drop limit is 3% a rail for the block, shared as 1.5% in the
 lane and 1.5% in the top because the drops of the two levels add
 (Cancale-GCU Specification, section 10.6). The drop of the chip's own grid
-up to the straps is the chip's budget. The measured drops, at sign-off's
-typical corner with the workload power of 269.07 mW (49.77 mW in each lane),
-are listed below (``scripts/ir_sum.py``, commit 8ae079f).
+up to the straps is the chip's budget. The measured drops of the release run,
+from each level's sign-off IR group at the typical corner with the workload
+power, are listed below. The top's analysis took 0.288 W for the block, with
+53.17 mW in each lane.
 
 ====== ============ ============ ============ ==========
 Rail   Lane         Top          Sum          Limit
 ====== ============ ============ ============ ==========
-VDD    0.18%        0.23%        0.41%        3%
-VSS    not recorded not recorded 0.49%        3%
+VDD    0.23%        0.24%        not run      3%
+VSS    0.29%        0.24%        not run      3%
 ====== ============ ============ ============ ==========
+
+``scripts/ir_sum.py``, which adds the two levels from their sign-off reports,
+did not run in the release run, because the top's sign-off run had not
+written its report. The top's IR group had finished, and its figures above
+are taken from that group's own output. Each level stays within its 1.5%
+share.
 
 Sign-off feeds each net over the whole length of its TopMetal2 pins, so
 these figures leave out the drop along a strap from the points where the
 chip feeds it. That drop is an estimate only. With the technology's 0.0145
-ohm a square, a strap across the die is about 3.3 ohm. With 0.22 A (the
-workload power at 1.2 V) spread evenly over the 58 straps of a net, the
-middle of a strap fed at both ends sits about 1.6 mV (0.13%) from its ends,
-and a strap fed at one end only drops about 6.4 mV (0.54%) at its far end.
-Either adds to the figures above and stays within 3%.
+ohm a square, a strap across the die is about 3.3 ohm. With 0.24 A (0.288 W
+at 1.2 V) spread evenly over the 58 straps of a net, the middle of a strap
+fed at both ends sits about 1.7 mV (0.14%) from its ends, and a strap fed at
+one end only drops about 6.9 mV (0.57%) at its far end. Either adds to the
+figures above and stays within 3%.
 
 7 Routing layers and keep-outs
 ==============================
@@ -333,9 +357,10 @@ cells and rails a halo away from it.
 
 At the start of routing the flow places one antenna diode
 (``sg13g2_antennanp``) beside the first gate on the net of every signal input,
-and its ECO rounds add diodes where the routed block still breaks a rule (19
-and 3 diodes in the top's two rounds, Run Record: Top Clock Tree and Routing,
-section 8.1). Sign-off's antenna check of the top passed in that run.
+and its ECO rounds add diodes where the routed block still breaks a rule. In
+the release run the top's ECO repair added 68 diodes and its three rounds
+after rerouting 21, 6 and 2. Sign-off's antenna check of the top passed in
+the release run.
 ``reg_wdata[31:30]`` drive no gate and have no diode. Every output is driven
 by a standard cell, whose drain diffusion is on the pin's net. Inside the
 block the flow also places a diode beside each lane input and beside each gate
@@ -355,6 +380,13 @@ input is long, a diode of the chip's own beside the pin is the safe choice.
 that ``make signoff`` leaves, reads each one back, and lists them with their
 checksums. It gives the lane's views as well as the top's, because the top's
 netlist instantiates ``gcu_lane`` and its GDS contains the lane's layout.
+
+``make handoff`` ran on the databases of the release run, and 168 of its 192
+read-back checks passed. The failures are the SPEF annotation checks. The
+top's SPEF has no parasitics for the unread ``reg_wdata[31:30]``, and the
+lane's leaves two nets partly unannotated, which are the release lane's two
+open nets (section 10). No manifest was therefore written, and the views of
+the release run carry no checksums.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source
@@ -394,35 +426,66 @@ diodes or fill cells, which the layout does.
 ===============
 
 The RTL, the constraints, the flow scripts and the run records were read for
-these notes. The figures in sections 3 to 8 come from the ``make signoff``
-run of commit 8ae079f, whose verdicts are OPEN at both levels (Run Record:
-make signoff, section 2.2). The pin, block, keep-out and strap coordinates of
-sections 2, 6 and 7 were read back from the databases of the top's
-floorplan and grid stages, built at commit 70b790c with the placed lane's
-views in a build folder of their own, and agree with the rules of the top's
-pin and grid scripts. The final database of commit 8ae079f was not read.
+these notes. The figures in sections 3 to 8 come from the release run (Run
+Record: make signoff, section 1). The reports read from it are the sign-off
+timing, IR and power groups of both levels, the lane's sign-off report, flat
+timing, the scan shift, the hand-off's read-back and the top's ECO stage
+log. The top's sign-off run did not finish (section 1), so its DRC, LVS and
+level checks have no result from that run.
+
+The pins and supply straps of sections 2 and 6 were compared with the top's
+abstract in the release run's hand-off and agree. The hand-off's GDS
+read-back found the four lanes at the places and orientations of section
+2.1. The band, spur, channel and keep-out coordinates were read back earlier
+from the databases of the top's floorplan and grid stages, built at commit
+70b790c, and agree with the rules of the top's pin and grid scripts. They
+were not read again from the release run's databases.
+
+The release lane's layout has two open nets in every placement,
+``u_stepper.u_d1[13]`` and ``u_stepper.u_d1[2]``, whose Metal1 at the
+flip-flop's output does not reach the load. The lane's sign-off routing, LVS
+and parasitics groups report them, and the GDS of the release run does not
+match its netlist on these nets.
 
 The following were not run for these notes:
 
-- ``make handoff``. None of the views of section 9 has been read back
-  here.
-- The release run, whose figures will replace those above.
+- ``scripts/ir_sum.py`` in the release run (section 6.2).
 - Any chip-level check: timing with the Liberty views, antenna on the chip's
   wires, and the IR drop of the chip's grid or along the block's straps.
 - Capture-mode timing and test pattern generation.
 
 A simulation of ``gcu_reg_port`` alone in Icarus, outside the testbench,
-showed a weakness of the register port. When the host withdraws a request and
-raises ``reg_req`` again before the block has finished the withdrawn access
-(within three ``reg_clk`` cycles of the first request, for a settings write),
-``reg_ack`` rises for the new request with the withdrawn access's result, and
-the new access is not performed. This breaks the rule of Cancale-GCU
-Interface, section 2.1, and is not yet resolved. A host should therefore
-withdraw a request only together with a register port reset. With that reset
-the same simulation performed the next write in every case tried. Patch
-accesses, which can wait for row setup, were not simulated.
+showed a weakness of the register port before commit aded15b. When the host
+withdrew a request and raised ``reg_req`` again before the block had finished
+the withdrawn access, ``reg_ack`` rose for the new request with the withdrawn
+access's result, and the new access was not performed. Commit aded15b, which
+release 1.0 contains, ends a withdrawn access without ``reg_ack`` as
+Cancale-GCU Interface, section 2.1 requires, and the same simulation then
+performed the next write. The testbench's resets run has withdrawn register
+accesses since commit 25ad719, after the release, and passes on the release
+RTL, which no later commit changes. Patch accesses, which can wait for row
+setup, were not tried in the simulation on its own. A host should still
+withdraw a request only around a reset.
 
-The open items that bear on integration are the tile request outputs'
-setup miss (section 3), the clock skew of 0.892 ns against 0.6 ns
-(section 4.1) and the lane's own setup miss. The full list is in the README,
-section Open items.
+The flow after the release has changed three things that integration sees.
+None of them has been through a full sign-off run, and the figures of this
+document stay those of the release run.
+
+- The ECO stage reroutes nets whose wires start at no pin (commit 31666bd).
+  Run again on the release lane's route database, it mended both open nets,
+  and sign-off's routing, LVS and parasitics groups then found nothing (Run
+  Record: Lane Clock Tree and Routing, section 12.1).
+- The top's sign-off configuration lists the 20 tile request registers as a
+  timing offset, so sign-off's port register check no longer holds them to
+  the mean arrival. The flat timing check still measures the skew window
+  over them (Cancale-GCU Specification, section 7.3).
+- Trials of the current flow read ``clk`` insertion 3.702 ns and skew
+  1.123 ns, setup -1.238 ns at the top and -0.556 ns in the lane (Run
+  Record: Lane Clock Tree and Routing, section 12, and Run Record: Top Clock
+  Tree and Routing, section 10).
+
+The open items that bear on integration are the setup misses at the tile
+request outputs and the fill and pixel ready inputs (section 3), the clock
+skew of 1.107 ns against 0.6 ns (section 4.1), the lane's own setup miss of
+-0.833 ns, the release lane's two open nets and the hand-off's SPEF
+read-back (section 9). The full list is in the README, section Open items.
