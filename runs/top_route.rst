@@ -546,13 +546,17 @@ Sign-off item                   Release run                  Trial
 clock slew, typical             548 pins, 281 ps             8 pins, 163 ps
 port register skew              0.688 ns (fail)              passes (timing offset)
 setup, slow, func               -0.635 ns, 35 endpoints      -1.238 ns, 11 endpoints
+fill input setup, slow          -0.129 ns, 16 endpoints      +0.203 ns
 slew pins, slow                 1 (SRAM 3 ``A_REN``)         2 (SRAM 0 ``A_DIN[41]``, ``[17]``, 1.017 ns)
 capacitance pins                4, worst 332.4 fF            1, 305.4 fF (``hold15899/X``)
 routing, antenna, parasitics    pass                         pass
 =============================== ============================ ============================
 
-The ECO round read +0.023 ns on its estimate and -1.238 ns once rerouted,
-all on the enables of ``u_row_setup.g_ring[0]``'s clock gate copies from
+Of the release run's 35 failing setup endpoints, 13 were the seed clock
+gate enables, 16 fill inputs (worst ``fill_data[30]``, -0.129 ns), two
+behind ``pix_ready``, three internal registers and the tile request valid
+output; in the trial every input passes. The ECO round read +0.023 ns on
+its estimate and -1.238 ns once rerouted, all on the enables of ``u_row_setup.g_ring[0]``'s clock gate copies from
 ``u_row_setup.seed_step[2]``. The top's ECO times the nets it changes with
 no wire (the placement source stopped repair there in the release run), so
 its estimate is optimistic on exactly the nets it reroutes. The gate
