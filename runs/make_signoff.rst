@@ -2,8 +2,65 @@
 Run Record: make signoff
 ========================
 
-1 Release run (commits ae8fc3b, b2d5b38 and 4a812a9)
-====================================================
+1 Release runs
+==============
+
+1.1 Release 1.0: one make signoff of commit 27f2e64
+---------------------------------------------------
+
+``make signoff`` was started at 04:26 UTC on a clean clone of commit 27f2e64
+with an empty build folder and an empty HOME (8 threads) and ran to its end
+in 4 h 21 min (peak memory 18.1 GB). The design, flow and constraints of
+27f2e64 are those of 4a812a9 (section 1.2); later commits changed records
+and documents only. Trials of later commits shared the machine for most of
+the run, so its stage times are longer than they would be alone.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            3,500 s  lane to GDS and views; route 1,269 s, ECO 1,902 s
+signoff_lane         1,294 s  SIGNOFF OPEN gcu_lane: 23 passed; open: routing,
+                              lvs, parasitics, slack, electrical
+flow_top             3,670 s  top to GDS
+signoff_top          8,163 s  SIGNOFF FAIL cancale_gcu: 24 passed; failed: lvs;
+                              open: slack, clocks, electrical, levels
+flat_timing             55 s  FAIL: setup -0.833 ns (func, slow), hold
+                              +0.035 ns; clk insertion 3.758 ns, skew
+                              1.107 ns; 4 lane budget checks missed
+                              (scan_in min -0.086 ns); the lane's two open
+                              nets reported partly unannotated
+scan_shift             208 s  PASS: 20 chains, 29,410 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.46% (lane 0.23 + top 0.24), VSS
+                              0.53% (0.29 + 0.24), limit 3%
+four_state               1 s  PASS
+fill_latency            22 s  PASS (5 cycles on every lane)
+floorplan_lane          22 s  PASS
+floorplan_top           31 s  PASS
+==================== ======== ==================================================
+
+Both levels came out equal to the databases of section 1.2: the lane at
+setup -0.833 ns and hold +0.089 ns, the top's ECO stage at -0.635 ns and
++0.035 ns, with the same misses. The top's DRC passed after 8,157 s of
+sign-off (its latch-up decks took most of it). Its LVS group stopped on the
+lane::
+
+    error inside/gcu_lane: nothing shows that this macro is clean: give its
+    SPICE as netlist, or give its gds and sign that off first
+
+The lane's own LVS was open on its two open nets, so the top cannot count
+the merged lane as clean; that is the only failed group. Slack, clocks
+(port register skew 0.688 ns, typical clock slew 281 ps on 548 pins),
+electrical and levels are open under their pending rows. ``signoff run
+--release`` was not run, since neither level passes.
+
+``make handoff`` on this run's databases (73 s) passed 168 of 192 read-back
+checks and failed the 24 SPEF annotation checks, on the lane's two open nets
+and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
+``make flat`` (65 s) gave the flat timing figures above again and failed as
+in the run.
+
+1.2 First release run (commits ae8fc3b, b2d5b38 and 4a812a9)
+------------------------------------------------------------
 
 ``make signoff`` was started at 00:22 UTC on a clean clone of commit ae8fc3b
 with an empty build folder (8 threads). The lane was built to GDS and views

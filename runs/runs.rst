@@ -62,6 +62,14 @@ lane sign-off release   gcu_lane     sign-off     -0.833    -10.47     +0.089   
 top release b2d5b38     cancale_gcu  place        +0.129    0.000      -0.385     not run   -      not recorded
 top release b2d5b38     cancale_gcu  global route -0.875    -87.374    -0.167     111       -      not recorded
 top release 4a812a9     cancale_gcu  route        -0.635    -5.057     +0.035     111       0      866,518
+lane release 27f2e64    gcu_lane     route        -0.833    -10.467    +0.089     0         0      736,421
+lane sign-off 27f2e64   gcu_lane     sign-off     -0.833    -10.47     +0.089     0         0      736,421
+top release 27f2e64     cancale_gcu  route        -0.635    -5.057     +0.035     111       0      866,518
+lane trial ca445e5      gcu_lane     global route -0.442    -6.565     +0.041     0         -      not recorded
+lane trial ca445e5      gcu_lane     route        -0.556    -2.940     +0.090     0         0      not recorded
+lane trial 0.5 margin   gcu_lane     global route -0.409    -1.469     +0.011     0         -      not recorded
+top trial 0415ae0       cancale_gcu  global route -1.133    -90.617    -0.194     52        -      not recorded
+top trial 0415ae0       cancale_gcu  route        -1.238    -8.500     +0.060     52        0      870,631
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -13,32 +13,35 @@ placed four times.
 The picture is the assembled block, drawn from the top's GDS of the release
 run with the four lane layouts merged in place (`scripts/gds_picture.py`).
 
-The design is **not signed off**. Release 1.0 is commit 4a812a9: the
-design, flow and constraints of the release run below, in which both levels
-reached GDS and both sign-off runs and every project check ran. Its
-verdicts are **SIGNOFF OPEN** at `gcu_lane` (23 passed) and no verdict yet at
-`cancale_gcu`, whose sign-off run had reported 22 groups passed, slack and
-electrical open and clocks failed, with DRC, LVS and the level checks still
-running after 100 minutes when this was written; with clocks failed it cannot
-end better than SIGNOFF FAIL, and flat timing, clock skew and the lane budgets fail
-(runs/make_signoff.rst, section 1). The run began from a clean checkout of
-commit ae8fc3b with an empty build folder; the top stopped twice on flow
-faults, fixed in b2d5b38 and 4a812a9, and was finished in the same build
-folder, partly by hand, as that record says. A single `make signoff` of one
-commit from an empty build folder was not made. Every open item stands in
+The design is **not signed off**. Release 1.0 is commit 27f2e64, built by one
+`make signoff` from a clean checkout with an empty build folder, end to end
+in 4 h 21 min (runs/make_signoff.rst, section 1.1). Its verdicts are
+**SIGNOFF OPEN** at `gcu_lane` (23 passed; routing, LVS, parasitics, slack
+and electrical open) and **SIGNOFF FAIL** at `cancale_gcu` (24 passed; LVS
+failed because the lane's own LVS is open; slack, clocks, electrical and
+levels open). Flat timing, clock skew and the lane budgets fail; scan shift,
+summed IR, four-state, fill latency and both floorplan checks pass.
+`signoff run --release` was not run. Every open item stands in
 `signoff/pending` with its figure and cause, and below.
+
+Commits after the release change the flow and have not had a `make
+signoff`. Their trials (runs/lane_route.rst, section 12, and
+runs/top_route.rst, section 10) mend the lane's open nets and take the
+lane to setup -0.556 ns with 4 slew pins, and the top's typical clock slew
+to 8 pins, but read the top's setup at -1.238 ns; `signoff/pending` holds
+those figures.
 
 ## Targets and results
 
 The table below gives each target of the requirements against the release
-run's figure (runs/make_signoff.rst, section 1), unless another run is named.
+run's figure (runs/make_signoff.rst, section 1.1), unless another run is named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (7,086 cycles), now held by the bench | bench `test=workload` at both levels' sign-off |
 | Core clock, slow corner, lane | 7.14 ns | setup -0.833 ns (23 of 11,712 endpoints, seed data to the stepper) | sign-off |
 | Core clock, fast corner, lane | hold met | hold +0.089 ns | sign-off |
-| Core clock, top | 7.14 ns | setup -0.635 ns (35 of 14,964 endpoints, row setup clock gate enables); tile request output -0.076 ns (1 of 195); hold +0.035 ns; patch SRAM read paths pass | sign-off |
+| Core clock, top | 7.14 ns | setup -0.635 ns (35 of 14,964 endpoints: 13 row setup clock gate enables, 16 fill inputs at up to -0.129 ns, 2 behind `pix_ready`, 4 registers); tile request output -0.076 ns (1 of 195); hold +0.035 ns; patch SRAM read paths pass | sign-off |
 | Flat timing with extracted parasitics | every target | setup -0.833 ns (func, slow, inside u_lane), hold +0.035 ns | `scripts/flat_timing.sh` |
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.758 ns / 1.107 ns (clk, slow); reg_clk 0.602 ns / 0.012 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | 4 port checks missed: `scan_in` minimum (worst -0.086 ns, u_lane0, func, fast) and `seed_data` minimum (-0.001 ns, shift, slow) | `scripts/flat_timing.sh` |
@@ -46,8 +49,8 @@ run's figure (runs/make_signoff.rst, section 1), unless another run is named.
 | Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (74.1% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | not summed: the top's sign-off report was not written in time; each level's own IR check passes (lane 1.5% share, top) | sign-off `ir` at both levels |
-| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (237 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.46% (lane 0.23 + top 0.24), VSS 0.53% (0.29 + 0.24) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (208 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 | sign-off |
 | Lane cells and area | reported | 37,413 cells, 736,421 um2, 53.17 mW | sign-off |
@@ -161,7 +164,7 @@ hand-off (a LEF pin and a Liberty pin renamed, a net renamed in a SPEF, the
 lane cell emptied in the top's GDS) and fails on each. `--signoff DIR` takes
 the sign-off netlists and parasitics from another folder.
 
-`make handoff` ran on the release run's databases (168 of 192 read-back
+`make handoff` ran on the databases of release 1.0 after its `make signoff`, from the same clean checkout (168 of 192 read-back
 checks passed; the 24 failures are the SPEF annotation items named under
 Open items), so `MANIFEST.txt` was not written. Before that, with no routed
 top, it had not run on real inputs. The lane's part ran on the routed lane with the
