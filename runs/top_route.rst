@@ -450,7 +450,7 @@ about 3.8 ns are 0.9 ns apart.
 9.1 Release run (commits b2d5b38 and 4a812a9)
 ---------------------------------------------
 
-The top of the release run (runs/make_signoff.rst, section 1), built on the
+The top of the release run (runs/make_signoff.rst, section 1.2), built on the
 release lane's views (lane flip-flops' mean insertion 1.704 ns), with both
 early port branches.
 
