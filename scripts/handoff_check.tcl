@@ -428,8 +428,11 @@ if {$step eq "parasitics"} {
       ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     verdict 0 spef_annotation "report_parasitic_annotation gave no count"
   } else {
-    # Drivers of nets without a load (unused SRAM outputs) have nothing to
-    # extract and are counted apart
+    # Drivers of nets without a load (unused SRAM outputs, and input ports
+    # that the design does not read) have nothing to extract and are
+    # counted apart. A driver is an instance pin or an input port: the
+    # make handoff of the release run counted the top's unread
+    # reg_wdata[30] and reg_wdata[31] as loaded, since only pins were looked up.
     set listed ""
     regexp {unannotated drivers\.\n(.*?)\nFound} $annotation -> listed
     set loaded {}
@@ -439,6 +442,13 @@ if {$step eq "parasitics"} {
       set pin [get_pins -quiet $name]
       set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : {}}]
       set loads 0
+      if {[llength $pin] == 0} {
+        # An input port: its net in the netlist carries the port's name
+        set pin [get_ports -quiet $name -filter "direction == input"]
+        if {[llength $pin]} {
+          set net [get_nets -quiet $name]
+        }
+      }
       if {[llength $net]} {
         foreach other [get_pins -quiet -of_objects $net] {
           incr loads [expr {[get_property $other direction] eq "input"}]
