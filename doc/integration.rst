@@ -386,7 +386,12 @@ read-back checks passed. The failures are the SPEF annotation checks. The
 top's SPEF has no parasitics for the unread ``reg_wdata[31:30]``, and the
 lane's leaves two nets partly unannotated, which are the release lane's two
 open nets (section 10). No manifest was therefore written, and the views of
-the release run carry no checksums.
+the release run carry no checksums. Since commit bdfc04b the read-back
+counts an input port whose net has no load as unloaded, as it already did
+for cell outputs: the top's slow read-back of the release run's SPEF in
+func then passes, and it still fails on a copy with ``pix_ready``'s net
+taken out. The lane's open nets are mended by the ECO stage since commit
+31666bd. No ``make handoff`` has run with both changes.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source

@@ -225,10 +225,12 @@ its cause.
   path to the lane pins, a shallower lane tree) is not tried.
 - Lane budgets: the top delivers `scan_in` and `seed_data` up to 0.186 ns
   earlier than the 0 ns minimum that the lane was padded for.
-- `make handoff` fails its SPEF read-back on the top's unread
-  `reg_wdata[31:30]`, which have no parasitics. The lane's open nets of the
-  release run are mended by the ECO stage since 31666bd, but `make handoff`
-  has not run on a build of that flow.
+- `make handoff` has not passed: in the release run its SPEF read-back
+  failed on the lane's two open nets and on the top's unread
+  `reg_wdata[31:30]`. The ECO stage mends such open nets since 31666bd, and
+  the read-back counts an unread input port as unloaded since bdfc04b (it
+  still fails on a loaded port without parasitics), but no `make handoff`
+  has run on a build with both.
 - Global routing of the top leaves 52 congested gcells at the spur's north
   end (111 in the release run); the lane's is clear.
 - The four-state simulation covers the idle block and one register read, not
