@@ -146,3 +146,20 @@ set route_hold_repair 0
 set droute_end_iter   24
 set eco_repair        1
 set eco_slew_margin   20
+# The ECO times the nets that its repair changes with the placement
+# estimate, keeps sg13g2_buf_1 out of slew, fanout and setup repair, and
+# removes no buffer (eco.tcl). On the routed database of the top trial of
+# commit 0415ae0 the first repair then read the row setup gate enables at
+# -0.504 ns, where with no wire it had read them met, and repair ended at
+# +0.008 ns with no GRT-0703. Rerouted, the trial read -0.080 ns (was
+# -1.238 ns).
+set eco_parasitics_source   placement
+# Setup margin: that trial's repair read +0.009 ns and the rerouted design
+# -0.080 ns (the pix_ready paths)
+set eco_setup_margin        0.15
+# Hold margin: with 0.1 ns, the trial after commit 02e6e1a repaired
+# scan_in[0] to u_lane0 to +0.100 ns on its estimate and read -0.091 ns
+# at the fast corner once rerouted
+set eco_hold_margin         0.3
+set eco_dont_use            {sg13g2_buf_1}
+set eco_skip_buffer_removal 1

@@ -191,6 +191,9 @@ set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0} {
   if {![info exists $setting]} {
     set $setting $value
@@ -222,19 +225,68 @@ if {$eco_wanted} {
   # extraction. The source named detailed_routing stops repair_design on
   # this database (RSZ-0074), and at the top the placement source stopped
   # repair_timing with GRT-0703 on a net at a lane pin (release run of
-  # commit b2d5b38), so the top keeps the default.
+  # commit b2d5b38); that came from buffer removal, which the top now skips
+  # (below), and the top takes the placement source too.
   if {[info exists eco_parasitics_source]} {
     est::set_parasitics_src $eco_parasitics_source
   }
   # Margins: sign-off found the lane's port paths 0.32 ns and its bank
   # address slews 1.4 ns worse than this stage's own extraction read them,
   # so slew, capacitance and setup are repaired with room to spare
+  #
+  # Cells named in eco_dont_use are barred from slew, capacitance, fanout
+  # and setup repair, and released for hold repair. In the top trial of
+  # commit 0415ae0 fanout repair split the 13-load enable net of row
+  # setup's first ring gate with two sg13g2_buf_1, one of them on 188 fF;
+  # the path went from +0.438 ns on the routed extraction to -1.238 ns.
+  set eco_barred {}
+  if {[info exists eco_dont_use]} {
+    foreach name $eco_dont_use {
+      if {[info exists repair_dont_use] && [lsearch -exact $repair_dont_use $name] >= 0} {
+        error "eco_dont_use: $name is already barred from every repair (repair_dont_use)"
+      }
+      set cells [get_lib_cells -quiet */$name]
+      if {[llength $cells] == 0} {
+        error "eco_dont_use: $name is not a library cell"
+      }
+      lappend eco_barred {*}$cells
+    }
+    set_dont_use $eco_barred
+  }
+  # Buffer removal merges the global routes of a buffer's two nets, and at
+  # the top that merge stopped repair with GRT-0703 on a net at a lane pin
+  # once the changed nets had the placement source; eco_skip_buffer_removal
+  # leaves buffers in place there
+  set setup_options [list -setup -repair_tns 100 -setup_margin $eco_setup_margin]
+  if {[info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal} {
+    lappend setup_options -skip_buffer_removal
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing {*}$setup_options
+  # Rebuffer chains, as after placement and the tree: in the lane trial of
+  # commit ca445e5 this repair strung nine sg13g2_buf_2, each driving the
+  # next within 50 um, on the stepper to footprint path (1.1 ns of it)
+  if {[remove_buffer_chains] > 0} {
+    repair_timing {*}$setup_options -skip_buffering
+  }
+  if {[llength $eco_barred] > 0} {
+    unset_dont_use $eco_barred
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin
   # Hold cells can drive long wires (a delay cell on a bank's write
   # address): their slews are repaired again after them
+  if {[llength $eco_barred] > 0} {
+    set_dont_use $eco_barred
+  }
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+  if {[llength $eco_barred] > 0} {
+    unset_dont_use $eco_barred
+  }
+  # That slew repair can speed a hold path up again: in the top trial after
+  # commit 02e6e1a it put an sg13g2_buf_8 on the hold cells of scan_in[0],
+  # which then missed hold by 0.093 ns at the fast corner once rerouted.
+  # Hold is repaired once more after it.
+  repair_timing -hold -hold_margin $eco_hold_margin
   report_timing_summary timing_repaired
   report_endpoint_slacks timing_repaired
   # Cells that repair left as they were are locked through legalization
