@@ -36,7 +36,10 @@ foreach net [$block getNets] {
       lappend bank_pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-  if {[llength $bank_pins] < 2} {
+  # A net with one bank pin is judged by its driver's distance alone: the
+  # lane trial of commit ca445e5 skipped such nets, and a placement repair
+  # buffer 307 um from bank 1's B_ADDR[6] left it at 0.983 ns of slew
+  if {[llength $bank_pins] == 0} {
     continue
   }
   # Channels: pins sorted by height, split where they lie apart
