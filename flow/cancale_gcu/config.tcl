@@ -157,9 +157,5 @@ set eco_parasitics_source   placement
 # Setup margin: that trial's repair read +0.009 ns and the rerouted design
 # -0.080 ns (the pix_ready paths)
 set eco_setup_margin        0.15
-# Hold margin: with 0.1 ns, the trial after commit 02e6e1a repaired
-# scan_in[0] to u_lane0 to +0.100 ns on its estimate and read -0.091 ns
-# at the fast corner once rerouted
-set eco_hold_margin         0.3
 set eco_dont_use            {sg13g2_buf_1}
 set eco_skip_buffer_removal 1

@@ -191,9 +191,6 @@ set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses  [sta::max_capacitance_violation_count]
 puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
-if {![info exists eco_hold_margin]} {
-  set eco_hold_margin $hold_margin
-}
 foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0} {
   if {![info exists $setting]} {
     set $setting $value
@@ -272,7 +269,7 @@ if {$eco_wanted} {
   if {[llength $eco_barred] > 0} {
     unset_dont_use $eco_barred
   }
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $hold_margin
   # Hold cells can drive long wires (a delay cell on a bank's write
   # address): their slews are repaired again after them
   if {[llength $eco_barred] > 0} {
@@ -286,7 +283,7 @@ if {$eco_wanted} {
   # commit 02e6e1a it put an sg13g2_buf_8 on the hold cells of scan_in[0],
   # which then missed hold by 0.093 ns at the fast corner once rerouted.
   # Hold is repaired once more after it.
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $hold_margin
   report_timing_summary timing_repaired
   report_endpoint_slacks timing_repaired
   # Cells that repair left as they were are locked through legalization
