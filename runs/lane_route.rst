@@ -475,3 +475,46 @@ margin at placement and after the tree in place of 0.2 ns reached only
 against -0.442 and -6.565 ns), with the same path worst. It was not
 carried further: the path is bound by its logic depth, which repair does
 not change, and the fix lies in synthesis of that adder or in the RTL.
+
+12.4 Rebuffer chains in the ECO round, and bank pins with one load
+-------------------------------------------------------------------
+
+On the trial of section 12.2, the worst path after the ECO round
+(-0.556 ns) carried nine ``sg13g2_buf_2`` in series, ``rebuffer10949`` to
+``rebuffer10960``, each driving the next within 50 um, 1.1 ns of the path.
+None of them was in the routed database: the ECO's setup repair strung
+them, as repair had done after placement and after the tree, where
+``remove_buffer_chains`` already takes such chains out. The ECO stage now
+does the same after its setup repair and repairs setup again without
+buffering.
+
+The four bank pins over the slew limit (section 12.2) were on nets with a
+single bank pin. ``bank_drivers.tcl`` judged only nets with two or more:
+bank 1's ``B_ADDR[6]`` was driven by the placement repair buffer
+``place7313`` from 307 um away, at 0.983 ns of slew. Nets with one bank pin
+are now judged by their driver's distance as well; on the placed lane 52 of
+165 such nets have their driver more than 100 um away.
+
+Two trials at 8 threads, in scratch folders:
+
+- ECO only (the ECO change alone, on the routed database of section 12.2);
+- from the tree (both changes).
+
+=========================== ================== ================== ==================
+Figure (slow corner)        Section 12.2       ECO only           From the tree
+=========================== ================== ================== ==================
+bank drivers                22 on 21 nets      as 12.2            77 on 76 nets
+global route setup          -0.442 ns          as 12.2            -0.450 ns
+extracted, before ECO       -1.118 ns          -1.118 ns          -0.725 ns
+ECO repair estimate         -0.016 ns          -0.007 ns          +0.056 ns
+buffer chains taken out     no such step       9                  19
+after ECO setup             -0.556 ns, 8       -0.335 ns, 6       -0.253 ns, 11
+after ECO hold              +0.090 ns          +0.095 ns          +0.087 ns
+cell area                   not recorded       732,680 um2        733,562 um2
+=========================== ================== ================== ==================
+
+Both open nets of section 12.1 came back in both trials and were mended by
+the ECO's open net round. The stepper to footprint path stays worst
+(section 12.3); with the tree trial the seed data registers to
+``u_stepper.row_sy`` come next (-0.214 ns).
+

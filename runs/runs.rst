@@ -70,6 +70,11 @@ lane trial ca445e5      gcu_lane     route        -0.556    -2.940     +0.090   
 lane trial 0.5 margin   gcu_lane     global route -0.409    -1.469     +0.011     0         -      not recorded
 top trial 0415ae0       cancale_gcu  global route -1.133    -90.617    -0.194     52        -      not recorded
 top trial 0415ae0       cancale_gcu  route        -1.238    -8.500     +0.060     52        0      870,631
+lane ECO trial a6c1ece  gcu_lane     route        -0.335    -1.265     +0.095     0         0      732,680
+lane trial fc59cee      gcu_lane     global route -0.450    -11.227    +0.036     0         -      not recorded
+lane trial fc59cee      gcu_lane     route        -0.253    -1.614     +0.087     0         0      733,562
+top ECO round 1         cancale_gcu  route        -0.080    -0.655     -0.093     52        0      872,598
+top ECO round 2         cancale_gcu  route        -0.012    -0.016     -0.091     52        0      872,797
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -568,3 +568,49 @@ databases (``scripts/flat_timing.sh``) read setup -1.238 ns, hold
 checks missed (worst ``scan_in`` minimum -0.186 ns, u_lane0, func, fast).
 Stage times of the trials are not comparable with the release run's: three
 runs shared the machine.
+
+10.3 ECO estimate of the changed nets
+-------------------------------------
+
+On the routed database of section 10.2, the row setup gate enable path
+(``u_row_setup.seed_step[2]`` to ``u_row_setup.g_ring[0].u_gate.u_cell_copy8``)
+read +0.438 ns on the extraction before the ECO round and -1.238 ns after
+it. The round's first slew and fanout repair had split the enable's
+13-load net with two ``sg13g2_buf_1`` (``fanout17073`` on 188 fF at
+0.965 ns of slew, ``fanout17072`` 330 um further), 1.64 ns of the path, and
+with no wire on the nets it changed the round read the path met. A session
+on that database with the placement source for changed nets read the same
+path at -1.175 ns after the same repair, so the source was right and the
+cell choice wrong; with ``sg13g2_buf_1`` barred from that repair it read
+-0.504 ns, and setup repair then stopped with GRT-0703 only while buffer
+removal was allowed (it merges two global routes; with
+``-skip_buffer_removal`` repair ended at +0.008 ns). The ECO stage now
+takes the placement source at the top too, bars ``sg13g2_buf_1`` from
+slew, fanout and setup repair (released for hold repair), skips buffer
+removal there, takes rebuffer chains out, and repairs hold once more after
+the last slew repair.
+
+ECO rounds on that routed database, at 8 threads in a scratch folder:
+
+=========================== ================== ================== ==================
+Figure (slow corner)        Section 10.2       Round 1            Round 2
+=========================== ================== ================== ==================
+setup / hold margin         0 / 0.1 ns         0 / 0.1 ns         0.15 / 0.1 ns
+repair estimate             +0.023 / +0.100    +0.009 / +0.100    +0.154 / +0.100
+cells changed               not recorded       289                322
+after ECO setup             -1.238 ns, 11      -0.080 ns, 20      -0.012 ns, 3
+after ECO hold (fast)       +0.060 ns          -0.093 ns          -0.091 ns
+cell area                   870,631 um2        872,598 um2        872,797 um2
+=========================== ================== ================== ==================
+
+Round 1 left 18 ``pix_ready`` paths to ``u_merge.skid_data`` short by up to
+0.080 ns, round 2 only three gate enables (-0.012 ns). Both left one hold
+miss, ``scan_in[0]`` to ``u_lane0`` in func at the fast corner: its hold
+cells read +0.100 ns on the estimate and -0.091 ns once rerouted; round 2
+repaired hold a second time after the slew repair, which did not change it.
+A third round with a 0.3 ns hold margin changed 7,133 cells and took the
+wires off 42,989 nets; it was stopped before routing and the margin was
+not kept (commit 27863fc). The flow of commit 27863fc is round 2's.
+Sign-off did not run on these rounds; the top's electrical and clock
+figures in ``signoff/pending`` are still those of section 10.2.
+

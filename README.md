@@ -26,10 +26,11 @@ summed IR, four-state, fill latency and both floorplan checks pass.
 
 Commits after the release change the flow and have not had a `make
 signoff`. Their trials (runs/lane_route.rst, section 12, and
-runs/top_route.rst, section 10) mend the lane's open nets and take the
-lane to setup -0.556 ns with 4 slew pins, and the top's typical clock slew
-to 8 pins, but read the top's setup at -1.238 ns; `signoff/pending` holds
-those figures.
+runs/top_route.rst, section 10) mend the lane's open nets, take the lane
+to setup -0.253 ns with no slew pin over its limit, the top's typical clock
+slew to 8 pins, and the top's setup to -0.012 ns on the routed database of
+the 0415ae0 trial with the ECO stage of a6c1ece, which misses hold by
+0.091 ns at one port; `signoff/pending` holds those figures.
 
 ## Targets and results
 
@@ -199,21 +200,25 @@ their figures from the trials of the current flow (runs/lane_route.rst,
 section 12, and runs/top_route.rst, section 10). Each is listed here with
 its cause.
 
-- Lane setup -0.556 ns (8 endpoints, was -0.833 ns on 23): the stepper's
-  `u_d1` registers to `u_footprint.box_start_x`, 37 cells deep with a ripple
-  carry of about 6.4 ns of logic, the worst path at global route in every
-  run. More setup margin in repair did not move it; the fix lies in the
-  synthesis of that adder or in the RTL.
-- Lane slew: 4 bank pins at the slow corner (was 14), worst bank 1
-  `B_ADDR[6]` at 0.983 ns against 0.595 ns, driven from a placement repair
-  buffer in the other channel over 980 um of wire. The bank driver script
-  buffers such nets after the tree, but this one kept its far driver. Cause
-  not found.
-- Top setup -1.238 ns (11 endpoints; -0.635 ns in the release run) at the
-  enables of row setup's clock gate copies. The gate copies take their
-  clock about 1 ns ahead of the registers that launch the enable, through
-  about 20 cells, and the top's ECO estimates the nets it changes with no
-  wire, so its repair read +0.023 ns.
+- Lane setup -0.253 ns (11 endpoints; -0.833 ns in the release run): the
+  stepper's `u_d1` registers to `u_footprint.box_start_x`, 37 cells deep
+  with a ripple carry, the worst path at global route in every run, then
+  the seed data registers to `u_stepper.row_sy` (-0.214 ns). The ECO stage
+  no longer strings rebuffer chains on it (fc59cee trial,
+  runs/lane_route.rst, section 12.4); the rest lies in the synthesis of
+  that adder or in the RTL.
+- Lane slew: the bank pins pass sign-off's electrical group in the lane
+  trial of fc59cee (4 pins over the limit before), since nets with a
+  single bank pin get a driver beside it too. Not yet in a make signoff.
+- Top setup -0.012 ns (3 endpoints; -0.635 ns in the release run, -1.238 ns
+  in the 0415ae0 trial) at the enables of row setup's first ring clock
+  gate copies, and hold -0.091 ns at `scan_in[0]` to `u_lane0` (func,
+  fast), in ECO round 2 of runs/top_route.rst, section 10.3. The gate
+  copies take their clock about 1 ns ahead of the registers that launch the
+  enable. The ECO stage now times the nets it changes with the placement
+  estimate and keeps `sg13g2_buf_1` out of its slew and setup repair; the
+  hold cells at `scan_in[0]` read +0.100 ns on that estimate. A 0.3 ns
+  hold margin changed 7,133 cells and was stopped.
 - Top clocks: 8 register clock pins at 163 ps of slew at the typical
   corner against 150 ps (548 at 281 ps in the release run).
 - Top electrical: two data inputs of patch SRAM 0 at 1.017 ns of slew
