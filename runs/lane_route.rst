@@ -513,7 +513,9 @@ after ECO hold              +0.090 ns          +0.095 ns          +0.087 ns
 cell area                   not recorded       732,680 um2        733,562 um2
 =========================== ================== ================== ==================
 
-Both open nets of section 12.1 came back in both trials and were mended by
+Both trials ran the ECO stage before its second hold repair after the
+last slew repair (commit a6c1ece), which neither has run with. Both open
+nets of section 12.1 came back in both trials and were mended by
 the ECO's open net round. The stepper to footprint path stays worst
 (section 12.3); with the tree trial the seed data registers to
 ``u_stepper.row_sy`` come next (-0.214 ns).
