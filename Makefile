@@ -15,7 +15,7 @@ help:
 	@echo "make cases            regenerate tests/cases from the reference model"
 	@echo "make model            run the protocol models (outside CI)"
 	@echo "make place LEVEL=...  flow through placement (see flow/flow.mk)"
-	@echo "make checks           four-state simulation and fill latency"
+	@echo "make checks           four-state simulation, fill latency and the scale clamp proof"
 	@echo "make signoff          both levels to GDS, full sign-off runs and the project's checks"
 	@echo "make handoff          hand-off views in build/handoff from the sign-off databases, read back"
 	@echo "make flat             flat timing check alone, from the sign-off databases"
@@ -51,6 +51,7 @@ include flow/handoff.mk
 checks:
 	scripts/four_state.sh
 	scripts/fill_latency.sh
+	scripts/scale_clamp.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -520,3 +520,77 @@ the ECO's open net round. The stepper to footprint path stays worst
 (section 12.3); with the tree trial the seed data registers to
 ``u_stepper.row_sy`` come next (-0.214 ns).
 
+
+13 Scale clamp after the RTL freeze (lane trial after commit 79c34ff)
+======================================================================
+
+Every endpoint that the lane missed in section 12.4 (11, to -0.253 ns) lay
+on one of the stepper's two scale clamps: ``u_stepper.u_d1`` to
+``u_footprint.box_start_x`` and ``seed_data_q`` to ``u_stepper.row_sy``.
+Each formed the magnitude of a signed offset's integer part in full (a 14-
+or 16-bit increment after the inversion of a negative value) and only then
+compared it with 0 and 48. At placement the first path was already the
+lane's worst (+0.040 ns, against the 0.2 ns that repair aims for), so the
+loss was in the logic that synthesis gave, not in the layout; section 12.3
+had found the same.
+
+The stepper now clamps with ``clamp_magnitude``: the clamps are decided on
+the inverted upper bits, and only their six low bits take the increment.
+``scripts/scale_clamp.sh`` proves by SAT (Yosys) that it gives the frozen
+RTL's scale for every 32-bit offset at both uses; with the fraction test
+taken out of the carry (``--bad-input``) the proof fails. The lane's bench,
+coverage and mutants groups passed on the changed RTL, as did the top's
+bench.
+
+The changed netlist showed two weaknesses of the flow, both mended before
+the trial that is recorded here:
+
+- Legalization after placement repair failed (DPL-0036) on three
+  ``sg13g2_buf_8`` that repair had put at x = 464 to 482 um over bank 1,
+  253 um from the nearest row east of the banks and beyond the default
+  reach of 500 sites (240 um). The lane now sets ``legal_displacement`` to
+  500 um across and 200 um up, as the top sets its own.
+- ``bank_drivers.tcl`` stopped the tree stage because no net reached bank
+  pins in two channels; its 75 nets each reached one channel only. The
+  guard now checks what it was written for, that the split finds the
+  floorplan's two pin channels.
+
+The trial ran at 8 threads in a scratch folder, from synthesis, beside
+other runs, and sign-off ran on it in full (``signoff run``, 4 jobs):
+
+=========================== ================== ==================
+Figure (slow corner)        Section 12.4       Changed stepper
+=========================== ================== ==================
+synthesis                   30,031 cells       30,043 cells
+placement setup             +0.040 ns          +0.248 ns
+global route setup          -0.450 ns          -0.269 ns
+extracted, before ECO       -0.725 ns          -0.976 ns
+ECO repair estimate         +0.056 ns          +0.361 ns
+after ECO setup             -0.253 ns, 11      +0.168 ns
+after ECO hold              +0.087 ns          +0.096 ns
+open nets after ECO         2, mended          none
+cell area                   733,562 um2        732,684 um2
+sign-off setup              -0.25244 ns        +0.16765 ns
+sign-off hold (fast)        not run            +0.074182 ns
+sign-off electrical         passed             passed
+=========================== ================== ==================
+
+On the changed stepper the worst path before the ECO came from
+``map_slot_q[1]``, a flip-flop driving 0.194 pF at 1.226 ns of slew, to
+``u_tile_cache.miss_tile[7]`` (-0.976 ns); the ECO's slew repair removed
+it. After the ECO the lane's worst paths are in the tile cache
+(``u_queue.read_ptr`` to ``head_start_y[6]``, +0.168 ns); the stepper's
+clamp paths no longer appear among them.
+
+Sign-off of the trial: 27 groups passed (routing, LVS, DRC, antenna,
+equivalence, gate-level simulation 24 of 24, electrical, clocks, slack
+within its limits, mutants and the rest). It failed two: slack, only
+because the ``gcu_lane:slack`` pending row had nothing left to cover, and
+record, whose figures are those of the release run (setup -0.833 ns,
+wire length 2.747 m) and are rewritten by ``make signoff``. The pending
+row is removed. The changed stepper has not yet run under ``make
+signoff``.
+
+The slow timing view of this trial gives the lane's flip-flops a clock
+arrival of 1.420 to 2.040 ns (mean 1.557 ns); the trial of section 12.4
+gave 1.438 to 1.901 ns. The later maximum is not yet explained.

@@ -75,6 +75,9 @@ lane trial fc59cee      gcu_lane     global route -0.450    -11.227    +0.036   
 lane trial fc59cee      gcu_lane     route        -0.253    -1.614     +0.087     0         0      733,562
 top ECO round 1         cancale_gcu  route        -0.080    -0.655     -0.093     52        0      872,598
 top ECO round 2         cancale_gcu  route        -0.012    -0.016     -0.091     52        0      872,797
+lane trial clamp        gcu_lane     global route -0.269    -1.229     -0.312     0         -      not recorded
+lane trial clamp        gcu_lane     route        +0.168    0.000      +0.096     0         -      732,684
+lane sign-off clamp     gcu_lane     sign-off     +0.168    0.000      +0.074     0         0      732,684
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -54,6 +54,7 @@ step scan_shift scripts/scan_shift.sh
 step ir_drop python3 scripts/ir_sum.py build/signoff/gcu_lane build/signoff/cancale_gcu
 step four_state scripts/four_state.sh
 step fill_latency scripts/fill_latency.sh
+step scale_clamp scripts/scale_clamp.sh
 step floorplan_lane make check-place LEVEL=gcu_lane THREADS=$threads
 step floorplan_top make check-place LEVEL=cancale_gcu THREADS=$threads
 

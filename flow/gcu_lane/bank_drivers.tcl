@@ -102,6 +102,28 @@ foreach net [$block getNets] {
   incr split_nets
 }
 puts "Bank drivers: $split_buffers buffers on $split_nets nets, $shared_nets shared across pin channels, $far_nets driven from afar"
-if {$shared_nets == 0} {
-  error "bank_drivers: no net reaches bank pins in two channels; the banks' layout has changed"
+# The channel split must find the two pin channels of the floorplan. A net
+# shared by both need not remain: in the lane trial of the changed stepper
+# the 75 nets found here each reached bank pins in one channel only.
+set pin_heights {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lassign [$iterm getAvgXY] found x y
+        lappend pin_heights [expr {$y / double($dbu)}]
+      }
+    }
+  }
+}
+set pin_channels 0
+set last_y {}
+foreach y [lsort -real $pin_heights] {
+  if {$last_y eq "" || $y - $last_y > $channel_span} {
+    incr pin_channels
+  }
+  set last_y $y
+}
+if {$pin_channels != 2} {
+  error "bank_drivers: the banks' signal pins lie in $pin_channels channels, not 2; the banks' layout has changed"
 }

@@ -47,6 +47,11 @@ set place_repair_timing 1
 set place_slew_margin   20
 set place_setup_margin  0.2
 set repair_dont_use     {sg13g2_buf_1}
+# Legalization reach in um across and up. Repair can leave wire buffers
+# over a bank: in a lane trial three sg13g2_buf_8 on one net stood at
+# x = 464 to 482 um over bank 1, 253 um from the nearest row east of the
+# banks, beyond the legalizer's default reach of 500 sites (240 um)
+set legal_displacement  {500 200}
 
 # Scan
 set scan_chains         4

@@ -27,13 +27,28 @@ module gcu_lane_stepper (
   localparam logic [2:0] LAST_PIXEL = 3'd7;
   localparam logic [2:0] ROW_BEATS  = 3'd5;
 
-  function automatic logic [5:0] clamp_scale(input logic [15:0] value);
-    if (value == 16'd0) begin
+  // Scale from a signed offset: the magnitude of its integer part, clamped
+  // to 1..48. upper holds the integer part (sign at the top) and frac_zero
+  // says that the fraction below it is zero, so that the magnitude of a
+  // negative offset is ~upper + frac_zero. The sum is never formed: the
+  // clamps are decided on ~upper, and only its six low bits take the
+  // increment. The scale thus ends six bits of carry after the register
+  // rather than sixteen; the increment through the upper bits set the
+  // lane's two slowest paths (seed data to row_sy, u_d1 to the footprint's
+  // box start).
+  function automatic logic [5:0] clamp_magnitude(input logic [15:0] upper, input logic frac_zero);
+    logic [15:0] base;
+    logic        carry;
+    logic [6:0]  low;
+    base  = upper[15] ? ~upper : upper;
+    carry = upper[15] & frac_zero;
+    low   = {1'b0, base[5:0]} + {6'd0, carry};
+    if (base == 16'd0 && !carry) begin
       return 6'd1;
-    end else if (value > 16'd48) begin
+    end else if (base[15:6] != 10'd0 || low > 7'd48) begin
       return 6'd48;
     end else begin
-      return value[5:0];
+      return low[5:0];
     end
   endfunction
 
@@ -48,15 +63,13 @@ module gcu_lane_stepper (
   logic [1:0]  row_full;
   logic [63:0] row_beat [2][4];
   logic [5:0]  row_sy [2];
-  logic [15:0] sy_magnitude;
   logic [5:0]  sy_clamped;
   logic        load_row;
   logic        row_taken;
   logic [2:0]  credit_count;
 
-  // Magnitude above bit 16 without a full negate
-  assign sy_magnitude = seed_data[31] ? (~seed_data[31:16] + 16'(seed_data[15:0] == 16'd0)) : seed_data[31:16];
-  assign sy_clamped   = clamp_scale(sy_magnitude);
+  // Magnitude above bit 16, clamped
+  assign sy_clamped   = clamp_magnitude(seed_data[31:16], seed_data[15:0] == 16'd0);
   assign row_taken    = advance & load_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -138,7 +151,6 @@ module gcu_lane_stepper (
   logic [31:0] v_d2;
   logic [31:0] v_d3;
   logic [5:0]  sy;
-  logic [13:0] sx_magnitude;
 
   assign load_row = row_full[read_row] & (~pixel_valid | (pixel_index == LAST_PIXEL));
   assign busy     = pixel_valid | row_full[read_row];
@@ -182,11 +194,10 @@ module gcu_lane_stepper (
   end
 
   // Pixel outputs
-  // Magnitude above bit 18 without a full negate
-  assign sx_magnitude = u_d1[31] ? (~u_d1[31:18] + 14'(u_d1[17:0] == 18'd0)) : u_d1[31:18];
+  // Magnitude above bit 18, clamped
   assign pixel_u      = u_d0[31:16];
   assign pixel_v      = v_d0[31:16];
-  assign pixel_sx     = clamp_scale({2'b00, sx_magnitude});
+  assign pixel_sx     = clamp_magnitude({{2{u_d1[31]}}, u_d1[31:18]}, u_d1[17:0] == 18'd0);
   assign pixel_sy     = sy;
 
 endmodule

@@ -76,6 +76,7 @@ RTL changes after the freeze, each with its reason:
 |---|---|---|
 | 28dbf27 | The lane units' protocol assertions hold in functional mode only (each unit with assertions takes `test_mode`) | the top's gate-level simulation failed `test=run_writes`: in the bench's scan phase the top's scan chains shift arbitrary data into the lanes and `gcu_tile_cache`'s miss credit assertion fired. The lane's synthesized netlist is byte-identical. |
 | aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. The bench's `resets` run now withdraws register accesses and fails on the port before this change. |
+| (this commit) | `gcu_lane_stepper`: both scales are clamped by `clamp_magnitude`, which decides the clamps on the inverted upper bits of a negative offset and increments only their six low bits, in place of the full 14- and 16-bit increment ahead of `clamp_scale` | every setup miss of the lane (11 endpoints, -0.253 ns at sign-off, lane trial of commit fc59cee, Run Record: Lane Clock Tree and Routing, sections 12.3 and 13) lay on the two clamps. `scripts/scale_clamp.sh` proves the new function equal to the frozen expressions for every offset; the lane trial of the change met setup at sign-off (+0.168 ns). |
 
 ## Building and testing
 
@@ -100,7 +101,7 @@ commit 487656e with an empty HOME took 9 min 58 s. Other targets:
 | `make signoff` | both levels to GDS, the full sign-off run of each, then the project's own checks (`scripts/signoff.sh`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model-test` | the reference model's own checks |
-| `make checks` | the four-state simulation and the fill latency measurement |
+| `make checks` | the four-state simulation, the fill latency measurement and the scale clamp proof |
 | `make model` | the two protocol models (about five minutes, outside CI) |
 | `make final views LEVEL=gcu_lane` | the lane to GDS and its timing views (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views`) |
 | `make final LEVEL=cancale_gcu` | the top to GDS, building the lane first; `LANE_VIEWS=placed` uses placed-lane estimates instead |
@@ -122,6 +123,7 @@ after the sign-off runs, and each has been seen to fail on a bad input
 | `scripts/ir_sum.py` | the two levels' static IR drops added per rail, against 3% |
 | `scripts/four_state.sh` | a four-state Icarus simulation in which no control output is unknown after reset |
 | `scripts/fill_latency.sh` | fill latency in cycles from the port to each lane's bank |
+| `scripts/scale_clamp.sh` | a SAT proof (Yosys) that the stepper's scale clamp, changed after the RTL freeze, gives the frozen RTL's scale for every 32-bit offset at both of its uses |
 | `make check-place LEVEL=...` | utilization, outline, channels, macro orientation, pin sides and the keep-outs over the lanes |
 
 ## Hand-off views
