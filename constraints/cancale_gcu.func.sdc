@@ -85,6 +85,17 @@ set_input_delay  -clock clk     0.0 [get_ports $clk_scan_in]
 set_output_delay -clock clk     0.0 [get_ports $clk_scan_out]
 set_input_delay  -clock reg_clk 0.0 [get_ports {scan_in[19]}]
 set_output_delay -clock reg_clk 0.0 [get_ports {scan_out[19]}]
+if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE eq "flow"} {
+  # Flow only: 0.25 ns of hold in hand on the clk chains' heads. Their paths
+  # run on long top nets into the lanes, and the ECO times a net that it
+  # changes with the placement estimate, whose wire resistance (the kit's
+  # 2.07 ohm/um) is about three times Metal4's: on the 0.27 pF net from
+  # hold15947 to u_lane0/scan_in[0] it read 0.322 ns of wire delay where
+  # extraction read 0.151 ns, so its hold repair stopped short and the path
+  # missed hold by 0.091 ns at the fast corner (top trial of commit
+  # 27863fc). The same pins missed their lane budget minimum by 0.186 ns.
+  set_input_delay -clock clk -min -0.25 [get_ports $clk_scan_in]
+}
 set_max_delay 7.14 -from [get_ports {scan_in[*]}]
 set_max_delay 7.14 -to   [get_ports {scan_out[*]}]
 

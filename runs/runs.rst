@@ -78,6 +78,12 @@ top ECO round 2         cancale_gcu  route        -0.012    -0.016     -0.091   
 lane trial clamp        gcu_lane     global route -0.269    -1.229     -0.312     0         -      not recorded
 lane trial clamp        gcu_lane     route        +0.168    0.000      +0.096     0         -      732,684
 lane sign-off clamp     gcu_lane     sign-off     +0.168    0.000      +0.074     0         0      732,684
+top trial scan margin   cancale_gcu  global route -1.155    -94.269    -0.265     57        -      not recorded
+top trial scan margin   cancale_gcu  route        -0.003    -0.005     +0.096     57        -      872,862
+top sign-off scan marg. cancale_gcu  sign-off     -0.003    -0.005     +0.096     57        -      872,862
+top trial new lane      cancale_gcu  global route -0.951    -64.432    -0.139     84        -      not recorded
+top trial new lane      cancale_gcu  route        -0.063    -0.063     +0.094     84        -      873,452
+top sign-off new lane   cancale_gcu  sign-off     -0.063    -0.063     +0.094     84        -      873,452
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

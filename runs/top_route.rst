@@ -614,3 +614,92 @@ not kept (commit 27863fc). The flow of commit 27863fc is round 2's.
 Sign-off did not run on these rounds; the top's electrical and clock
 figures in ``signoff/pending`` are still those of section 10.2.
 
+
+10.4 Scan chain head hold and balance cell slew (top trial after commit 79c34ff)
+--------------------------------------------------------------------------------
+
+The hold miss of section 10.3 sits on a long net: ``hold15947``
+(``sg13g2_buf_2``) drives 0.27 pF to ``u_lane0/scan_in[0]``. A session on
+round 2's database timed it both ways: the placement estimate, with the
+kit's signal wire (2.07 ohm/um, near Metal2's), put 0.322 ns of wire delay
+on it, and the extraction 0.151 ns, about what Metal4's 0.63 ohm/um gives.
+The ECO times each net that it changes with that estimate, so its hold
+repair stopped 0.19 ns short on this net. In the flow's own constraints the
+clk chains' scan inputs now have 0.25 ns of hold in hand (a minimum input
+delay of -0.25 ns, flow mode only; sign-off's modes are unchanged). The
+same pins also missed their lane budget minimum (``lane_budgets`` in
+``signoff/pending``, -0.186 ns).
+
+The typical-corner clock slew of section 10.2 came from the leaf balance
+step: an ``sg13g2_buf_2`` that it chose drove 8 registers over 230 um.
+``clock_balance.tcl`` now steps a buffer back to the next faster cell when
+the slower one slews its registers' clock past ``clock_balance_max_slew``
+(0.2 ns at the slow corner on the placement estimate, set at the top
+only). On the placed tree of this trial the balance step's 379
+``sg13g2_buf_2`` read at most 0.174 ns at the slow corner; round 2 of the
+balance inserted 350 buffers where section 10.2's inserted 349, one net
+that stayed early after the guard held its buffer back.
+
+The trial ran the top from synthesis at 8 threads in a scratch folder,
+with the lane views of section 10.2 (lane of commit 0415ae0), and
+sign-off's slack, clocks and electrical groups on the result:
+
+=========================== ================== ==================
+Figure                      Section 10.3       This trial
+=========================== ================== ==================
+global route setup          -1.133 ns          -1.155 ns
+global route overflow       52                 57
+extracted, before ECO       -1.238 ns          -1.317 ns
+after ECO setup             -0.012 ns, 3       -0.003 ns, 2
+after ECO hold (fast)       -0.091 ns          +0.096 ns
+sign-off setup (slow)       not run            -0.002973 ns, 2
+sign-off hold               not run            +0.09591 ns
+sign-off electrical         failed (10.2)      passed
+sign-off clocks             failed (10.2)      passed
+cell area                   872,797 um2        872,862 um2
+=========================== ================== ==================
+
+The two setup misses run from ``u_miss_arbiter.busy_in[31]`` to
+``u_miss_arbiter.map_tile[7]`` and ``[0]`` (-0.003 ns). Sign-off's slack,
+clocks and electrical groups each failed on a pending row that had
+nothing left to cover (``cancale_gcu:electrical``, ``cancale_gcu:clocks``);
+slack stays open. Whether the guard or the changed hold repair removed the
+clock slew pins is not separated: both changed in this trial.
+
+10.5 Top on the changed lane (top trial after commit 4230669)
+-------------------------------------------------------------
+
+The top of section 10.4's flow ran again from synthesis on the views of
+the changed lane (Run Record: Lane Clock Tree and Routing, section 13), at
+8 threads in a scratch folder. Sign-off's slack, clocks and electrical
+groups ran on it, and ``scripts/flat_timing.sh`` on the two sign-off
+folders (the lane's full run and this slice):
+
+=========================== ==================
+Figure                      This trial
+=========================== ==================
+global route setup          -0.951 ns
+global route overflow       84
+extracted, before ECO       -1.068 ns
+after ECO setup             -0.063 ns, 1
+after ECO hold (fast)       +0.094 ns
+sign-off setup (slow)       -0.063304 ns, 1
+sign-off hold               +0.093693 ns
+sign-off clocks             passed
+sign-off electrical         1 pin, 0.5965 ns against 0.5952 ns
+flat timing setup / hold    -0.063 ns / +0.094 ns
+clk insertion / skew        3.744 ns / 1.216 ns (slow)
+lane budgets                all passed (4 lanes, both modes)
+cell area                   873,452 um2
+=========================== ==================
+
+The setup miss runs from ``u_miss_arbiter.hint_head[1]`` to
+``u_miss_arbiter.look_tile[12]``. The slew pin is patch SRAM 3's
+``A_REN``, driven by a logic gate (``_45745_``) 92 um away; the ECO round,
+which repairs slew with a 20% margin, left it, and why is not found. The
+balance step's guard held no buffer back in this trial. The lane budget
+minimum at the scan inputs, -0.186 ns before, now has margin (worst of all
+ports 0.073 ns, ``u_lane2`` ``seed_data[48]``). Skew stays the open item of
+the clock plan (Cancale-GCU Specification, section 7.1): the top's
+flip-flops arrive from 2.349 to 3.258 ns and the lanes' from 2.93 to
+3.57 ns.

@@ -93,6 +93,11 @@ set clock_balance_percentile 90
 set clock_balance_tolerance  0.03
 set clock_balance_rounds     2
 set clock_balance_cells      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+# A balance cell may not slew its registers' clock past 0.2 ns at the slow
+# corner on the placement estimate: in the top trial of commit 0415ae0 an
+# sg13g2_buf_2 of this step drove 8 registers over 230 um, 163 ps at the
+# typical corner against sign-off's 150 ps
+set clock_balance_max_slew   0.2
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
 # Read registers in the rows beside each patch SRAM's pins through global

@@ -97,6 +97,18 @@ proc leaf_mean {net} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Slowest transition at a net's loads, both corners
+proc leaf_slew {net} {
+  set slews {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend slews [get_property $pin slew_max]
+    }
+  }
+  return [tcl::mathfunc::max {*}$slews]
+}
+
 proc spread_line {label leaves} {
   set means [lmap leaf $leaves {lindex $leaf 1}]
   return [format "%s: %d leaf nets, register means %.3f to %.3f ns" $label [llength $leaves] \
@@ -133,6 +145,7 @@ foreach name $clock_balance_cells {
 # with the slowest cell gets a second buffer in the next round.
 set count 0
 set steps 0
+set slew_held 0
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set inserted {}
   foreach leaf $leaves {
@@ -195,7 +208,14 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
       }
       set index [dict get $cell_of $name]
       set mean [leaf_mean $net]
-      if {$mean < $balance_target - $clock_balance_tolerance && $index < [llength $balance_cells] - 1} {
+      # A slower cell that slews its registers' clock past
+      # clock_balance_max_slew goes back one step, and the net stays early
+      if {[info exists clock_balance_max_slew] && $index > 0 &&
+          [leaf_slew $net] > $clock_balance_max_slew} {
+        incr index -1
+        incr slew_held
+        dict unset open $name
+      } elseif {$mean < $balance_target - $clock_balance_tolerance && $index < [llength $balance_cells] - 1} {
         incr index
         dict set open $name [list $mean]
       } elseif {$mean > $balance_target + $clock_balance_tolerance && $index > 0 &&
@@ -215,4 +235,4 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
   set leaves [leaf_clock_nets]
   puts [spread_line "Clock balance, round $round, [llength $inserted] buffers" $leaves]
 }
-puts "Clock balance: $count buffers"
+puts "Clock balance: $count buffers, $slew_held held one step faster by clock_balance_max_slew"

@@ -76,7 +76,7 @@ RTL changes after the freeze, each with its reason:
 |---|---|---|
 | 28dbf27 | The lane units' protocol assertions hold in functional mode only (each unit with assertions takes `test_mode`) | the top's gate-level simulation failed `test=run_writes`: in the bench's scan phase the top's scan chains shift arbitrary data into the lanes and `gcu_tile_cache`'s miss credit assertion fired. The lane's synthesized netlist is byte-identical. |
 | aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. The bench's `resets` run now withdraws register accesses and fails on the port before this change. |
-| (this commit) | `gcu_lane_stepper`: both scales are clamped by `clamp_magnitude`, which decides the clamps on the inverted upper bits of a negative offset and increments only their six low bits, in place of the full 14- and 16-bit increment ahead of `clamp_scale` | every setup miss of the lane (11 endpoints, -0.253 ns at sign-off, lane trial of commit fc59cee, Run Record: Lane Clock Tree and Routing, sections 12.3 and 13) lay on the two clamps. `scripts/scale_clamp.sh` proves the new function equal to the frozen expressions for every offset; the lane trial of the change met setup at sign-off (+0.168 ns). |
+| 4230669 | `gcu_lane_stepper`: both scales are clamped by `clamp_magnitude`, which decides the clamps on the inverted upper bits of a negative offset and increments only their six low bits, in place of the full 14- and 16-bit increment ahead of `clamp_scale` | every setup miss of the lane (11 endpoints, -0.253 ns at sign-off, lane trial of commit fc59cee, Run Record: Lane Clock Tree and Routing, sections 12.3 and 13) lay on the two clamps. `scripts/scale_clamp.sh` proves the new function equal to the frozen expressions for every offset; the lane trial of the change met setup at sign-off (+0.168 ns). |
 
 ## Building and testing
 
