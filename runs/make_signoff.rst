@@ -59,6 +59,69 @@ and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
 ``make flat`` (65 s) gave the flat timing figures above again and failed as
 in the run.
 
+1.3 Release 1.1: one make signoff of commit 79c34ff
+---------------------------------------------------
+
+``make signoff`` was started at 16:26 UTC on 2026-12-24 on a clean clone of
+commit 79c34ff with an empty build folder and an empty HOME (8 threads) and
+ran to its end in 2 h 32 min (largest process 5.6 GB). Trials of later
+commits shared the machine for all of the run. The design and flow are
+those of commits fc59cee (lane bank drivers), a6c1ece and 27863fc (ECO
+stage); the commits after them up to 79c34ff changed records only.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            3,522 s  lane to GDS and views
+signoff_lane         1,660 s  SIGNOFF OPEN gcu_lane: 27 passed; open: slack
+flow_top             3,597 s  top to GDS
+signoff_top          1,647 s  SIGNOFF FAIL cancale_gcu: 25 passed; failed:
+                              clocks, electrical; open: slack, levels
+flat_timing             63 s  FAIL: setup -0.252 ns (func, slow, inside the
+                              lanes), hold +0.050 ns; clk insertion 3.708 ns,
+                              skew 1.076 ns; 2 lane budget checks missed
+                              (scan_in minimum -0.068 ns)
+scan_shift             221 s  PASS: 20 chains, 29,410 scan flip-flops
+ir_drop                  1 s  PASS: VDD 0.43% (lane 0.18 + top 0.25), VSS
+                              0.49% (0.29 + 0.20), limit 3%
+four_state               1 s  PASS
+fill_latency            28 s  PASS (5 cycles on every lane)
+floorplan_lane          28 s  PASS
+floorplan_top           34 s  PASS
+==================== ======== ==================================================
+
+The lane came out as the trial from the tree in Run Record: Lane Clock
+Tree and Routing, section 12.4: setup -0.25244 ns on 11 of 11,712
+endpoints (the stepper's scale clamps), hold +0.087213 ns, 37,207 cells,
+733,562 um2, 53.13 mW. Every other group passed: routing and LVS with no
+open net (the ECO's open net round mended ``u_stepper.u_d1[13]`` and
+``[2]`` again), electrical with no pin over its limits, DRC, antenna,
+equivalence, gate-level simulation (24 of 24) and mutants (29 of 30).
+
+The top's ECO stage left setup at -0.148 ns and hold at +0.050 ns.
+Sign-off read setup -0.14736 ns on 36 of 14,963 endpoints, the row setup
+gate enables (``u_row_setup.seed_step[0]`` to the ``GATE`` pins of
+``u_row_setup.g_ring[1]``'s clock gate copies, through a ``sg13g2_nand4_1``
+at 1.52 ns of slew), and hold +0.050391 ns at the fast corner. Clocks and
+electrical failed only because their pending rows had nothing left to
+cover: typical clock slew 141 ps (limit 150), port register skew 0.491 ns
+(limit 0.5), no pin over a slew, capacitance or fanout limit. Routing, LVS
+(the lane now clean), DRC (1,641 s), antenna, equivalence, gate-level
+simulation (24 of 24) and mutants (27 of 30) passed; levels is open on the
+lane's OPEN. 49,641 cells, 874,539 um2, 289.75 mW. ``signoff run
+--release`` was not run, since neither level passes.
+
+``make handoff`` on this run's databases (70 s) passed all 200 of its
+read-back checks and wrote its manifest (25 files). ``make flat`` (78 s)
+gave the flat timing figures above again and failed as in the run.
+
+The flow commits after this run were tried but have not had a ``make
+signoff``: the changed stepper (lane sign-off setup +0.168 ns, every
+group passed) and the top's scan input hold margin (lane budgets pass,
+hold +0.094 ns, setup -0.063 ns); see Run Record: Lane Clock Tree and
+Routing, section 13, and Run Record: Top Clock Tree and Routing, sections
+10.4 and 10.5.
+
 1.2 First release run (commits ae8fc3b, b2d5b38 and 4a812a9)
 ------------------------------------------------------------
 
@@ -113,7 +176,7 @@ flat_timing             60 s  FAIL: setup -0.833 ns (func, slow), hold
                               +0.035 ns; clk insertion 3.758 ns, skew
                               1.107 ns; 4 lane budget checks missed
                               (scan_in min -0.086 ns)
-scan_shift           237 s  PASS: 20 chains, 29,410 scan flip-flops
+scan_shift             237 s  PASS: 20 chains, 29,410 scan flip-flops
 ir_drop                  0 s  not run: needs the top's report, not written
 four_state               1 s  PASS
 fill_latency            26 s  PASS (5 cycles on every lane)

@@ -75,6 +75,9 @@ lane trial fc59cee      gcu_lane     global route -0.450    -11.227    +0.036   
 lane trial fc59cee      gcu_lane     route        -0.253    -1.614     +0.087     0         0      733,562
 top ECO round 1         cancale_gcu  route        -0.080    -0.655     -0.093     52        0      872,598
 top ECO round 2         cancale_gcu  route        -0.012    -0.016     -0.091     52        0      872,797
+lane sign-off 79c34ff   gcu_lane     sign-off     -0.252    -1.613     +0.087     0         0      733,562
+top ECO 79c34ff         cancale_gcu  route        -0.148    -1.534     +0.050     47        -      874,539
+top sign-off 79c34ff    cancale_gcu  sign-off     -0.147    -1.526     +0.050     47        0      874,539
 lane trial clamp        gcu_lane     global route -0.269    -1.229     -0.312     0         -      not recorded
 lane trial clamp        gcu_lane     route        +0.168    0.000      +0.096     0         -      732,684
 lane sign-off clamp     gcu_lane     sign-off     +0.168    0.000      +0.074     0         0      732,684
@@ -91,4 +94,7 @@ correlation.rst,
 make_signoff.rst, and throughput.rst for the bench runs that set the pixel rate.
 The sign-off rows give sign-off's figures (the lane's hold at the fast
 corner, the top's at the slow corner, and the top's DRC from the kit's deck);
-the others are the flow's. Overflow counts congested gcells.
+the others are the flow's. The rows from ``lane sign-off 79c34ff`` on give
+the worst hold over all corners at both levels, which is the fast corner's.
+Overflow counts congested gcells (from those rows on, global routing's
+total overflow).

@@ -10,52 +10,57 @@ placed four times.
 
 <img src="runs/cancale_gcu_gds.png" width="320" alt="cancale_gcu, the assembled block from its GDS, with the four lanes merged">
 
-The picture is the assembled block, drawn from the top's GDS of the release
-run with the four lane layouts merged in place (`scripts/gds_picture.py`).
+The picture is the assembled block, drawn from the top's GDS of release 1.1
+with the four lane layouts merged in place (`scripts/gds_picture.py`).
 
-The design is **not signed off**. Release 1.0 is commit 27f2e64, built by one
-`make signoff` from a clean checkout with an empty build folder, end to end
-in 4 h 21 min (runs/make_signoff.rst, section 1.1). Its verdicts are
-**SIGNOFF OPEN** at `gcu_lane` (23 passed; routing, LVS, parasitics, slack
-and electrical open) and **SIGNOFF FAIL** at `cancale_gcu` (24 passed; LVS
-failed because the lane's own LVS is open; slack, clocks, electrical and
-levels open). Flat timing, clock skew and the lane budgets fail; scan shift,
-summed IR, four-state, fill latency and both floorplan checks pass.
-`signoff run --release` was not run. Every open item stands in
-`signoff/pending` with its figure and cause, and below.
+The design is **not signed off**. Release 1.1 is commit 79c34ff, built by one
+`make signoff` from a clean checkout with an empty build folder and an empty
+HOME, end to end in 2 h 32 min (Run Record: make signoff, section 1.3). Its
+verdicts are **SIGNOFF OPEN** at `gcu_lane` (27 passed; slack open, setup
+-0.252 ns) and **SIGNOFF FAIL** at `cancale_gcu` (25 passed; slack and
+levels open; clocks and electrical failed only because their pending rows
+had nothing left to cover, both pass their limits). Flat timing, clock skew
+and the lane budgets fail; scan shift, summed IR, four-state, fill latency
+and both floorplan checks pass. `make handoff` passed all 200 read-back
+checks on its databases and `make flat` repeats the flat timing figures.
+`signoff run --release` was not run. Release 1.0 was commit 27f2e64
+(section 1.1 of that record).
 
-Commits after the release change the flow and have not had a `make
-signoff`. Their trials (runs/lane_route.rst, section 12, and
-runs/top_route.rst, section 10) mend the lane's open nets, take the lane
-to setup -0.253 ns with no slew pin over its limit, the top's typical clock
-slew to 8 pins, and the top's setup to -0.012 ns on the routed database of
-the 0415ae0 trial with the ECO stage of a6c1ece, which misses hold by
-0.091 ns at one port; `signoff/pending` holds those figures.
+Commits after release 1.1 change the RTL of the lane's stepper (see the RTL
+freeze section) and the flow, and have not had a `make signoff`. In their
+trials (Run Record: Lane Clock Tree and Routing, section 13; Run Record:
+Top Clock Tree and Routing, sections 10.4 and 10.5) every sign-off group of
+the lane passes (setup +0.168 ns, hold +0.074 ns), and the top on that lane
+passes clocks, hold (+0.094 ns) and the lane budgets, with setup -0.063 ns
+at one endpoint and one SRAM pin 1.3 ps over its slew limit.
+`signoff/pending` holds those trial figures, since the next `make signoff`
+is of that flow.
 
 ## Targets and results
 
-The table below gives each target of the requirements against the release
-run's figure (runs/make_signoff.rst, section 1.1), unless another run is named.
+The table below gives each target of the requirements against the figure of
+release 1.1 (Run Record: make signoff, section 1.3), unless another run is
+named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (7,086 cycles), now held by the bench | bench `test=workload` at both levels' sign-off |
-| Core clock, slow corner, lane | 7.14 ns | setup -0.833 ns (23 of 11,712 endpoints, seed data to the stepper) | sign-off |
-| Core clock, fast corner, lane | hold met | hold +0.089 ns | sign-off |
-| Core clock, top | 7.14 ns | setup -0.635 ns (35 of 14,964 endpoints: 13 row setup clock gate enables, 16 fill inputs at up to -0.129 ns, 2 behind `pix_ready`, 4 registers); tile request output -0.076 ns (1 of 195); hold +0.035 ns; patch SRAM read paths pass | sign-off |
-| Flat timing with extracted parasitics | every target | setup -0.833 ns (func, slow, inside u_lane), hold +0.035 ns | `scripts/flat_timing.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.758 ns / 1.107 ns (clk, slow); reg_clk 0.602 ns / 0.012 ns | `scripts/flat_timing.sh` |
-| Lane budgets on all four placements | every port | 4 port checks missed: `scan_in` minimum (worst -0.086 ns, u_lane0, func, fast) and `seed_data` minimum (-0.001 ns, shift, slow) | `scripts/flat_timing.sh` |
+| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (7,086 cycles), held by the bench | bench `test=workload` at both levels' sign-off |
+| Core clock, slow corner, lane | 7.14 ns | setup -0.252 ns (11 of 11,712 endpoints, the stepper's scale clamps); +0.168 ns in the trial of the changed stepper | sign-off; lane trial after 79c34ff |
+| Core clock, fast corner, lane | hold met | hold +0.087 ns; +0.074 ns in the trial | sign-off |
+| Core clock, top | 7.14 ns | setup -0.147 ns (36 of 14,963 endpoints, row setup clock gate enables); hold +0.050 ns; tile request outputs +0.184 ns; -0.063 ns (1 endpoint) in the trial on the changed lane | sign-off; top trial after 4230669 |
+| Flat timing with extracted parasitics | every target | setup -0.252 ns (func, slow, inside the lanes), hold +0.050 ns | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.708 ns / 1.076 ns (clk, slow); reg_clk 0.586 ns / 0.023 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | 2 port checks missed: `scan_in` minimum (worst -0.068 ns, u_lane2, func and shift, fast); all pass in the top trial on the changed lane | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (74.1% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
+| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.9% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.46% (lane 0.23 + top 0.24), VSS 0.53% (0.29 + 0.24) | `scripts/ir_sum.py` |
-| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (208 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.43% (lane 0.18 + top 0.25), VSS 0.49% (0.29 + 0.20) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (221 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 | sign-off |
-| Lane cells and area | reported | 37,413 cells, 736,421 um2, 53.17 mW | sign-off |
-| Top cells and area | reported | 866,518 um2 of cells, 62.9% of the rows (flow's ECO stage) | top ECO stage |
+| Lane cells and area | reported | 37,207 cells, 733,562 um2, 53.13 mW | sign-off |
+| Top cells and area | reported | 49,641 cells, 874,539 um2, 289.75 mW (212.5 mW in the SRAMs) | sign-off |
 
 ## RTL freeze and outline
 
@@ -94,7 +99,7 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit 487656e with an empty HOME took 9 min 58 s. Other targets:
+commit 44fdd0d with an empty HOME took 10 min 15 s. Other targets:
 
 | Command | Does |
 |---|---|
@@ -167,15 +172,11 @@ hand-off (a LEF pin and a Liberty pin renamed, a net renamed in a SPEF, the
 lane cell emptied in the top's GDS) and fails on each. `--signoff DIR` takes
 the sign-off netlists and parasitics from another folder.
 
-`make handoff` ran on the databases of release 1.0 after its `make signoff`, from the same clean checkout (168 of 192 read-back
-checks passed; the 24 failures are the SPEF annotation items named under
-Open items), so `MANIFEST.txt` was not written. Before that, with no routed
-top, it had not run on real inputs. The lane's part ran on the routed lane with the
-parasitics of a timing-only sign-off run, and `handoff_views.tcl` run on the
-lane gave Liberty files identical to the `views` stage's. The top's part
-ran on the top's clock tree database, with placement estimates for its
-parasitics and a GDS streamed from it, and the four bad inputs each failed
-there. The top's SPEF read-back has not run.
+`make handoff` ran on the databases of release 1.1 after its `make signoff`,
+from the same clean checkout, in 70 s: all 200 read-back checks passed and
+`MANIFEST.txt` was written (25 files). The four bad inputs of
+`--bad-input` each failed when they were written (release 1.0's
+databases); they were not run again on release 1.1's.
 
 `make flat` runs `scripts/flat_timing.sh` alone on the netlists and
 parasitics of the sign-off runs, and fails as it does in `make signoff`.
@@ -198,48 +199,35 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 ## Open items
 
 Misses that the sign-off command judges stand in `signoff/pending`, with
-their figures from the trials of the current flow (runs/lane_route.rst,
-section 12, and runs/top_route.rst, section 10). Each is listed here with
-its cause.
+their figures from the trials of the current flow (Run Record: Lane Clock
+Tree and Routing, section 13; Run Record: Top Clock Tree and Routing,
+sections 10.4 and 10.5). Each is listed here with its cause. Release 1.1's
+own figures are in the targets table.
 
-- Lane setup -0.253 ns (11 endpoints; -0.833 ns in the release run): the
-  stepper's `u_d1` registers to `u_footprint.box_start_x`, 37 cells deep
-  with a ripple carry, the worst path at global route in every run, then
-  the seed data registers to `u_stepper.row_sy` (-0.214 ns). The ECO stage
-  no longer strings rebuffer chains on it (fc59cee trial,
-  runs/lane_route.rst, section 12.4); the rest lies in the synthesis of
-  that adder or in the RTL.
-- Lane slew: the bank pins pass sign-off's electrical group in the lane
-  trial of fc59cee (4 pins over the limit before), since nets with a
-  single bank pin get a driver beside it too. Not yet in a make signoff.
-- Top setup -0.012 ns (3 endpoints; -0.635 ns in the release run, -1.238 ns
-  in the 0415ae0 trial) at the enables of row setup's first ring clock
-  gate copies, and hold -0.091 ns at `scan_in[0]` to `u_lane0` (func,
-  fast), in ECO round 2 of runs/top_route.rst, section 10.3. The gate
-  copies take their clock about 1 ns ahead of the registers that launch the
-  enable. The ECO stage now times the nets it changes with the placement
-  estimate and keeps `sg13g2_buf_1` out of its slew and setup repair; the
-  hold cells at `scan_in[0]` read +0.100 ns on that estimate. A 0.3 ns
-  hold margin changed 7,133 cells and was stopped.
-- Top clocks: 8 register clock pins at 163 ps of slew at the typical
-  corner against 150 ps (548 at 281 ps in the release run).
-- Top electrical: two data inputs of patch SRAM 0 at 1.017 ns of slew
-  (limit 0.595 ns) and one hold cell output at 305.4 fF (limit 300 fF).
-- Clock skew 1.123 ns against 0.6 ns. The tile request registers must be
-  clocked by about 2.95 ns for their output delay while the latest lane
-  flip-flop arrives at 3.70 ns, so no arrival satisfies both
-  (Design Review, R24). Cutting the insertion to the latest sink (a shorter
-  path to the lane pins, a shallower lane tree) is not tried.
-- Lane budgets: the top delivers `scan_in` and `seed_data` up to 0.186 ns
-  earlier than the 0 ns minimum that the lane was padded for.
-- `make handoff` has not passed: in the release run its SPEF read-back
-  failed on the lane's two open nets and on the top's unread
-  `reg_wdata[31:30]`. The ECO stage mends such open nets since 31666bd, and
-  the read-back counts an unread input port as unloaded since bdfc04b (it
-  still fails on a loaded port without parasitics), but no `make handoff`
-  has run on a build with both.
-- Global routing of the top leaves 52 congested gcells at the spur's north
-  end (111 in the release run); the lane's is clear.
+- Top setup -0.063 ns at one endpoint, `u_miss_arbiter.hint_head[1]` to
+  `u_miss_arbiter.look_tile[12]`, in the trial on the changed lane. In
+  release 1.1 the row setup clock gate enables missed by 0.147 ns (36
+  endpoints): the gate copies take their clock about 1 ns ahead of the
+  registers that launch the enable, and the enable reaches them through a
+  `sg13g2_nand4_1` at 1.52 ns of slew. Which of the two a run shows moves
+  with placement; neither is fixed at its cause yet.
+- Top electrical: patch SRAM 3's `A_REN` at 0.5965 ns of slew against
+  0.5952 ns in the trial, driven by a logic gate 92 um away; the ECO
+  round's slew repair left it and why is not found. Release 1.1 passed.
+- Clock skew 1.216 ns in the trial and 1.076 ns in release 1.1, against
+  0.6 ns. The tile request registers must be clocked by about 2.95 ns for
+  their output delay while the latest lane flip-flop arrives at 3.57 to
+  3.71 ns, so no arrival satisfies both (Design Review, R24). The changed
+  lane's own flip-flops spread from 1.420 to 2.040 ns in its slow view (0.46
+  ns before); that is not yet explained. Cutting the insertion to the
+  latest sink is not tried.
+- Flat timing follows the top's setup above (-0.063 ns in the trial).
+- No `make signoff` has run on the changed stepper or the top's scan input
+  margin; the lane's sign-off record (`runs/signoff.csv`) holds release
+  1.1's figures until one does.
+- Global routing of the top ends with overflow (a total of 47 in release
+  1.1, 84 in the last trial; where it lies was not read for these runs, it
+  was the spur's north end before); the lane's is clear.
 - The four-state simulation covers the idle block and one register read, not
   a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
