@@ -14,13 +14,16 @@ which are asynchronous to each other, and one supply domain. The ports,
 registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
-The design is not yet signed off. Release 1.0 is commit 4a812a9. In its
-release run the lane's sign-off verdict is SIGNOFF OPEN. The top's sign-off
-run did not finish, so the top has no verdict. By then 22 groups had passed,
-slack and electrical were open and clocks had failed, while DRC, LVS, levels
-and goals were still running. Every open item is listed in the README,
-section Open items. Measured figures below come from the release run (Run
-Record: make signoff, section 1) unless another run is named.
+The design is not yet signed off. The latest release, 1.1, is commit
+79c34ff, built by one make signoff from a clean checkout (Run Record: make
+signoff, section 1.3): the lane's sign-off verdict is SIGNOFF OPEN (27
+groups passed, setup -0.252 ns open) and the top's SIGNOFF FAIL (25 groups
+passed; setup -0.147 ns and levels open; clocks and electrical failed only
+on pending entries that had nothing left to cover). Every open item is
+listed in the README, section Open items. Unless another run is named, the
+measured figures below are still those of the first release run, of commit
+4a812a9 (Run Record: make signoff, section 1.2); they were not read again
+from release 1.1.
 
 2 Outline and pin sides
 =======================
@@ -381,8 +384,10 @@ that ``make signoff`` leaves, reads each one back, and lists them with their
 checksums. It gives the lane's views as well as the top's, because the top's
 netlist instantiates ``gcu_lane`` and its GDS contains the lane's layout.
 
-``make handoff`` ran on the databases of the release run, and 168 of its 192
-read-back checks passed. The failures are the SPEF annotation checks. The
+``make handoff`` ran on the databases of release 1.1 and passed all 200 of
+its read-back checks, and its manifest lists the 25 files with their
+checksums. Before that, on the databases of the first release run, 168 of
+its 192 read-back checks passed. The failures are the SPEF annotation checks. The
 top's SPEF has no parasitics for the unread ``reg_wdata[31:30]``, and the
 lane's leaves two nets partly unannotated, which are the release lane's two
 open nets (section 10). No manifest was therefore written, and the views of
@@ -391,7 +396,7 @@ counts an input port whose net has no load as unloaded, as it already did
 for cell outputs: the top's slow read-back of the release run's SPEF in
 func then passes, and it still fails on a copy with ``pix_ready``'s net
 taken out. The lane's open nets are mended by the ECO stage since commit
-31666bd. No ``make handoff`` has run with both changes.
+31666bd. Release 1.1 has both changes.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source
