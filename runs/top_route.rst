@@ -703,3 +703,19 @@ ports 0.073 ns, ``u_lane2`` ``seed_data[48]``). Skew stays the open item of
 the clock plan (Cancale-GCU Specification, section 7.1): the top's
 flip-flops arrive from 2.349 to 3.258 ns and the lanes' from 2.93 to
 3.57 ns.
+
+10.6 A second ECO round in the same stage (not kept)
+----------------------------------------------------
+
+To take the last setup endpoint and the ``A_REN`` slew pin of section 10.5,
+the ECO stage was given a loop of rounds (``eco_rounds``), each further
+round starting from the extraction of the one before. It ran on the routed
+database of section 10.5, at 8 threads in a scratch folder. Round 1 gave
+the same result as before (setup -0.063 ns, hold +0.094 ns, one slew pin).
+Round 2 stopped at its start with ``[ERROR EST-0104] inconsistent
+parasitics state``, both as written and with the parasitics source set
+again at the round's start. A session on the lane that repeated the
+round's commands without detailed routing (SPEF read, placement source,
+incremental global route, global-route estimate, SPEF read again, source
+and incremental route again, repair) did not show the error, so its cause
+is not found. The loop was not kept; the flow keeps one round.
