@@ -7,13 +7,16 @@
 # enables, and the pairs stand at the two ends of the band: the write data
 # reached patch SRAM 0 at 0.970 ns of slew against its pins' 0.595 ns
 # limit (sign-off of commit 8ae079f). Each net that reaches more than one
-# SRAM gets a buffer beside each SRAM's pins on it.
+# SRAM gets a buffer beside each SRAM's pins on it. A net that reaches one
+# SRAM gets it when its driver is a single-drive cell further than
+# sram_weak_driver_reach from the pins.
 
 proc split_sram_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split_nets 0
   set split_buffers 0
+  set weak_nets 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
@@ -36,8 +39,27 @@ proc split_sram_nets {} {
         dict lappend by_sram [$inst getName] [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
       }
     }
-    if {[dict size $by_sram] < 2} {
+    if {[dict size $by_sram] == 0} {
       continue
+    }
+    if {[dict size $by_sram] == 1} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "" || ![regexp {_1$} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found dx dy
+      set pins [lindex [dict values $by_sram] 0]
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+      if {abs($dx / double($dbu) - $x) + abs($dy / double($dbu) - $y) <= $::sram_weak_driver_reach} {
+        continue
+      }
+      incr weak_nets
     }
     dict for {sram pins} $by_sram {
       set loads [lmap pin $pins {
@@ -58,8 +80,8 @@ proc split_sram_nets {} {
     }
     incr split_nets
   }
-  puts "SRAM drivers: $split_buffers buffers on $split_nets nets shared by the patch SRAMs"
-  if {$split_nets == 0} {
+  puts "SRAM drivers: $split_buffers buffers on $split_nets nets, [expr {$split_nets - $weak_nets}] shared by the patch SRAMs, $weak_nets from a far single-drive cell"
+  if {$split_nets == $weak_nets} {
     error "bank_drivers: no net reaches two patch SRAMs; the patch store has changed"
   }
 }

@@ -41,14 +41,21 @@ set spur_port_names  {fill_valid fill_id* fill_data* tile_req_valid tile_req_id*
 
 # Placement. Repair keeps 20% of slew and capacitance in hand: the release
 # run of 4a812a9 left four nets up to 11% over the 300 fF limit and a patch
-# SRAM read enable 6% over its slew limit. Barring sg13g2_buf_1 from repair
-# and a 0.2 ns setup margin, as in the lane, left hold repair after the
-# tree stopped at -0.24 ns with two cells inserted (top trial after commit
-# 27f2e64), so neither is set here.
+# SRAM read enable 6% over its slew limit. Barring sg13g2_buf_1 from every
+# repair and a 0.2 ns setup margin, as in the lane, left hold repair after
+# the tree stopped at -0.24 ns with two cells inserted (top trial after
+# commit 27f2e64), so neither is set here; placement's repair alone bars
+# sg13g2_buf_1 (place_dont_use).
 set place_density       0.60
 set timing_driven       1
 set place_repair_timing 1
 set place_slew_margin   20
+# This stage's repair alone does without sg13g2_buf_1: in the top trial on
+# the lane of commit 4230669 the one setup miss after the ECO (miss
+# arbiter hint_head[1] to look_tile[12], -0.063 ns) ran through four
+# sg13g2_buf_1 of placement repair, 1.68 ns of its 6.45 ns, three of them
+# in a row on 74, 46 and 43 fF
+set place_dont_use      {sg13g2_buf_1}
 
 # Scan: the shared stitcher does not split chains by clock, so it stays off
 # and place_global.tcl stitches the top's four chains by domain. Chain
@@ -105,6 +112,11 @@ set sram_tap_buffer      sg13g2_buf_4
 # that the four share (bank_drivers.tcl)
 set sram_register_rows   4
 set bank_driver_buffer   sg13g2_buf_4
+# A single-drive cell (name ending in _1) that drives a patch SRAM's input
+# from further than this, in um, gets the same driver beside the pins: in
+# the top trial on the lane of commit 4230669 an sg13g2_nor2_1 92 um from
+# patch SRAM 3 left its A_REN at 0.5965 ns of slew against 0.5952 ns
+set sram_weak_driver_reach 50.0
 set sram_tap_delay       0.15
 set hold_margin          0.1
 

@@ -36,6 +36,22 @@ foreach {setting value} {place_slew_margin 0 place_setup_margin 0.0} {
     set $setting $value
   }
 }
+# Cells named in place_dont_use are barred from this stage's repair only,
+# and free again for the tree's hold repair and later stages
+set place_barred {}
+if {[info exists place_dont_use]} {
+  foreach name $place_dont_use {
+    if {[info exists repair_dont_use] && [lsearch -exact $repair_dont_use $name] >= 0} {
+      error "place_dont_use: $name is already barred from every repair (repair_dont_use)"
+    }
+    set cells [get_lib_cells -quiet */$name]
+    if {[llength $cells] == 0} {
+      error "place_dont_use: $name is not a library cell"
+    }
+    lappend place_barred {*}$cells
+  }
+  set_dont_use $place_barred
+}
 repair_design -slew_margin $place_slew_margin -cap_margin $place_slew_margin
 
 # Legal placement and setup repair
@@ -48,6 +64,9 @@ if {$place_repair_timing} {
     repair_timing -setup -repair_tns 100 -skip_buffering
   }
   legalize
+}
+if {[llength $place_barred] > 0} {
+  unset_dont_use $place_barred
 }
 optimize_mirroring
 check_placement -verbose
