@@ -593,4 +593,12 @@ signoff``.
 
 The slow timing view of this trial gives the lane's flip-flops a clock
 arrival of 1.420 to 2.040 ns (mean 1.557 ns); the trial of section 12.4
-gave 1.438 to 1.901 ns. The later maximum is not yet explained.
+gave 1.438 to 1.901 ns. The late end was read on this trial's routed
+database with its slow extraction: the latest 40 flip-flops are the
+filter's bank read registers (``u_filter.read_data``), which hang on the
+filter clock gate copies through the gate, three tree levels and a
+balance buffer; they arrive 0.25 to 0.46 ns after the lane's median
+register. The leaf balance works on placement estimates, judged their
+leaves early and delayed them. Without them the spread from the 1st to
+the 99th percentile is 0.33 ns. Balancing on the routed clock is not
+tried.

@@ -59,6 +59,36 @@ and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
 ``make flat`` (65 s) gave the flat timing figures above again and failed as
 in the run.
 
+1.4 make signoff of commit 0f85d86 (stopped after the top's flow)
+-----------------------------------------------------------------
+
+``make signoff`` was started at 21:37 UTC on 2026-12-24 on a clean clone of
+commit 0f85d86 with an empty build folder and an empty HOME (8 threads), to
+sign off the changed stepper and the top's scan input hold margin. A top
+trial shared the machine for all of it. The run was stopped at 23:06 UTC,
+during the top's sign-off, once the top trial of Run Record: Top Clock Tree
+and Routing, section 10.7, had met timing: its result could no longer be
+the release.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            2,137 s  lane to GDS and views
+signoff_lane         1,518 s  SIGNOFF PASS gcu_lane: 28 passed; not
+                              applicable: lock, frozen, rebuilt, levels,
+                              faults, record
+flow_top             3,096 s  top to GDS; ECO stage setup -0.063 ns, hold
+                              +0.094 ns
+signoff_top          stopped  not finished
+==================== ======== ==================================================
+
+The lane passed with setup +0.16765 ns and hold +0.074182 ns, 37,207
+cells, 732,684 um2, 52.39 mW: every figure as in the lane trial of Run
+Record: Lane Clock Tree and Routing, section 13. The top's ECO stage gave
+the figures of the top trial of Run Record: Top Clock Tree and Routing,
+section 10.5, on the same endpoint. At a pinned thread count the flow
+repeats its trials exactly, from an empty folder too.
+
 1.3 Release 1.1: one make signoff of commit 79c34ff
 ---------------------------------------------------
 

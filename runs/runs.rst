@@ -87,6 +87,12 @@ top sign-off scan marg. cancale_gcu  sign-off     -0.003    -0.005     +0.096   
 top trial new lane      cancale_gcu  global route -0.951    -64.432    -0.139     84        -      not recorded
 top trial new lane      cancale_gcu  route        -0.063    -0.063     +0.094     84        -      873,452
 top sign-off new lane   cancale_gcu  sign-off     -0.063    -0.063     +0.094     84        -      873,452
+lane sign-off 0f85d86   gcu_lane     sign-off     +0.168    0.000      +0.074     0         0      732,684
+top ECO 0f85d86         cancale_gcu  route        -0.063    -0.063     +0.094     84        -      873,452
+top trial far drivers   cancale_gcu  place        +0.282    0.000      -0.439     not run   -      not recorded
+top trial far drivers   cancale_gcu  global route -0.929    -64.402    -0.134     74        -      not recorded
+top trial far drivers   cancale_gcu  route        +0.062    0.000      +0.091     74        -      877,273
+top sign-off far driv.  cancale_gcu  sign-off     +0.062    0.000      +0.099     74        -      877,273
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -719,3 +719,64 @@ round's commands without detailed routing (SPEF read, placement source,
 incremental global route, global-route estimate, SPEF read again, source
 and incremental route again, repair) did not show the error, so its cause
 is not found. The loop was not kept; the flow keeps one round.
+
+10.7 Placement repair without sg13g2_buf_1, and far SRAM drivers (top trial after commit 0f85d86)
+-------------------------------------------------------------------------------------------------
+
+The make signoff of commit 0f85d86 (Run Record: make signoff, section 1.4)
+repeated the two trials of section 10.5 exactly: lane sign-off +0.16765 ns,
+top ECO -0.063 ns on the same endpoint. The two misses of section 10.5 were
+read again on that database.
+
+The setup path from ``u_miss_arbiter.hint_head[1]`` to ``look_tile[12]``
+holds 6.45 ns of data path, of which four ``sg13g2_buf_1`` of placement
+repair take 1.68 ns (``fanout12791`` on 66 fF, then ``place8507``,
+``place8505`` and ``place8504`` in a row on 74, 46 and 43 fF). The lane
+bars that cell from every repair; at the top that bar had stopped hold
+repair after the tree (section 10.2). The top now bars it from placement's
+slew, fanout and setup repair only (``place_dont_use``), and frees it again
+before the tree, so that hold repair keeps it.
+
+The slew pin, patch SRAM 3's ``A_REN``, is the only load of an
+``sg13g2_nor2_1`` 92 um away whose own input slews at 0.44 ns. Slew repair
+after hold repair in the ECO round found 3 slew and 12 capacitance misses
+and repaired none of them (no insertion or resize reported), so the round
+does not take such a pin. The SRAM driver step of the tree stage now also
+puts its driver beside the pins of a net that reaches one patch SRAM from a
+single-drive cell (name ending in ``_1``) further than 50 um away
+(``sram_weak_driver_reach``): 25 such nets in this trial, besides the 62
+shared ones (149 buffers in all).
+
+The top ran from synthesis on the lane of section 10.5 at 8 threads in a
+scratch folder; sign-off's slack, clocks and electrical groups ran on it,
+and ``scripts/flat_timing.sh`` on that slice and the lane's full sign-off.
+
+=========================== ==================== ====================
+Figure (slow corner)        Section 10.5         This trial
+=========================== ==================== ====================
+placement setup             +0.013 ns            +0.282 ns
+  ``look_tile[12]``         +0.490 ns            +0.634 ns
+tree setup                  -0.159 ns            -0.149 ns
+global route setup          -0.951 ns            -0.929 ns
+global route overflow       84                   74
+extracted, before ECO       -1.068 ns            -1.021 ns
+after ECO setup / hold      -0.063 / +0.094 ns   +0.062 / +0.091 ns
+sign-off setup              -0.063304 ns, 1      +0.061655 ns
+sign-off hold (all corners) +0.093693 ns         +0.099409 ns
+sign-off clocks             passed               passed
+sign-off electrical         1 pin                passed
+flat timing setup / hold    -0.063 / +0.094 ns   +0.062 / +0.096 ns
+clk insertion / skew        3.744 / 1.216 ns     3.782 / 1.220 ns
+lane budgets                all passed           all passed (worst
+                                                 0.056 ns, ``u_lane0``
+                                                 ``scan_in[0]`` min)
+cell area                   873,452 um2          877,273 um2
+=========================== ==================== ====================
+
+Skew stays open. Its latest sink is now read by name: the filter's bank
+read registers (``u_filter.read_data``) in ``u_lane2``, at 3.782 ns. In
+the lane's own routed view they hang on the filter clock gate copies
+through the gate, three tree levels and a balance buffer, 0.25 to 0.46 ns
+after the lane's median register (1.91 ns there); the leaf balance, which
+works on placement estimates, judged their leaves early and delayed them.
+The top's earliest registers are the tile request branch (2.381 ns).
