@@ -599,6 +599,6 @@ filter's bank read registers (``u_filter.read_data``), which hang on the
 filter clock gate copies through the gate, three tree levels and a
 balance buffer; they arrive 0.25 to 0.46 ns after the lane's median
 register. The leaf balance works on placement estimates, judged their
-leaves early and delayed them. Without them the spread from the 1st to
+leaves early and delayed them. The spread from the 1st to
 the 99th percentile is 0.33 ns. Balancing on the routed clock is not
 tried.
