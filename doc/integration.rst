@@ -14,16 +14,17 @@ which are asynchronous to each other, and one supply domain. The ports,
 registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
-The design is not yet signed off. The latest release, 1.1, is commit
-79c34ff, built by one make signoff from a clean checkout (Run Record: make
-signoff, section 1.3): the lane's sign-off verdict is SIGNOFF OPEN (27
-groups passed, setup -0.252 ns open) and the top's SIGNOFF FAIL (25 groups
-passed; setup -0.147 ns and levels open; clocks and electrical failed only
-on pending entries that had nothing left to cover). Every open item is
-listed in the README, section Open items. Unless another run is named, the
-measured figures below are still those of the first release run, of commit
-4a812a9 (Run Record: make signoff, section 1.2); they were not read again
-from release 1.1.
+The design is not yet signed off. The latest release, 1.2, is commit
+4e92ca9, built by one make signoff from a clean checkout (Run Record: make
+signoff, section 1.5): the lane's sign-off verdict is SIGNOFF PASS (28
+groups passed, and SIGNOFF PASS under ``signoff run --release``) and the
+top's SIGNOFF FAIL (28 groups passed; one net over the antenna rule). Setup
+and hold pass at both levels and in flat timing; the clock skew across both
+levels (1.220 ns against 0.6 ns) is open. Every open item is listed in the
+README, section Open items. Unless another run is named, the measured
+figures below are still those of the first release run, of commit 4a812a9
+(Run Record: make signoff, section 1.2); they were not read again from
+releases 1.1 and 1.2.
 
 2 Outline and pin sides
 =======================
@@ -384,8 +385,9 @@ that ``make signoff`` leaves, reads each one back, and lists them with their
 checksums. It gives the lane's views as well as the top's, because the top's
 netlist instantiates ``gcu_lane`` and its GDS contains the lane's layout.
 
-``make handoff`` ran on the databases of release 1.1 and passed all 200 of
-its read-back checks, and its manifest lists the 25 files with their
+``make handoff`` ran on the databases of release 1.2 and passed all 199 of
+its read-back checks (release 1.1's record counted its summary line with
+them and gave 200), and its manifest lists the 25 files with their
 checksums. Before that, on the databases of the first release run, 168 of
 its 192 read-back checks passed. The failures are the SPEF annotation checks. The
 top's SPEF has no parasitics for the unread ``reg_wdata[31:30]``, and the
@@ -396,7 +398,7 @@ counts an input port whose net has no load as unloaded, as it already did
 for cell outputs: the top's slow read-back of the release run's SPEF in
 func then passes, and it still fails on a copy with ``pix_ready``'s net
 taken out. The lane's open nets are mended by the ECO stage since commit
-31666bd. Release 1.1 has both changes.
+31666bd. Releases 1.1 and 1.2 have both changes.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source

@@ -59,6 +59,79 @@ and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
 ``make flat`` (65 s) gave the flat timing figures above again and failed as
 in the run.
 
+1.5 Release 1.2: one make signoff of commit 4e92ca9
+---------------------------------------------------
+
+``make signoff`` was started at 23:07 UTC on 2026-12-24 on a clean clone of
+commit 4e92ca9 with an empty build folder and an empty HOME (8 threads) and
+ran to its end in 2 h 08 min 44 s (largest process 5.5 GB). A CI run shared
+the machine for its first 13 minutes, and the lane's ``signoff run
+--release`` for 13 minutes of the top's flow. The commit holds the changed
+stepper (4230669), the top's scan input hold margin (44fdd0d), and the top's
+placement repair without ``sg13g2_buf_1`` and far SRAM drivers (4e92ca9).
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            2,219 s  lane to GDS and views
+signoff_lane         1,222 s  SIGNOFF PASS gcu_lane: 28 passed; not
+                              applicable: lock, frozen, rebuilt, levels,
+                              faults, record
+flow_top             3,432 s  top to GDS; route 1,310 s, ECO 1,624 s
+signoff_top          1,690 s  SIGNOFF FAIL cancale_gcu: 28 passed; failed:
+                              antenna; not applicable: lock, frozen, rebuilt,
+                              faults, record
+flat_timing             72 s  FAIL: setup +0.062 ns and hold +0.096 ns pass,
+                              lane budgets pass on all four lanes (worst
+                              0.056 ns, ``u_lane0`` ``scan_in[0]`` minimum);
+                              clk insertion 3.782 ns passes, skew 1.220 ns
+                              fails
+scan_shift             220 s  PASS: 20 chains, 29,410 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.38% (lane 0.18 + top 0.20), VSS
+                              0.49% (0.30 + 0.19), limit 3%
+four_state               1 s  PASS
+fill_latency            26 s  PASS (5 cycles on every lane)
+scale_clamp              0 s  PASS
+floorplan_lane          28 s  PASS
+floorplan_top           37 s  PASS
+==================== ======== ==================================================
+
+The lane passed every group, as in section 1.4: setup +0.16765 ns, hold
++0.074182 ns, 37,207 cells, 732,684 um2, 52.39 mW, mutants 29 of 30.
+``signoff run signoff/gcu_lane.toml --release`` on this run's lane (its own
+output folder, 799 s) gave SIGNOFF PASS with 29 groups passed; the lock
+group is not applicable in a clone without the specification's lock, and
+``signoff lock`` in the project's own folder passed.
+
+The top passed slack (setup +0.061655 ns, hold +0.099409 ns), clocks
+(typical clock slew 105 ps, port register skew 0.215 ns), electrical with
+no pin over a limit, levels, goals, routing, LVS, DRC (1,683 s), equivalence,
+gate-level simulation and mutants (27 of 30): 49,257 cells, 877,273 um2,
+286.77 mW (209.59 mW in the SRAMs). One group failed::
+
+    fail nets: 1 nets break an antenna rule: net12320 on Metal2 at
+    hold17098/A (ratio 386.85, at most 200.00)
+
+``net12320`` runs 212 um from the port buffer ``input12320`` in the spur
+down Metal2 to the hold delay cell ``hold17098``, and carries four diodes
+11 to 23 um south of that cell. The ECO stage's three antenna rounds ended
+with the one net still over by the stage's own final check (one diode in
+its last round), and the stage does not stop on that. Sign-off's report
+holds the Metal2 piece on the gate to the plain limit of 200 and gives
+Metal3 a diode's limit (175,404), so the diodes join the gate only
+through Metal3 and do not protect its Metal2. The top trial of Run Record: Top Clock Tree and Routing, section
+10.7, had the same net (its sign-off slice ran slack, clocks and electrical,
+not antenna). ``signoff run --release`` was not run on the top, which
+fails.
+
+``make handoff`` on this run's databases (69 s) passed all 199 of its
+read-back checks and wrote its manifest (25 files); the record of release
+1.1 counted the summary line with them and gave 200. ``make flat`` (75 s)
+gave the flat timing figures above again and failed on skew, as in the run.
+The layout pictures ``runs/cancale_gcu_gds.png``,
+``runs/cancale_gcu_route.png`` and ``runs/gcu_lane_route.png`` and the
+sign-off record ``runs/signoff.csv`` are this run's.
+
 1.4 make signoff of commit 0f85d86 (stopped after the top's flow)
 -----------------------------------------------------------------
 

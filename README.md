@@ -10,57 +10,50 @@ placed four times.
 
 <img src="runs/cancale_gcu_gds.png" width="320" alt="cancale_gcu, the assembled block from its GDS, with the four lanes merged">
 
-The picture is the assembled block, drawn from the top's GDS of release 1.1
+The picture is the assembled block, drawn from the top's GDS of release 1.2
 with the four lane layouts merged in place (`scripts/gds_picture.py`).
 
-The design is **not signed off**. Release 1.1 is commit 79c34ff, built by one
+The design is **not signed off**. Release 1.2 is commit 4e92ca9, built by one
 `make signoff` from a clean checkout with an empty build folder and an empty
-HOME, end to end in 2 h 32 min (Run Record: make signoff, section 1.3). Its
-verdicts are **SIGNOFF OPEN** at `gcu_lane` (27 passed; slack open, setup
--0.252 ns) and **SIGNOFF FAIL** at `cancale_gcu` (25 passed; slack and
-levels open; clocks and electrical failed only because their pending rows
-had nothing left to cover, both pass their limits). Flat timing, clock skew
-and the lane budgets fail; scan shift, summed IR, four-state, fill latency
-and both floorplan checks pass. `make handoff` passed all 200 read-back
-checks on its databases and `make flat` repeats the flat timing figures.
-`signoff run --release` was not run. Release 1.0 was commit 27f2e64
-(section 1.1 of that record).
-
-Commits after release 1.1 change the RTL of the lane's stepper (see the RTL
-freeze section) and the flow, and have not had a `make signoff`. In their
-trials (Run Record: Lane Clock Tree and Routing, section 13; Run Record:
-Top Clock Tree and Routing, sections 10.4 and 10.5) every sign-off group of
-the lane passes (setup +0.168 ns, hold +0.074 ns), and the top on that lane
-passes clocks, hold (+0.094 ns) and the lane budgets, with setup -0.063 ns
-at one endpoint and one SRAM pin 1.3 ps over its slew limit.
-`signoff/pending` holds those trial figures, since the next `make signoff`
-is of that flow.
+HOME, end to end in 2 h 09 min (Run Record: make signoff, section 1.5). Its
+verdicts are **SIGNOFF PASS** at `gcu_lane` (28 passed; `signoff run
+--release` on it also gave SIGNOFF PASS, 29 passed) and **SIGNOFF FAIL** at
+`cancale_gcu` (28 passed; failed: antenna, one net over the rule). Setup and
+hold pass at both levels and in flat timing. Of the project's checks, the
+clock skew fails (1.220 ns against 0.6 ns); flat timing's setup and hold,
+clock insertion, the lane budgets, scan shift, summed IR, four-state, fill
+latency, the scale clamp proof and both floorplan checks pass. `make
+handoff` passed all its read-back checks on these databases and `make flat`
+repeats the flat timing figures. `signoff run --release` was not run on the
+top, which fails. Releases 1.0 and 1.1 were commits 27f2e64 and 79c34ff
+(sections 1.1 and 1.3 of that record).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the figure of
-release 1.1 (Run Record: make signoff, section 1.3), unless another run is
+release 1.2 (Run Record: make signoff, section 1.5), unless another run is
 named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (7,086 cycles), held by the bench | bench `test=workload` at both levels' sign-off |
-| Core clock, slow corner, lane | 7.14 ns | setup -0.252 ns (11 of 11,712 endpoints, the stepper's scale clamps); +0.168 ns in the trial of the changed stepper | sign-off; lane trial after 79c34ff |
-| Core clock, fast corner, lane | hold met | hold +0.087 ns; +0.074 ns in the trial | sign-off |
-| Core clock, top | 7.14 ns | setup -0.147 ns (36 of 14,963 endpoints, row setup clock gate enables); hold +0.050 ns; tile request outputs +0.184 ns; -0.063 ns (1 endpoint) in the trial on the changed lane | sign-off; top trial after 4230669 |
-| Flat timing with extracted parasitics | every target | setup -0.252 ns (func, slow, inside the lanes), hold +0.050 ns | `scripts/flat_timing.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.708 ns / 1.076 ns (clk, slow); reg_clk 0.586 ns / 0.023 ns | `scripts/flat_timing.sh` |
-| Lane budgets on all four placements | every port | 2 port checks missed: `scan_in` minimum (worst -0.068 ns, u_lane2, func and shift, fast); all pass in the top trial on the changed lane | `scripts/flat_timing.sh` |
+| Core clock, slow corner, lane | 7.14 ns | setup +0.168 ns | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.074 ns | sign-off |
+| Core clock, top | 7.14 ns | setup +0.062 ns, hold +0.099 ns | sign-off |
+| Flat timing with extracted parasitics | every target | setup +0.062 ns (func, slow), hold +0.096 ns (func, fast); shift passes | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.782 ns / 1.220 ns (clk, slow); reg_clk 0.591 ns / 0.010 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | all pass; worst margin 0.056 ns (`u_lane0` `scan_in[0]` minimum, func, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.9% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
+| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.43% (lane 0.18 + top 0.25), VSS 0.49% (0.29 + 0.20) | `scripts/ir_sum.py` |
-| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (221 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.38% (lane 0.18 + top 0.20), VSS 0.49% (0.30 + 0.19) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (220 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
+| DRC, LVS and antennas | clean | lane clean; top DRC and LVS clean, 1 net over the antenna rule (`net12320` on Metal2, ratio 386.85 against 200) | sign-off |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 | sign-off |
-| Lane cells and area | reported | 37,207 cells, 733,562 um2, 53.13 mW | sign-off |
-| Top cells and area | reported | 49,641 cells, 874,539 um2, 289.75 mW (212.5 mW in the SRAMs) | sign-off |
+| Lane cells and area | reported | 37,207 cells, 732,684 um2, 52.39 mW | sign-off |
+| Top cells and area | reported | 49,257 cells, 877,273 um2, 286.77 mW (209.6 mW in the SRAMs) | sign-off |
 
 ## RTL freeze and outline
 
@@ -172,11 +165,11 @@ hand-off (a LEF pin and a Liberty pin renamed, a net renamed in a SPEF, the
 lane cell emptied in the top's GDS) and fails on each. `--signoff DIR` takes
 the sign-off netlists and parasitics from another folder.
 
-`make handoff` ran on the databases of release 1.1 after its `make signoff`,
-from the same clean checkout, in 70 s: all 200 read-back checks passed and
-`MANIFEST.txt` was written (25 files). The four bad inputs of
-`--bad-input` each failed when they were written (release 1.0's
-databases); they were not run again on release 1.1's.
+`make handoff` ran on the databases of release 1.2 after its `make signoff`,
+from the same clean checkout, in 69 s: all 199 read-back checks passed and
+`MANIFEST.txt` was written (25 files); release 1.1's record gave 200, with
+the summary line counted. `scripts/handoff.sh --bad-input` on the same
+hand-off (15 s) failed on each of its four bad inputs.
 
 `make flat` runs `scripts/flat_timing.sh` alone on the netlists and
 parasitics of the sign-off runs, and fails as it does in `make signoff`.
@@ -199,35 +192,34 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 ## Open items
 
 Misses that the sign-off command judges stand in `signoff/pending`, with
-their figures from the trials of the current flow (Run Record: Lane Clock
-Tree and Routing, section 13; Run Record: Top Clock Tree and Routing,
-sections 10.4 and 10.5). Each is listed here with its cause. Release 1.1's
-own figures are in the targets table.
+release 1.2's figures (Run Record: make signoff, section 1.5). Each is listed
+here with its cause.
 
-- Top setup -0.063 ns at one endpoint, `u_miss_arbiter.hint_head[1]` to
-  `u_miss_arbiter.look_tile[12]`, in the trial on the changed lane. In
-  release 1.1 the row setup clock gate enables missed by 0.147 ns (36
-  endpoints): the gate copies take their clock about 1 ns ahead of the
-  registers that launch the enable, and the enable reaches them through a
-  `sg13g2_nand4_1` at 1.52 ns of slew. Which of the two a run shows moves
-  with placement; neither is fixed at its cause yet.
-- Top electrical: patch SRAM 3's `A_REN` at 0.5965 ns of slew against
-  0.5952 ns in the trial, driven by a logic gate 92 um away; the ECO
-  round's slew repair left it and why is not found. Release 1.1 passed.
-- Clock skew 1.216 ns in the trial and 1.076 ns in release 1.1, against
-  0.6 ns. The tile request registers must be clocked by about 2.95 ns for
-  their output delay while the latest lane flip-flop arrives at 3.57 to
-  3.71 ns, so no arrival satisfies both (Design Review, R24). The changed
-  lane's own flip-flops spread from 1.420 to 2.040 ns in its slow view (0.46
-  ns before); that is not yet explained. Cutting the insertion to the
-  latest sink is not tried.
-- Flat timing follows the top's setup above (-0.063 ns in the trial).
-- No `make signoff` has run on the changed stepper or the top's scan input
-  margin; the lane's sign-off record (`runs/signoff.csv`) holds release
-  1.1's figures until one does.
-- Global routing of the top ends with overflow (a total of 47 in release
-  1.1, 84 in the last trial; where it lies was not read for these runs, it
-  was the spur's north end before); the lane's is clear.
+- Top antenna: one net, `net12320`, breaks the rule on Metal2 at the hold
+  delay cell `hold17098` (ratio 386.85 against 200). The net runs 212 um
+  down Metal2 from the spur's port buffer `input12320` to that cell; its
+  four diodes join it only through Metal3, so they do not protect the
+  Metal2 piece on the gate. The ECO stage's three antenna rounds ended with
+  the net still over by its own final check, and the stage does not stop on
+  that. Not yet fixed; the top trial that preceded the release ran no
+  antenna check.
+- Clock skew 1.220 ns against 0.6 ns (1.076 ns in release 1.1). The tile
+  request registers must be clocked by about 2.95 ns for their output
+  delay (they arrive from 2.381 ns), while the latest lane flip-flop arrives
+  at 3.59 ns, so no arrival satisfies both (Design Review, R24). The latest
+  sinks are the lanes' filter bank read registers (`u_filter.read_data`),
+  behind the filter clock gate copies, which the lane's leaf balance
+  delayed on placement estimates. Tried: leaf balancing at both levels, the
+  top's registers balanced to the lanes' mean, and a slew guard on the
+  balance cells; balancing on the routed clock and cutting the insertion to
+  the latest sink are not tried.
+- Global routing of the top ends with overflow (a total of 74 over 73
+  gcells in release 1.2, 47 in release 1.1), all in the spur's northmost
+  95 um under the fill and tile request pins: the spur's vertical tracks
+  there carry the port nets and the north port registers' nets, and 31 of
+  the 73 gcells have no capacity at all (over the northern lanes' corners
+  beside the spur). Detailed routing clears it (no router violation, DRC
+  clean). The lane's global routing is clear.
 - The four-state simulation covers the idle block and one register read, not
   a stripe.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
