@@ -780,3 +780,38 @@ through the gate, three tree levels and a balance buffer, 0.25 to 0.46 ns
 after the lane's median register (1.91 ns there); the leaf balance, which
 works on placement estimates, judged their leaves early and delayed them.
 The top's earliest registers are the tile request branch (2.381 ns).
+
+10.8 The antenna net of release 1.2 (not kept)
+----------------------------------------------
+
+Release 1.2 (Run Record: make signoff, section 1.5) failed sign-off's
+antenna group on one net: ``net12320``, 212 um of Metal2 from the spur's
+port buffer ``input12320`` down to the hold delay cell ``hold17098``
+(ratio 386.85 against 200 at its input). The net carries four diodes 11 to
+23 um south of the cell, and sign-off's report gives the Metal2 piece on
+the gate the plain limit and Metal3 a diode's limit: the diodes join the
+gate only through Metal3. The ECO stage's three antenna rounds placed
+16, 3 and 1 diodes, and the stage's own final check still counted the one
+net; the stage does not stop on that, and the top trial of section 10.7
+ran no antenna check, so the net first showed in the release run.
+
+The fix tried: after the rounds, each gate that the stage's check still
+reports gets an ``sg13g2_buf_8`` beside it, whose input's gate area
+(0.7254 um2 against the delay cell's 0.1092 um2) would bring the same wire
+to about 58 against 200; the new cell is legalized with every other cell
+locked, the two nets and their neighbours' wires are taken off, and the
+router runs again. In the ECO stage, rerun on the release's databases at
+8 threads in a scratch folder, it stopped at its second incremental global
+route of the session::
+
+    [ERROR EST-0104] inconsistent parasitics state
+
+This is the error of section 10.6, where a second ECO round also began with
+an incremental global route in the same session. Both failures share that
+step, which the first round of the session passes. The same steps in a
+session of their own on the release's ECO database (no SPEF read) passed
+the incremental global route, but the legalization moved no cell and left
+the buffer on top of the delay cell, and after the router the check
+counted 12 nets over the rule. The change was not kept; the next attempt
+needs the buffer legalized off the delay cell and the check read on the
+whole stage.
