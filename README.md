@@ -201,8 +201,11 @@ here with its cause.
   four diodes join it only through Metal3, so they do not protect the
   Metal2 piece on the gate. The ECO stage's three antenna rounds ended with
   the net still over by its own final check, and the stage does not stop on
-  that. Not yet fixed; the top trial that preceded the release ran no
-  antenna check.
+  that. Not yet fixed: the top trial that preceded the release ran no
+  antenna check, and a buffer beside the gate, tried after the release,
+  stopped the ECO stage with EST-0104 at its second incremental global
+  route and was not kept (Run Record: Top Clock Tree and Routing, section
+  10.8).
 - Clock skew 1.220 ns against 0.6 ns (1.076 ns in release 1.1). The tile
   request registers must be clocked by about 2.95 ns for their output
   delay (they arrive from 2.381 ns), while the latest lane flip-flop arrives
