@@ -92,7 +92,7 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit 4c71d1a with an empty HOME took 9 min 52 s. Other targets:
+commit 91d8f2e with an empty HOME took 9 min 00 s. Other targets:
 
 | Command | Does |
 |---|---|
