@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # =============================================================================
-# four_state.sh     Unknown outputs of the block after reset, Icarus
+# four_state.sh     Unknown outputs of the block in one stripe, Icarus
 # =============================================================================
 set -u
 
 usage() {
-    echo "usage: $0 [--bad-input] [--timeout SECONDS]" >&2
+    echo "usage: $0 [--bad-input | --bad-fill] [--timeout SECONDS]" >&2
     exit 2
 }
 
@@ -21,9 +21,13 @@ plusargs=""
 # --bad-input never asserts the resets, so no flop of the block is reset. Seen
 # to fail: tile_req_valid, pix_valid, pix_last and reg_ack unknown in every
 # sample, no reg_ack for the STATUS read, "FAIL four_state", exit status 1.
+# --bad-fill answers every tile request with unknown fill_data. Seen to fail:
+# pix_data unknown under pix_valid in 204 of 6,579 samples from the first pixel
+# beat on, the control outputs known, "FAIL four_state", exit status 1.
 while [ $# -gt 0 ]; do
     case "$1" in
         --bad-input) plusargs="+skip_reset"; shift ;;
+        --bad-fill)  plusargs="+bad_fill"; shift ;;
         --timeout)   [ $# -ge 2 ] || usage; timeout_s=$2; shift 2 ;;
         *) usage ;;
     esac
@@ -96,7 +100,25 @@ if [ $status -ne 0 ]; then
     echo "four_state.sh: FAIL, simulator exit status $status (log in $out/run.log)" >&2
     exit 1
 fi
-if grep -qE "^(UNKNOWN|FAIL|ERROR)" $out/run.log; then
+
+# The tile cache's double hit assertion fails in Icarus on unknown hits. It is
+# passed over only when the bench, which judges the same hits itself, counted
+# exactly as many unknown samples as the simulator reported. Seen to fail with
+# one lane left out of the bench's count (1,626 reports, 1,222 samples) and with
+# a double hit forced into one lane's compare for one cycle.
+assertion="gcu_tile_cache: tile mapped in two slots"
+reported=$(grep -c "^ERROR: .*$assertion" $out/run.log)
+counted=$(sed -n 's/^four_state tile cache hits: \([0-9]*\) unknown.*/\1/p' $out/run.log)
+if ! [[ "$counted" =~ ^[0-9]+$ ]]; then
+    echo "four_state.sh: FAIL, no tile cache hit count (log in $out/run.log)" >&2
+    exit 1
+fi
+echo "four_state.sh: $reported reports of \"$assertion\", $counted samples with unknown hits"
+if [ "$reported" -ne "$counted" ]; then
+    echo "four_state.sh: FAIL, the assertion reports and the unknown samples differ" >&2
+    exit 1
+fi
+if grep -E "^(UNKNOWN|FAIL|ERROR)" $out/run.log | grep -qv "^ERROR: .*$assertion"; then
     echo "four_state.sh: FAIL (log in $out/run.log)" >&2
     exit 1
 fi

@@ -122,7 +122,7 @@ after the sign-off runs, and each has been seen to fail on a bad input
 | `scripts/flat_timing.sh` | both final netlists linked, each lane instance's parasitics read by path, at the slow and fast corners in both modes; clock insertion and skew over both levels; the lane budget table against every boundary path of all four lanes |
 | `scripts/scan_shift.sh` | traces the 20 chains through both netlists and shifts a pattern through each in an Icarus simulation of the assembled block |
 | `scripts/ir_sum.py` | the two levels' static IR drops added per rail, against 3% |
-| `scripts/four_state.sh` | a four-state Icarus simulation in which no control output is unknown after reset |
+| `scripts/four_state.sh` | a four-state Icarus simulation of the idle block and one `short_a` stripe, in which no control output is unknown after reset and no data output is unknown while its valid is high |
 | `scripts/fill_latency.sh` | fill latency in cycles from the port to each lane's bank |
 | `scripts/scale_clamp.sh` | a SAT proof (Yosys) that the stepper's scale clamp, changed after the RTL freeze, gives the frozen RTL's scale for every 32-bit offset at both of its uses |
 | `make check-place LEVEL=...` | utilization, outline, channels, macro orientation, pin sides and the keep-outs over the lanes |
@@ -215,7 +215,13 @@ make signoff, section 1.6). Each open item is listed here with its cause.
   the 73 gcells have no capacity at all (over the northern lanes' corners
   beside the spur). Detailed routing clears it (no router violation, DRC
   clean). The lane's global routing is clear.
-- The four-state simulation covers the idle block and one register read, not
-  a stripe.
+- The four-state simulation runs the RTL through the idle block, one register
+  read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
+  with no unknown output. In that stripe the tile cache's assertion that no
+  tile is mapped in two slots fails on unknown hits in 1,626 samples, because
+  the extent register also loads from the empty head, whose vertical scale is
+  read from a row not yet written. `scripts/four_state.sh` passes over these
+  reports only when the bench, judging the same hits, counts as many unknown
+  samples and no double hit.
 - Both levels are larger than their estimates: the lane's 64-entry pixel
   queue and the row setup sized for one row every 10 cycles.
