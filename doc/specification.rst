@@ -723,13 +723,48 @@ The register root takes delay buffers until the top's registers arrive with
 the lanes' flip-flops, that is at the lane pin's arrival plus the mean
 insertion that the routed lane's slow timing view gives. A lane branch takes
 them when its lane is early. Clock gates with more than 64 registers are
-split by position, each group on a copy of the gate. After the tree is built,
+split by position, each group on a copy of the gate, and in the lane so are
+gates whose registers spread over more than 400 um. After the tree is built,
 every leaf net of ``clk`` whose registers arrive more than 30 ps ahead of the
 90th percentile of all leaf means gets a buffer beside its registers, and the
 buffer's size is stepped until the net lies nearest that target. This is done
 at both levels right after the tree is built. The register root and the lane
 branches are balanced next, then the early port branches (section 7.3) and
 the SRAM taps are added, and none of those is balanced with the leaves.
+
+The tree stage works on placement estimates, which miss the routed clock by
+a different amount on each kind of branch (Run Record: Estimate
+Correlation, section 5). The clock is therefore trimmed again on the routed
+database, in a stage of its own between routing and the ECO round. Each
+round extracts the design, reads the mean arrival of every leaf net at the
+slow corner and moves it towards its target in the following ways:
+
+- A branch whose every leaf is early takes slower drivers from its top
+  down, each as far as the least early leaf below it allows.
+- A leaf's driver is stepped along ``sg13g2_buf_16`` to
+  ``sg13g2_dlygate4sd3_1`` to the size that brings it nearest its target,
+  with no register clock slower than 0.18 ns at the slow corner and no cell
+  wider than the one placed there.
+- A leaf still early takes a delay cell (``sg13g2_buf_2`` or one of the
+  ``sg13g2_dlygate4sd`` cells) ahead of its driver.
+- A delay or balance buffer of the tree stage is taken out of a late branch
+  where its stage is worth at least half the lateness of the branch's
+  latest leaf.
+
+Only the changed nets, and those of the cells beside a changed cell, are
+routed again. Five rounds are run. The targets are listed below.
+
+=============================== ==============================================
+Sinks                           Target at the slow corner
+=============================== ==============================================
+Lane flip-flops                 90th percentile of the routed leaf means
+Lane bank SRAM taps             0.4 ns ahead of the lane flip-flops
+Top flip-flops                  lane clock pins' mean plus the lane's mean
+                                insertion from its slow view
+Tile request output registers   2.85 ns (section 7.3)
+Pixel stream output registers   3.14 ns (section 7.3)
+Patch SRAM taps                 0.4 ns ahead of the top flip-flops
+=============================== ==============================================
 
 The insertion at the slow corner is planned as listed below.
 

@@ -44,11 +44,12 @@ PDN_DB    := $(BUILD_DIR)/pdn/$(TOP).odb
 PLACE_DB  := $(BUILD_DIR)/place/$(TOP).odb
 CTS_DB    := $(BUILD_DIR)/cts/$(TOP).odb
 ROUTE_DB  := $(BUILD_DIR)/route/$(TOP).odb
+CLOCK_ECO_DB := $(BUILD_DIR)/clock_eco/$(TOP).odb
 ECO_DB    := $(BUILD_DIR)/eco/$(TOP).odb
 FINAL_GDS := $(BUILD_DIR)/final/$(TOP).gds
 VIEWS     := $(BUILD_DIR)/views/$(TOP).lef
 
-.PHONY: synth floorplan pdn place cts route eco final views check-place ci-flow \
+.PHONY: synth floorplan pdn place cts route clock_eco eco final views check-place ci-flow \
         pin-order flow-clean FORCE
 
 synth:     $(SYNTH_V)
@@ -57,6 +58,7 @@ pdn:       $(PDN_DB)
 place:     $(PLACE_DB)
 cts:       $(CTS_DB)
 route:     $(ROUTE_DB)
+clock_eco: $(CLOCK_ECO_DB)
 eco:       $(ECO_DB)
 final:     $(FINAL_GDS)
 views:     $(VIEWS)
@@ -107,7 +109,8 @@ $(PLACE_DB): $(BUILD_DIR)/place/inputs.sha
 # ----------------------------------------------------------------------------
 $(BUILD_DIR)/cts/inputs.sha: $(PLACE_DB) FORCE
 	@$(STAMP) $@ $(PLACE_DB) $(OR_COMMON) $(SCRIPTS)/cts.tcl $(SCRIPTS)/clock_gates.tcl $(SCRIPTS)/clock_balance.tcl $(SCRIPTS)/timing.tcl \
-	  $(wildcard $(LEVEL_DIR)/clock_trunk.tcl $(LEVEL_DIR)/clock_blocks.tcl $(LEVEL_DIR)/bank_drivers.tcl)
+	  $(wildcard $(LEVEL_DIR)/clock_trunk.tcl $(LEVEL_DIR)/clock_blocks.tcl $(LEVEL_DIR)/bank_drivers.tcl \
+	  $(LEVEL_DIR)/port_chains.tcl)
 
 $(CTS_DB): $(BUILD_DIR)/cts/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/cts.tcl
@@ -118,8 +121,14 @@ $(BUILD_DIR)/route/inputs.sha: $(CTS_DB) FORCE
 $(ROUTE_DB): $(BUILD_DIR)/route/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/route.tcl
 
-$(BUILD_DIR)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	@$(STAMP) $@ $(ROUTE_DB) $(OR_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/timing.tcl
+$(BUILD_DIR)/clock_eco/inputs.sha: $(ROUTE_DB) FORCE
+	@$(STAMP) $@ $(ROUTE_DB) $(OR_COMMON) $(SCRIPTS)/clock_eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/timing.tcl
+
+$(CLOCK_ECO_DB): $(BUILD_DIR)/clock_eco/inputs.sha
+	$(OR_RUN) $(SCRIPTS)/clock_eco.tcl
+
+$(BUILD_DIR)/eco/inputs.sha: $(CLOCK_ECO_DB) FORCE
+	@$(STAMP) $@ $(CLOCK_ECO_DB) $(OR_COMMON) $(SCRIPTS)/eco.tcl $(SCRIPTS)/reroute.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/timing.tcl
 
 $(ECO_DB): $(BUILD_DIR)/eco/inputs.sha
 	$(OR_RUN) $(SCRIPTS)/eco.tcl

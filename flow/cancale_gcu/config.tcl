@@ -141,22 +141,42 @@ set early_port_groups {
 }
 set max_balance_buffers 40
 
+# Clock ECO on the routed database (clock_eco.tcl): registers towards the
+# lanes' flip-flops (lane pins' routed mean plus the view's mean
+# insertion), the port groups towards their arrivals above and the patch
+# SRAM taps towards 0.4 ns ahead of the registers
+set clock_eco_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_eco_tolerance  0.03
+# Leaves that no size brings in take one of these ahead of their driver
+set clock_eco_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_eco_rounds     5
+# Clock transition at the registers at most 0.18 ns at the slow corner, about
+# 0.13 ns at the typical corner, where sign-off allows 150 ps
+set clock_eco_max_slew   0.18
+
 # Legalization reach in um across and up. Hold cells at the patch SRAMs and
 # the spur crowd their neighbourhoods; the spur's cells may need to move
 # down it by most of its length.
 set legal_displacement  {2000 1200}
 
-# Hold at the fill inputs is repaired in the flow. Its delay cells go
-# beside the fill input registers, which stand in rows at the spur's mouth
-# in the band (port_registers.tcl); while those registers stood in the
-# spur, the cells found no room there (runs/top_route.rst, section 2.3).
+# Hold at the fill inputs is repaired in the flow, with the fill input
+# registers in rows at the spur's mouth in the band (port_registers.tcl);
+# while those registers stood in the spur, the delay cells found no room
+# there (runs/top_route.rst, section 2.3). Repair still puts three delay
+# cells of each input on its pin net, under the pin. In release 1.3
+# legalization left the 20 rows under the pins 94% to 100% full of them and
+# the port buffers, in no order. Those in the spur's northmost 150 um are
+# now set in columns under their pins (port_chains.tcl).
+set port_chain_depth 150.0
 
 # Routing effort. With the patch SRAMs against the lane rows, global
-# routing leaves 67 congested gcells, all at the spur's north end under the
+# routing left 67 congested gcells, all at the spur's north end under the
 # fill and tile request pins, each over by one track (1,610 over the SRAMs
-# before; runs/top_route.rst, section 7). Hold is not repaired on
-# global-route parasitics (-0.14 ns there); the ECO round repairs setup,
-# hold and slew on extracted parasitics. Detailed routing is bounded at 24
+# before; runs/top_route.rst, section 7), until the north port chains were
+# set in columns. Hold is not repaired on global-route parasitics
+# (-0.14 ns there); the ECO round repairs setup, hold and slew on extracted
+# parasitics. Detailed routing is bounded at 24
 # iterations: the earlier runs over the SRAMs fell by only 5% an iteration
 # from the fourth on, at 9 to 16 minutes each (section 6).
 set route_hold_repair 0

@@ -76,6 +76,11 @@ set cts_buffer_distance  200
 # At most 64 registers a group, so that its tree needs no more than eight
 # clusters under one root: groups of 80 got roots with 16 loads
 set clock_gate_max_sinks 64
+# and groups longer than 400 um are halved too: the filter's bank read
+# registers behind one gate copy stood in two clusters 320 um apart, and
+# the tree builder ran that copy's tree up and down between them, 0.25 to
+# 0.46 ns after the lane's median register (release 1.3)
+set clock_gate_max_extent 400
 # Leaf nets earlier than the 90th percentile of the leaf means by more than
 # 30 ps get a buffer (clock_balance.tcl)
 set clock_balance_percentile 90
@@ -91,6 +96,20 @@ set bank_driver_reach    100.0
 set sram_tap_delay       0.15
 set hold_margin          0.1
 set cts_setup_margin     0.2
+
+# Clock ECO on the routed database (clock_eco.tcl): each leaf driver is
+# stepped along these cells towards the 90th percentile of the routed leaf
+# means, and the bank taps towards 0.4 ns ahead of it
+set clock_eco_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
+                          sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_eco_percentile 90
+set clock_eco_tolerance  0.03
+# Leaves that no size brings in take one of these ahead of their driver
+set clock_eco_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_eco_rounds     5
+# Clock transition at the registers at most 0.18 ns at the slow corner, about
+# 0.13 ns at the typical corner, where sign-off allows 150 ps
+set clock_eco_max_slew   0.18
 
 # ECO round: slew and capacitance repaired with a 20% margin, before and
 # after hold repair, and setup with 0.35 ns, the gap by which sign-off read

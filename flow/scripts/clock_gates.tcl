@@ -18,19 +18,21 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Groups of {pin x y}, each at most limit large
-proc bisect_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# Groups of {pin x y}, each at most limit large and, where the level sets
+# clock_gate_max_extent, no longer than that on either side (database units)
+proc bisect_sinks {sinks limit extent} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                   ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && max($width, $height) <= $extent} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [bisect_sinks [lrange $sorted $half end] $limit]]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $extent] \
+                 [bisect_sinks [lrange $sorted $half end] $limit $extent]]
 }
 
 proc group_centre {group} {
@@ -39,6 +41,7 @@ proc group_centre {group} {
                [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double($count))}]]
 }
 
+set extent_limit [expr {[info exists clock_gate_max_extent] ? round($clock_gate_max_extent * $dbu) : 1 << 40}]
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]} {
@@ -60,10 +63,10 @@ foreach gate $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] <= $clock_gate_max_sinks} {
+  set groups [bisect_sinks $sinks $clock_gate_max_sinks $extent_limit]
+  if {[llength $groups] == 1} {
     continue
   }
-  set groups [bisect_sinks $sinks $clock_gate_max_sinks]
   set master [$gate getMaster]
   # The first group keeps the gate, which moves to its centre
   lassign [group_centre [lindex $groups 0]] x y

@@ -264,6 +264,8 @@ if {[remove_buffer_chains] > 0} {
 }
 repair_timing -hold -hold_margin $hold_margin
 legalize
+# A level may set its port cells in order once hold is repaired
+source_level port_chains 0
 check_placement -verbose
 global_connect
 
@@ -272,5 +274,6 @@ estimate_parasitics -placement
 report_timing_summary timing
 report_endpoint_slacks timing
 report_clock_skew > $stage_dir/clock_skew.txt
+write_clock_arrivals $stage_dir/clock_arrivals.txt
 report_area $stage_dir/area.txt
 save_stage

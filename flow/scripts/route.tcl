@@ -90,6 +90,8 @@ set critical_option {}
 if {[info exists route_critical_nets] && $route_critical_nets > 0} {
   set critical_option [list -critical_nets_percentage $route_critical_nets]
 }
+# Nothing is written when no gcell overflows, so an earlier report goes
+file delete $stage_dir/congestion.rpt
 global_route -congestion_iterations 40 -allow_congestion {*}$critical_option \
   -congestion_report_file $stage_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -57,6 +57,20 @@ proc report_endpoint_slacks {name {count 1000}} {
   close $handle
 }
 
+# Slow-corner clock arrival at every flip-flop and macro clock pin of the
+# level's clock, for the correlation of the tree stage against the routed
+# clock (scripts/clock_correlation.py)
+proc write_clock_arrivals {path} {
+  set handle [open $path w]
+  foreach pin [all_registers -clock [get_clocks $::clock_port] -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > -1e9 && $arrival < 1e9} {
+      puts $handle [format "%s %.4f" [get_full_name $pin] $arrival]
+    }
+  }
+  close $handle
+}
+
 # Chains of repair buffers. repair_timing can string buffers one after
 # another on a path and then fail on it: in the lane run of commit 70b790c
 # with a setup margin at placement, 22 rebuffer cells in series took

@@ -104,7 +104,7 @@ commit 65e3422 with an empty HOME took 8 min 35 s. Other targets:
 | `make model-test` | the reference model's own checks |
 | `make checks` | the four-state simulation, the fill latency measurement and the scale clamp proof |
 | `make model` | the two protocol models (about five minutes, outside CI) |
-| `make final views LEVEL=gcu_lane` | the lane to GDS and its timing views (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`, `final`, `views`) |
+| `make final views LEVEL=gcu_lane` | the lane to GDS and its timing views (`synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `clock_eco`, `eco`, `final`, `views`) |
 | `make final LEVEL=cancale_gcu` | the top to GDS, building the lane first; `LANE_VIEWS=placed` uses placed-lane estimates instead |
 
 Make `build/` a link to a scratch folder before building. A stage reruns only
