@@ -80,18 +80,17 @@ def main():
         groups.setdefault(group_of(pin, branches), []).append(pin)
 
     print(f"Clock arrival by sink group, slow corner, ns ({level})")
-    print(f"{'group':28s} {'sinks':>6s} {'tree':>7s} {'routed':>7s} {'offset':>7s} "
-          f"{'off min':>8s} {'off max':>8s} {'routed spread':>14s} {'trimmed':>17s}")
+    print(f"{'group':28s} {'sinks':>6s} {'tree':>15s} {'routed':>15s} {'offset':>7s} "
+          f"{'off min':>8s} {'off max':>8s} {'trimmed':>15s}")
     for group in sorted(groups):
         pins = groups[group]
         tree = [data["tree"][pin] for pin in pins]
         routed = [data["routed"][pin] for pin in pins]
         trimmed = [data["trimmed"][pin] for pin in pins]
         offsets = [r - t for r, t in zip(routed, tree)]
-        print(f"{group:28s} {len(pins):6d} {sum(tree) / len(tree):7.3f} "
-              f"{sum(routed) / len(routed):7.3f} {sum(offsets) / len(offsets):+7.3f} "
-              f"{min(offsets):+8.3f} {max(offsets):+8.3f} "
-              f"{min(routed):6.3f} to {max(routed):5.3f} {min(trimmed):7.3f} to {max(trimmed):5.3f}")
+        print(f"{group:28s} {len(pins):6d} {min(tree):6.3f} to {max(tree):5.3f} "
+              f"{min(routed):6.3f} to {max(routed):5.3f} {sum(offsets) / len(offsets):+7.3f} "
+              f"{min(offsets):+8.3f} {max(offsets):+8.3f} {min(trimmed):6.3f} to {max(trimmed):5.3f}")
     dropped = sum(len(set(values)) for values in data.values()) - 3 * len(common)
     if dropped:
         print(f"{dropped} pin entries not in all three files (cells renamed or removed) left out")

@@ -28,7 +28,7 @@ remove_fillers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {setting value} {clock_eco_rounds 3 clock_eco_tolerance 0.03 clock_eco_max_slew 0.15
-                         clock_eco_percentile 90 clock_eco_fanout 8 clock_eco_early_reach 0.25} {
+                         clock_eco_percentile 90 clock_eco_fanout 8 clock_eco_early_reach 0.06} {
   if {![info exists $setting]} {
     set $setting $value
   }
@@ -237,6 +237,8 @@ proc remove_delay {cell driver} {
 file copy -force $build_dir/route/drc.rpt $stage_dir/drc.rpt
 
 set targets ""
+set resized_before [dict create]
+set delays [dict create]
 for {set round 0} {1} {incr round} {
   # Extraction in a session of its own, which keeps this database whole
   write_db $stage_dir/$top.odb.tmp
@@ -410,7 +412,11 @@ for {set round 0} {1} {incr round} {
   }
   set branch_trims [dict size $resized]
 
-  # Leaves: size steps, judged on the extracted wire that each resize keeps
+  # Leaves: size steps, judged on the extracted wire that each resize keeps.
+  # A leaf whose driver was resized in an earlier round and is still early
+  # goes to a delay cell instead: routed again, a small driver on a long
+  # wire came out up to 0.12 ns from its estimate, and such leaves were
+  # stepped back and forth (lane trial of this stage).
   set late {}
   foreach leaf $leaves {
     lassign $leaf net driver sinks group
@@ -423,6 +429,9 @@ for {set round 0} {1} {incr round} {
       continue
     }
     set name [$driver getName]
+    if {[dict exists $resized_before $name] && $target - $mean > 2 * $clock_eco_tolerance} {
+      continue
+    }
     set original [[$driver getMaster] getName]
     if {[dict exists $resized $name]} {
       set original [lindex [dict get $resized $name] 1]
@@ -453,9 +462,10 @@ for {set round 0} {1} {incr round} {
   # Late branches that no size brings in: a delay or balance buffer that
   # the tree stage put above them is taken out, where its stage is worth
   # at least half the latest leaf's lateness and no leaf below comes out
-  # more than clock_eco_early_reach ahead of its target, which the leaves'
-  # own sizes can take up in the next round. Its loads join the net above
-  # within the fanout limit.
+  # more than clock_eco_early_reach ahead of its target. Its loads join the
+  # net above within the fanout limit. With a reach of 0.25 ns, leaves on
+  # target under a removed buffer came out up to 0.22 ns early in the next
+  # round (lane trial of this stage).
   set moves {}
   set taken [dict create]
   foreach net $tree_nets {
@@ -489,9 +499,12 @@ for {set round 0} {1} {incr round} {
   }
   # Early leaves that no size brings to their target without slewing their
   # registers' clock (a leaf driver on a long wire): a delay cell goes
-  # ahead of the driver. Each cell's own delay is read on one such driver,
-  # and the parasitics are read again afterwards, since the changed net
-  # loses its own.
+  # ahead of the driver. Each cell's own delay is read once, in the first
+  # round, on one leaf driver, and the parasitics are read again afterwards,
+  # since the changed net loses its own. Read again in a later round, after
+  # the session's first detailed route, the cell created and destroyed for
+  # it stopped the next detailed route (signal 11 in pin access, lane and
+  # top trials of this stage).
   set removed [lmap move $moves {[lindex $move 1] getName}]
   set early {}
   foreach leaf $leaves {
@@ -505,9 +518,18 @@ for {set round 0} {1} {incr round} {
       lappend early [list $driver $remaining]
     }
   }
-  set delays [dict create]
-  if {[llength $early] > 0 && [llength $clock_eco_delay_cells] > 0} {
-    set probe [lindex $early 0 0]
+  if {$round == 0 && [llength $clock_eco_delay_cells] > 0} {
+    set probe ""
+    foreach leaf $leaves {
+      set driver [lindex $leaf 1]
+      if {[$driver findITerm A] ne "NULL" && [[$driver findITerm A] getNet] ne "NULL"} {
+        set probe $driver
+        break
+      }
+    }
+    if {$probe eq ""} {
+      error "clock ECO: no leaf driver with an input to read the delay cells on"
+    }
     foreach name $clock_eco_delay_cells {
       set cell [insert_delay $probe [[ord::get_db] findMaster $name]]
       set delay [expr {[get_property [get_pins [$cell getName]/X] arrival_max_rise] -
@@ -563,6 +585,7 @@ for {set round 0} {1} {incr round} {
   dict for {name cells} $resized {
     replace_cell $name [lindex $cells 1]
     lappend changed_cells [$block findInst $name]
+    dict set resized_before $name 1
   }
   foreach move $moves {
     lassign $move kind driver upper
