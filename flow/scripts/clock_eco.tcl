@@ -465,10 +465,13 @@ for {set round 0} {1} {incr round} {
   # more than clock_eco_early_reach ahead of its target. Its loads join the
   # net above within the fanout limit. With a reach of 0.25 ns, leaves on
   # target under a removed buffer came out up to 0.22 ns early in the next
-  # round (lane trial of this stage).
+  # round (lane trial of this stage). Buffers are taken out in the first
+  # round only, before the session's first detailed route: a buffer and
+  # net destroyed after it stopped the next route at the top (signal 11 in
+  # the router's checker).
   set moves {}
   set taken [dict create]
-  foreach net $tree_nets {
+  foreach net [expr {$round == 0 ? $tree_nets : {}}] {
     set name [$net getName]
     set above [dict get $parent $name]
     if {$above eq "" || ![dict exists $range $name] || [dict exists $taken $above]} {
