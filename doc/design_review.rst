@@ -437,18 +437,32 @@ run or check that covers each.
        balancing only adds delay, so the window is at least 0.84 ns against
        0.6 ns (0.94 ns with the branch at 2.85 ns).
      - high
-     - None in this design. The insertion to the latest sink must come down
-       by at least 0.24 ns (a shorter top path to the lane pins, or a
-       shallower lane tree). The skew miss stays open with its figure.
-     - ``scripts/flat_timing.sh`` (insertion and skew)
+     - The case holds only while the lane's leaves stay where placement
+       estimates put them. The latest sink was a late branch of the lane's
+       tree, not the insertion as a whole: its routed arrival was 0.25 to
+       0.46 ns after the lane's median. The clock is now trimmed on the
+       routed database (section 7.1 of the specification): lane leaves
+       towards the 90th percentile of the routed leaf means, the top's
+       registers to the lanes' mean, the tile request branch to 2.85 ns.
+       In the trials the parts spread from 0.436 ns before the mean to
+       0.111 ns after it (0.547 ns); the two levels were not yet timed
+       together, and the skew stays open until a release run measures it.
+     - ``scripts/flat_timing.sh`` (insertion and skew); the clock ECO
+       stage's report (lane trial of commit c0719d5, top trial of commit
+       5a97bb7)
    * - R25
      - Balancing cannot pull the 1.79 ns lane leaves in, so a lane spread of
        +-0.075 ns needs a lane mean of at least 1.715 ns, over the 1.6 ns
        segment budget.
      - medium
-     - The lane segment is stated as measured, and the skew budget is kept
-       as the target that the open skew item is measured against.
-     - ``scripts/flat_timing.sh``, lane views' insertion
+     - Delay and balance buffers above late branches are taken out on the
+       routed database, and the other leaves are trimmed up to the 90th
+       percentile of the routed leaf means. The lane's mean rises with it
+       (2.092 to 2.179 ns in the stage's terms, lane trial of commit
+       c0719d5), and the spread came to 0.229 ns, short of the 0.15 ns
+       that +-0.075 ns needs. The lane segment is stated as measured.
+     - ``scripts/flat_timing.sh``, lane views' insertion, the clock ECO
+       stage's report
    * - R26
      - The pixel stream registers on the register tree arrive at about
        3.55 ns against their 3.24 ns limit: slack about -0.33 ns on

@@ -785,26 +785,31 @@ The release run is recorded in Run Record: make signoff, section 1.
 
 The requirements allow 0.6 ns of skew across both levels, counted over every
 flip-flop and SRAM clock pin. The window is shared as listed below, with
-every part measured from the mean flip-flop arrival.
+every part measured from the mean flip-flop arrival. The measured column
+gives the clock ECO stage's last round in the lane trial of commit c0719d5
+and the top trial of commit 5a97bb7 (Run Record: Lane Clock Tree and
+Routing, section 14, and Run Record: Top Clock Tree and Routing, section
+10.11), slow corner. The top trial ran on release 1.3's lane views, so the
+two levels were not timed together.
 
-=============================================== ===================
-Part                                            Budget
-=============================================== ===================
-Lane flip-flops about the lane's mean           -0.075 to +0.075 ns
-Lane clock pins against each other              +0.05 ns
-Top registers against the lanes' mean           -0.05 to +0.05 ns
-SRAM clock taps, bank and patch (section 7.2)   -0.40 ns
-Tile request output registers (section 7.3)     -0.475 ns at most
-Window, earliest to latest sink                 0.60 ns
-=============================================== ===================
+=============================================== =================== ======================
+Part                                            Budget              Measured (trials)
+=============================================== =================== ======================
+Lane flip-flops about the lane's mean           -0.075 to +0.075 ns -0.118 to +0.111 ns
+Lane clock pins against each other              +0.05 ns            0.017 ns
+Top registers against the lanes' mean           -0.05 to +0.05 ns   -0.116 to +0.109 ns
+SRAM clock taps, bank and patch (section 7.2)   -0.40 ns            -0.436 to -0.372 ns
+Tile request output registers (section 7.3)     -0.475 ns at most   -0.318 to -0.307 ns
+Window, earliest to latest sink                 0.60 ns             not timed together
+=============================================== =================== ======================
 
 The window runs from the tile request registers at the mean less 0.475 ns to
-the latest lane flip-flop at the mean plus 0.125 ns. Before leaf balancing the
-lane's own flip-flops took 0.42 ns of it, and in the release run, balanced,
-still 0.50 ns (c). The release run's skew is 1.107 ns; release 1.1 gives
-1.076 ns (Run Record: make signoff, section 1.3), and releases 1.2 and 1.3
-1.220 ns (sections 1.5 and 1.6 of that record), where the lanes' filter bank
-read registers are the latest sinks, at 3.782 ns.
+the latest lane flip-flop at the mean plus 0.125 ns. The parts measured in
+the trials span -0.436 to +0.111 ns about the mean, 0.547 ns, if the two
+levels keep them when built together; only flat timing of one build judges
+that. Release 1.3 gave 1.220 ns (Run Record: make signoff, section 1.6),
+where the lanes' filter bank read registers were the latest sinks, at
+3.782 ns, and the tile request registers the earliest.
 
 7.2 SRAM clocks
 ---------------

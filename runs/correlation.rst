@@ -89,3 +89,59 @@ adds 0.26 ns at the port.
 =======================
 
 The source experiment is in runs/lane_route.rst, section 11.3.
+
+5 Clock arrival by sink group
+=============================
+
+The tree stage writes the slow-corner clock arrival of every register and
+macro clock pin on its placement estimate, and the clock ECO stage writes it
+on the routed database's extraction before its first round and after its
+last (``write_clock_arrivals`` in ``flow/scripts/timing.tcl``).
+``scripts/clock_correlation.py`` joins the three files by pin and lists them
+by sink group: SRAM taps, lane clock pins, each early port branch (from the
+tree stage's own lists of their registers), the filter's bank read registers
+and the other registers. It fails on a missing or empty file or an unparsed
+line, and it was seen to fail on a file with a line added that is not a
+pin and an arrival. All figures are in the stages' terms, with the SDC's
+driving cell on the clock port.
+
+The table below is its output for the lane trial of commit c0719d5 (Run
+Record: Lane Clock Tree and Routing, section 14), in ns. Offset is the
+routed arrival less the tree stage's, per pin.
+
+=========================== ====== =============== =============== ====== ====== ====== ===============
+Group                       Sinks  Tree stage      Routed          Offset Min    Max    After clock ECO
+=========================== ====== =============== =============== ====== ====== ====== ===============
+SRAM taps                   8      1.564 to 1.689  1.532 to 1.767  +0.060 -0.062 +0.153 1.750 to 1.785
+filter bank read registers  120    1.849 to 2.134  1.973 to 2.274  +0.109 -0.037 +0.182 2.076 to 2.257
+registers                   5,571  1.846 to 2.213  1.924 to 2.350  +0.047 -0.116 +0.191 2.061 to 2.290
+=========================== ====== =============== =============== ====== ====== ====== ===============
+
+The same for the top trial of commit 5a97bb7 (Run Record: Top Clock Tree
+and Routing, section 10.11), on release 1.3's lane views, is listed below.
+
+=========================== ====== =============== =============== ====== ====== ====== ===============
+Group                       Sinks  Tree stage      Routed          Offset Min    Max    After clock ECO
+=========================== ====== =============== =============== ====== ====== ====== ===============
+SRAM taps (patch)           4      3.081 to 3.182  2.692 to 2.870  -0.338 -0.398 -0.269 2.726 to 2.790
+lane clock pins             4      1.988 to 2.006  1.597 to 1.621  -0.392 -0.401 -0.384 1.585 to 1.603
+pixel stream branch         122    3.222 to 3.260  2.869 to 2.899  -0.357 -0.366 -0.349 3.027 to 3.100
+registers                   6,413  3.150 to 3.943  2.667 to 3.448  -0.445 -0.918 -0.190 2.768 to 3.271
+tile request branch         20     2.880 to 2.884  2.471 to 2.476  -0.408 -0.409 -0.408 2.844 to 2.855
+=========================== ====== =============== =============== ====== ====== ====== ===============
+
+In the lane the estimate and the routed clock differ by -0.12 to +0.19 ns
+from pin to pin, with the filter's bank read registers the most
+optimistic. The tree stage's own spread (0.37 ns of registers) is already
+most of the routed one (0.43 ns): the leaf balance targets the 90th
+percentile and delays only early leaves. At the top every sink behind the
+trunk is routed about 0.4 ns earlier than estimated (40 to 50 ps for each
+400 um trunk stage), so a branch built to an absolute arrival, as the port
+branches are, lands early by that much; the registers' spread differs more
+(offsets -0.92 to -0.19 ns), since the tree stage's leaf balance delayed
+leaves whose wires the estimate read short. A tree change can therefore be
+judged on the tree stage for the lane's registers to about +-0.15 ns, and
+for the top's branches once 0.4 ns is allowed for the trunk. Two top
+registers (``u_miss_arbiter.pend_id[3][1]`` at 2.768 ns and
+``u_miss_arbiter.fill_beat`` at 2.845 ns) hang on nets that also drive
+buffers, which the clock ECO stage does not trim.

@@ -602,3 +602,125 @@ register. The leaf balance works on placement estimates, judged their
 leaves early and delayed them. The spread from the 1st to
 the 99th percentile is 0.33 ns. Balancing on the routed clock is not
 tried.
+
+
+14 Clock trimmed on the routed database (lane trials after commit d3026d5)
+===========================================================================
+
+The lane's skew was read again on release 1.3's routed database with its
+slow extraction, timed with the SDC's driving cell on the clock port (which
+puts every arrival about 0.41 ns above the lane's view). The registers
+arrive from 1.811 to 2.470 ns. The tree stage's estimates missed the routed
+clock by a different amount on each kind of branch: the filter's bank read
+registers by +0.80 ns on average, the tile cache queue by +0.63 ns, the
+output FIFO by +0.50 ns. The latest leaves hang on the filter clock gate's
+first copy, whose 40 registers stand in two clusters 320 um apart. Its tree
+ran up and down between them::
+
+    clkbuf_0_u_filter.filter_clk_copy1      at (352, 206) drives three buffers at y = 527 and one at y = 202
+    clkbuf_2_0_0_u_filter.filter_clk_copy1  at (305, 527) drives two buffers at y = 206
+    stage delays  gate 0.29, then 0.18, 0.32, 0.28 and the balance buffer 0.13 ns
+
+Two changes follow. Clock gates of the lane are also split when their
+registers spread over more than 400 um (``clock_gate_max_extent``), so that
+no gate copy serves two distant clusters; the lane now has 156 gate copies
+against 22. A new stage between routing and the ECO round,
+``flow/scripts/clock_eco.tcl``, trims the clock on the routed database.
+Each round extracts the design in a session of its own, reads every leaf
+net's mean arrival at the slow corner and trims the leaf towards the 90th
+percentile of the first round's leaf means (bank taps 0.4 ns ahead of it).
+The round then routes again only the nets that changed. Its report lists
+the spread of each group before and after every round.
+
+The trials ran at 8 threads in scratch folders, beside other runs. The
+first two versions ran on release 1.3's routed database:
+
+- Moving a late leaf driver one level up its branch made the filter's
+  first gate's registers later, 2.94 to 2.98 ns, since the long wire of
+  the level skipped stayed and the net above took more load. That move was
+  taken out.
+- Size steps of the leaf drivers, removal of late balance and delay buffers
+  and slower drivers at the top of all-early branches gave 1.823 to
+  2.277 ns after one round (1st to 99th percentile 1.90 to 2.10 ns), the
+  filter's first gate copy still the latest.
+
+The later trials ran on a lane built from the tree stage with the gates
+split by extent. The table below lists the registers' arrival after each
+round.
+
+====================================== ================ ================ ================
+Round                                  Slew 0.15 ns     Slew 0.18 ns     Delay cells added
+====================================== ================ ================ ================
+routed, before the stage               1.924 to 2.350   1.924 to 2.350   1.924 to 2.350
+after round 1                          1.930 to 2.268   1.925 to 2.276   1.911 to 2.262
+after round 2                          not run          1.929 to 2.286   stopped (below)
+====================================== ================ ================ ================
+
+With size steps alone the spread stalled at about 0.35 ns: 482 of the 1,126
+leaves were still more than 30 ps early after two rounds. Their drivers
+stand on long wires, where a smaller cell slews the registers' clock past
+the limit (``clock_balance_1159333``: 0.106 ns at ``sg13g2_buf_8``, 0.192 at
+``sg13g2_buf_4``, 0.361 at ``sg13g2_buf_2``). Such a leaf now takes a delay
+cell ahead of its driver, on the driver's input, which keeps the driver's
+load and transition. The cells' own delays, read in the session, are
+0.153 ns (``sg13g2_buf_2``), 0.254, 0.338 and 0.638 ns
+(``sg13g2_dlygate4sd1_1`` to ``sd3_1``).
+
+The round's own estimate of each leaf, made on the extracted wires that a
+resize keeps, was compared with the next round's extraction (1,120 leaves):
+the mean error was -0.018 ns and its standard deviation 0.043 ns. The
+largest misses were of two kinds:
+
+- Leaves on target under a delay buffer that the round took out came out
+  up to 0.22 ns early. A buffer is now taken out only where no leaf below
+  comes out more than 0.06 ns early.
+- A leaf driver stepped down to ``sg13g2_buf_2`` on a long wire came out
+  up to 0.12 ns later than estimated once its net was routed again. A leaf
+  resized in an earlier round that is still early now takes a delay cell
+  instead of another size step.
+
+The clock nets of cells beside a changed cell now keep their wires, so
+that branches that the round did not change are not routed again.
+
+The trial with delay cells stopped in its second round: the detailed route
+ended with signal 11 in pin access (``drt::FlexPA::genInstRowPattern``),
+and the top's trial stopped the same way. Both had read the delay cells'
+own delays again in that round, on a cell created unplaced and destroyed
+after the session's first detailed route. The delays are now read once, in
+the first round, before any route.
+
+The last trial (commit c0719d5, on the same routed lane) ran all five
+rounds. Its stage report::
+
+    Target registers  2.189 ns
+    round 0    registers      5691 sinks  1.924 to 2.350 ns  mean 2.092  spread 0.426  target 2.189
+    round 0: 340 branch drivers and 631 leaf drivers resized, 7 delay and balance buffers taken out, 7 delay cells added
+    round 1    registers      5691 sinks  2.059 to 2.335 ns  mean 2.173  spread 0.276  target 2.189
+    round 2    registers      5691 sinks  2.051 to 2.306 ns  mean 2.174  spread 0.255  target 2.189
+    round 3    registers      5691 sinks  2.055 to 2.299 ns  mean 2.178  spread 0.243  target 2.189
+    round 4    registers      5691 sinks  2.062 to 2.294 ns  mean 2.177  spread 0.232  target 2.189
+    round 5    registers      5691 sinks  2.061 to 2.290 ns  mean 2.179  spread 0.229  target 2.189
+    round 5    sram              8 sinks  1.750 to 1.785 ns  mean 1.765  spread 0.036  target 1.789
+
+=============================== ================= ================= =================
+Figure (slow corner, stage SDC) Release 1.3       Routed, untrimmed After five rounds
+=============================== ================= ================= =================
+registers, first to last        1.811 to 2.470    1.924 to 2.350    2.061 to 2.290
+registers, spread               0.659             0.426             0.229
+1st to 99th percentile          0.35              not read          2.080 to 2.246
+filter bank read registers      up to 2.470       1.973 to 2.274    2.076 to 2.257
+bank SRAM taps                  1.617 to 1.750    1.533 to 1.767    1.750 to 1.785
+nets routed again, by round     -                 -                 8,589, 1,354, 825, 424, 252
+stage time                      -                 -                 3,869 s
+=============================== ================= ================= =================
+
+The spread came down from 0.426 to 0.229 ns, and 5,349 of the 5,691
+registers lie within 0.075 ns of the target. It did not reach the
+specification's lane spread of 0.15 ns. The last rounds changed few
+leaves: the latest ones are queue entries 3 and 41 behind their gate
+copies and a stepper beat, whose drivers are already the fastest cell of
+their footprint and whose branches also feed leaves on target, so that no
+buffer above them can be taken out. The mean rose from 2.092 to 2.179 ns,
+since the target is the 90th percentile of the routed leaves. This trial
+still took buffers out in later rounds; the stage now does that in the
+first round only (Run Record: Top Clock Tree and Routing, section 10.11).

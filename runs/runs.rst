@@ -101,6 +101,13 @@ top sign-off ant. buf.  cancale_gcu  sign-off     +0.062    0.000      +0.099   
 lane sign-off 74276c1   gcu_lane     sign-off     +0.168    0.000      +0.074     0         0      732,684
 top ECO 74276c1         cancale_gcu  route        +0.062    0.000      +0.091     74        -      877,348
 top sign-off 74276c1    cancale_gcu  sign-off     +0.062    0.000      +0.099     74        0      877,348
+lane trial gate extent  gcu_lane     clock tree   +0.135    0.000      +0.087     -         -      not recorded
+lane trial gate extent  gcu_lane     global route -0.264    -1.127     -0.013     0         -      not recorded
+lane trial clock ECO    gcu_lane     clock ECO    -0.787    not read   not read   -         -      not recorded
+lane trial clock ECO    gcu_lane     route        +0.092    0.000      +0.094     0         0      714,398
+top trial port chains   cancale_gcu  clock tree   -0.149    -2.279     +0.007     -         -      not recorded
+top trial port chains   cancale_gcu  global route -0.979    -73.181    -0.152     0         -      not recorded
+top trial clock ECO     cancale_gcu  clock ECO    -0.952    not read   not read   -         -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -111,4 +118,7 @@ corner, the top's at the slow corner, and the top's DRC from the kit's deck);
 the others are the flow's. The rows from ``lane sign-off 79c34ff`` on give
 the worst hold over all corners at both levels, which is the fast corner's.
 Overflow counts congested gcells (from those rows on, global routing's
-total overflow).
+total overflow). The clock ECO rows give the extraction after the clock ECO
+stage's last round, before the ECO round repairs setup and hold; the trials
+and their clock figures are in lane_route.rst, section 14, and
+top_route.rst, sections 10.10 and 10.11.

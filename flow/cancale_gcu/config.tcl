@@ -149,7 +149,7 @@ set clock_eco_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 s
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_eco_tolerance  0.03
 # Leaves that no size brings in take one of these ahead of their driver
-set clock_eco_delay_cells {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_eco_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_eco_rounds     5
 # Clock transition at the registers at most 0.18 ns at the slow corner, about
 # 0.13 ns at the typical corner, where sign-off allows 150 ps

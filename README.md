@@ -31,6 +31,14 @@ these databases and `make flat` repeats the flat timing figures. Releases
 antenna rule, which the ECO stage now buffers (Run Record: Top Clock Tree
 and Routing, section 10.9).
 
+The flow has changed since release 1.3, and no release run has built it
+yet: the clock is trimmed on the routed database by a stage of its own
+(`clock_eco`, between `route` and `eco`), the lane's clock gates are also
+split by extent, and the top's tree stage sets the north port chains in
+columns. Their trials are recorded in Run Record: Lane Clock Tree and
+Routing, section 14, and Run Record: Top Clock Tree and Routing, sections
+10.10 and 10.11. The figures below are release 1.3's.
+
 ## Targets and results
 
 The table below gives each target of the requirements against the figure of
@@ -200,21 +208,23 @@ make signoff, section 1.6). Each open item is listed here with its cause.
 
 - Clock skew 1.220 ns against 0.6 ns (1.076 ns in release 1.1, 1.220 ns in
   release 1.2). The tile request registers must be clocked by about 2.95 ns
-  for their output delay (they arrive from 2.381 ns), while the latest lane flip-flop arrives
-  at 3.59 ns, so no arrival satisfies both (Design Review, R24). The latest
-  sinks are the lanes' filter bank read registers (`u_filter.read_data`),
-  behind the filter clock gate copies, which the lane's leaf balance
-  delayed on placement estimates. Tried: leaf balancing at both levels, the
-  top's registers balanced to the lanes' mean, and a slew guard on the
-  balance cells; balancing on the routed clock and cutting the insertion to
-  the latest sink are not tried.
-- Global routing of the top ends with overflow (a total of 74 over 73
-  gcells in releases 1.2 and 1.3, 47 in release 1.1), all in the spur's
-  northmost 95 um under the fill and tile request pins: the spur's vertical
-  tracks there carry the port nets and the north port registers' nets, and 31 of
-  the 73 gcells have no capacity at all (over the northern lanes' corners
-  beside the spur). Detailed routing clears it (no router violation, DRC
-  clean). The lane's global routing is clear.
+  for their output delay (they arrive from 2.381 ns), and the latest sinks
+  are the lanes' filter bank read registers (`u_filter.read_data`) at
+  3.782 ns, behind a filter clock gate copy whose tree ran up and down
+  between two clusters of registers 320 um apart. Since release 1.3 the
+  clock is trimmed on the routed database by a stage of its own
+  (`clock_eco`), and the lane's gates are split past 400 um. In the trials
+  the lane's registers spread 0.229 ns (0.659 ns in release 1.3) and the
+  top's 0.225 ns, with the tile request branch at 2.85 ns, but the two levels
+  have not yet been timed together in a release run (Run Record: Lane Clock
+  Tree and Routing, section 14; Run Record: Top Clock Tree and Routing,
+  section 10.11). The lane spread stays above the specification's 0.15 ns.
+- Global routing of the top ended with overflow in releases 1.1 to 1.3 (74
+  over 73 gcells in release 1.3), all in the spur's northmost 95 um. Its
+  cause was the hold repair's delay cells on the fill inputs, packed under
+  the pins in no order; the tree stage now sets them in columns, and the
+  top trial's global routing ended with no overflow (Run Record: Top Clock
+  Tree and Routing, section 10.10). No release run has used it yet.
 - The four-state simulation runs the RTL through the idle block, one register
   read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
   with no unknown output. In that stripe the tile cache's assertion that no
