@@ -820,7 +820,10 @@ only about 1.2 ns of the period for the wire to the read data register and its
 setup, and the early clock adds 0.4 ns to that. It also takes 0.4 ns off the
 SRAMs' input hold times (up to 1.03 ns at the slow corner
 for write data, 0.85 ns for the address). Delay cells in the pin channels meet
-the rest. The bank write register sits beside the SRAM, so the setup that the
+the rest. With the clock trimmed on the routed database, the filter's bank
+read registers no longer come late, and the bank read path kept +1.198 ns
+of slack with the taps 0.4 ns ahead (lane trial of commit c0719d5, against
++1.013 ns in release 1.3), so the taps' offset is kept. The bank write register sits beside the SRAM, so the setup that the
 write path loses to the early clock is not critical.
 
 7.3 Port margins

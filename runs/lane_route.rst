@@ -724,3 +724,27 @@ buffer above them can be taken out. The mean rose from 2.092 to 2.179 ns,
 since the target is the 90th percentile of the routed leaves. This trial
 still took buffers out in later rounds; the stage now does that in the
 first round only (Run Record: Top Clock Tree and Routing, section 10.11).
+
+The ECO round then ran on the trimmed lane, and its views were written:
+
+=============================== ================== ==================
+Figure (slow corner)            Release 1.3        This trial
+=============================== ================== ==================
+after ECO setup / hold          +0.168 / +0.074    +0.092 / +0.094
+bank read to ``read_data``      +1.013 ns          +1.198 ns
+slow view, flip-flop insertion  1.420 to 2.040     1.634 to 1.887
+slow view, mean insertion       1.557 ns           1.757 ns
+clock pin slew, typical corner  not read           0.133 ns (150 ps allowed)
+cells / cell area               37,207 / 732,684   37,393 / 714,398 um2
+antenna nets / router DRC       0 / 0              0 / 0
+=============================== ================== ==================
+
+The bank read path (an SRAM's clock to the filter's ``read_data``
+register) kept its margin: its worst endpoint is at +1.198 ns, against
++1.013 ns in release 1.3, where the late clock on ``read_data`` had been
+unplanned useful skew. The bank taps therefore stay 0.4 ns ahead of the
+registers. At the slow corner, with sign-off's capacitance scale, one data
+pin reads at its limit (``u_filter.read_data[1][11]/Q``, 0.30 pF of 0.30);
+sign-off did not run on this trial. The lane's mean insertion rose by
+0.20 ns with the trim, which the top's registers and the skew window
+follow (Cancale-GCU Specification, section 7.1).
