@@ -445,8 +445,10 @@ run or check that covers each.
        towards the 90th percentile of the routed leaf means, the top's
        registers to the lanes' mean, the tile request branch to 2.85 ns.
        In the trials the parts spread from 0.436 ns before the mean to
-       0.111 ns after it (0.547 ns); the two levels were not yet timed
-       together, and the skew stays open until a release run measures it.
+       0.111 ns after it (0.547 ns); timed together once, the skew was
+       0.727 ns, from the tile request branch, which stands 0.25 ns inside
+       its port limit in sign-off's terms, to the latest lane flip-flop.
+       The skew stays open until a release run measures it.
      - ``scripts/flat_timing.sh`` (insertion and skew); the clock ECO
        stage's report (lane trial of commit c0719d5, top trial of commit
        5a97bb7)

@@ -789,8 +789,9 @@ every part measured from the mean flip-flop arrival. The measured column
 gives the clock ECO stage's last round in the lane trial of commit c0719d5
 and the top trial of commit 5a97bb7 (Run Record: Lane Clock Tree and
 Routing, section 14, and Run Record: Top Clock Tree and Routing, section
-10.11), slow corner. The top trial ran on release 1.3's lane views, so the
-two levels were not timed together.
+10.11), slow corner. The top trial ran on release 1.3's lane views; the
+window is from flat timing of the lane trial with the top trimmed again on
+that lane's views.
 
 =============================================== =================== ======================
 Part                                            Budget              Measured (trials)
@@ -800,14 +801,16 @@ Lane clock pins against each other              +0.05 ns            0.017 ns
 Top registers against the lanes' mean           -0.05 to +0.05 ns   -0.116 to +0.109 ns
 SRAM clock taps, bank and patch (section 7.2)   -0.40 ns            -0.436 to -0.372 ns
 Tile request output registers (section 7.3)     -0.475 ns at most   -0.318 to -0.307 ns
-Window, earliest to latest sink                 0.60 ns             not timed together
+Window, earliest to latest sink                 0.60 ns             0.727 ns
 =============================================== =================== ======================
 
 The window runs from the tile request registers at the mean less 0.475 ns to
 the latest lane flip-flop at the mean plus 0.125 ns. The parts measured in
-the trials span -0.436 to +0.111 ns about the mean, 0.547 ns, if the two
-levels keep them when built together; only flat timing of one build judges
-that. Release 1.3 gave 1.220 ns (Run Record: make signoff, section 1.6),
+the trials span -0.436 to +0.111 ns about the mean, 0.547 ns. Timed
+together, the tile request registers set the early end: their branch is
+trimmed to 2.85 ns in the clock ECO stage's terms, which flat timing reads
+0.135 ns earlier, and with the lane's mean insertion risen by 0.2 ns they
+stand 0.52 ns before the mean. Release 1.3 gave 1.220 ns (Run Record: make signoff, section 1.6),
 where the lanes' filter bank read registers were the latest sinks, at
 3.782 ns, and the tile request registers the earliest.
 

@@ -745,6 +745,12 @@ register) kept its margin: its worst endpoint is at +1.198 ns, against
 unplanned useful skew. The bank taps therefore stay 0.4 ns ahead of the
 registers. At the slow corner, with sign-off's capacitance scale, one data
 pin reads at its limit (``u_filter.read_data[1][11]/Q``, 0.30 pF of 0.30);
-sign-off did not run on this trial. The lane's mean insertion rose by
+sign-off did not run on this trial. Flat timing of this lane found one
+net without a wire, ``_22827_`` (a nand3 to a nand2, routed at the clock
+ECO stage's end), left so by the ECO round's reroute. The ECO stage's open
+net check had read only extraction's list of wires that start at no pin;
+it now also takes every signal net with two or more pins and no wire
+(``unrouted_nets``), which finds this one net on this trial's database and
+none on release 1.3's. The lane's mean insertion rose by
 0.20 ns with the trim, which the top's registers and the skew window
 follow (Cancale-GCU Specification, section 7.1).

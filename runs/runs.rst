@@ -108,6 +108,7 @@ lane trial clock ECO    gcu_lane     route        +0.092    0.000      +0.094   
 top trial port chains   cancale_gcu  clock tree   -0.149    -2.279     +0.007     -         -      not recorded
 top trial port chains   cancale_gcu  global route -0.979    -73.181    -0.152     0         -      not recorded
 top trial clock ECO     cancale_gcu  clock ECO    -0.952    not read   not read   -         -      not recorded
+top trial on lane trial cancale_gcu  clock ECO    -0.782    not read   not read   -         -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,

@@ -441,8 +441,9 @@ if {$eco_wanted} {
 }
 
 # Open nets. Each saved database is extracted in a session of its own
-# (extract.tcl), and a net whose wires start at no pin is rerouted with the
-# nets beside its pins, at most three times. The release run of 4a812a9
+# (extract.tcl), and a net whose wires start at no pin, or that has no wire
+# (unrouted_nets), is rerouted with the nets beside its pins, at most three
+# times. The release run of 4a812a9
 # left two lane nets open after the ECO round's reroute (their Metal1 at a
 # flip-flop's Q did not reach a resized nor2's pins) with no router error;
 # sign-off's routing, LVS and parasitics checks each found them.
@@ -458,6 +459,7 @@ for {set round 1} {1} {incr round} {
     set open_nets [read_open_nets $stage_dir/open_nets.txt]
     read_corner_spef $stage_dir/$top.spef {slow fast}
   }
+  set open_nets [lsort -unique [concat $open_nets [unrouted_nets]]]
   if {[llength $open_nets] == 0} {
     break
   }

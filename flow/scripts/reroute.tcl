@@ -221,3 +221,21 @@ proc free_spot {master x y} {
   }
   return $best
 }
+
+# Signal nets with two or more pins and no wire at all. Extraction names
+# only wires that start at no pin (RCX-0114), and a net left with none
+# passed unseen: in the lane trial of commit c0719d5 the ECO round's
+# reroute left _22827_ (a nand3 to a nand2) without a wire, which this
+# finds on that database and on none of release 1.3's.
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}

@@ -215,10 +215,12 @@ make signoff, section 1.6). Each open item is listed here with its cause.
   clock is trimmed on the routed database by a stage of its own
   (`clock_eco`), and the lane's gates are split past 400 um. In the trials
   the lane's registers spread 0.229 ns (0.659 ns in release 1.3) and the
-  top's 0.225 ns, with the tile request branch at 2.85 ns, but the two levels
-  have not yet been timed together in a release run (Run Record: Lane Clock
-  Tree and Routing, section 14; Run Record: Top Clock Tree and Routing,
-  section 10.11). The lane spread stays above the specification's 0.15 ns.
+  top's 0.225 ns, with the tile request branch at 2.85 ns. Timed together
+  once in flat timing, before the top's ECO round, the skew was 0.727 ns,
+  from the tile request registers to the latest lane flip-flop; no release
+  run has measured it yet (Run Record: Lane Clock Tree and Routing, section
+  14; Run Record: Top Clock Tree and Routing, section 10.11). The lane
+  spread stays above the specification's 0.15 ns.
 - Global routing of the top ended with overflow in releases 1.1 to 1.3 (74
   over 73 gcells in release 1.3), all in the spur's northmost 95 um. Its
   cause was the hold repair's delay cells on the fill inputs, packed under
