@@ -153,8 +153,9 @@ Inside the lanes flat timing reads -0.833 ns, which is the lane's own miss.
 
 The tile request outputs can stand 2.95 ns of insertion to their registers at
 the slow corner, and those registers hang on an early branch of the clock
-tree built to arrive 0.1 ns inside that limit (Cancale-GCU Specification,
-section 7.3). In the release run they arrived at 2.472 to 2.475 ns. The
+tree, now trimmed on the routed clock to arrive about 0.13 ns inside that
+limit (Cancale-GCU Specification, section 7.3). In the release run they
+arrived at 2.472 to 2.475 ns. The
 register of ``tile_req_valid`` drives its pin through three ``sg13g2_buf_16``
 in the release netlist, so its miss lies in that path and not in the
 register's clock.

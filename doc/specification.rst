@@ -761,9 +761,9 @@ Lane flip-flops                 90th percentile of the routed leaf means
 Lane bank SRAM taps             0.4 ns ahead of the lane flip-flops
 Top flip-flops                  lane clock pins' mean plus the lane's mean
                                 insertion from its slow view
-Tile request output registers   2.85 ns (section 7.3)
+Tile request output registers   2.95 ns (section 7.3)
 Pixel stream output registers   3.14 ns (section 7.3)
-Patch SRAM taps                 0.4 ns ahead of the top flip-flops
+Patch SRAM taps                 0.35 ns ahead of the top flip-flops
 =============================== ==============================================
 
 The insertion at the slow corner is planned as listed below.
@@ -849,20 +849,26 @@ Pixel stream     2.9 ns   (7.14 - 2.9 - 0.21) / 1.05 - 0.45 - 0.15   3.24 ns
 
 The output port registers of both interfaces take branches of their own from
 the trunk's end, with delay buffers at each branch's start until their
-registers arrive 0.1 ns inside their limit, which keeps that margin for the
-tree's routed wires. The 20 tile request registers, in rows under their pins
-at the spur's north end, hang on three leaf buffers and arrive at 2.85 ns.
-The 122 pixel stream registers hang on 16 leaf buffers under two buffers
-between, and arrive at 3.14 ns. The pixel stream registers also take the
+registers arrive at their planned arrival, and the clock ECO stage trims
+them there on the routed clock (section 7.1). The 20 tile request registers,
+in rows under their pins at the spur's north end, hang on three leaf
+buffers and are planned at 2.95 ns in the flow's terms, with the SDC's
+driving cell on the clock port. Flat timing and sign-off read them 0.135 ns
+earlier (top trial on the lane trial's views, where they were trimmed to
+2.85 ns), so they stand about 0.13 ns inside their limit. The 122 pixel
+stream registers hang on 16 leaf buffers under two buffers between, and are
+planned at 3.14 ns. The pixel stream registers also take the
 pixel ready input, whose 0 ns minimum delay needs hold delay equal to their
 fast-corner insertion, so the early clock shortens that padding as well.
 
 The same registers must stay inside the skew window, which holds them no
 earlier than the mean flip-flop arrival less 0.475 ns. For the tile request
 registers both conditions hold together only while that mean is at most
-2.95 + 0.475 = 3.425 ns. At the measured mean (section 7.1) no arrival meets
-both, and the branches are built to the port limits, so the skew window is
-missed (Cancale-GCU Design Review, R24).
+2.95 + 0.475 = 3.425 ns. In the trials timed together the top's register
+target was 3.366 ns in the flow's terms, and the branch at 2.85 ns stood
+0.52 ns before it; at 2.95 ns it stands about 0.42 ns before it
+(Cancale-GCU Design Review, R24). The 2.95 ns plan and the patch taps at
+0.35 ns have not yet been run.
 
 The sign-off configuration lists the 20 tile request registers as a timing
 offset, registers clocked apart for pin timing, so sign-off's port register

@@ -30,7 +30,7 @@ gds  = "build/gcu_lane/final/gcu_lane.gds"
 # stand is 2.95 ns, against a mean register arrival of about 3.2 ns)
 [[timing.offset]]
 name   = ["u_miss_arbiter.tile_req_valid*", "u_miss_arbiter.tile_req_id*", "u_miss_arbiter.tile_req_tile*"]
-reason = "tile request output registers on the early port branch, trimmed on the routed clock to 2.85 ns at the slow corner for the output budget (2.844 to 2.855 ns in the clock ECO stage of the top trial of commit 5a97bb7)"
+reason = "tile request output registers on the early port branch, trimmed on the routed clock to 2.95 ns at the slow corner in the flow's terms, about 0.13 ns inside the output budget at sign-off (planned at 2.85 ns, the top trial of commit 5a97bb7 trimmed them to 2.844 to 2.855 ns, which flat timing read 0.135 ns earlier)"
 
 [[mode]]
 name = "func"

@@ -133,10 +133,13 @@ set trunk_step          400.0
 set trunk_offset        6.0
 set balance_tolerance   0.05
 # Output port registers on branches of their own, clocked at the slow
-# corner 0.1 ns inside the insertion their ports can stand (Cancale-GCU
-# Specification, section 7.3)
+# corner inside the insertion their ports can stand (Cancale-GCU
+# Specification, section 7.3). The arrivals are in the flow's terms, with
+# the SDC's driving cell on the clock port; flat timing and sign-off read
+# the tile request registers 0.135 ns earlier (top trial on the lane trial's
+# views), so 2.95 ns here stands about 0.13 ns inside their limit.
 set early_port_groups {
-  tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.85
+  tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.95
   pixel    {pix_valid pix_last pix_data*}                3.14
 }
 set max_balance_buffers 40
@@ -148,6 +151,9 @@ set max_balance_buffers 40
 set clock_eco_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_eco_tolerance  0.03
+# Patch SRAM taps 0.35 ns ahead of the registers: at 0.4 ns they were the
+# earliest sinks after the tile request branch in flat timing (2.810 ns)
+set clock_eco_sram_offset 0.35
 # Leaves that no size brings in take one of these ahead of their driver
 set clock_eco_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_eco_rounds     5

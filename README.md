@@ -37,7 +37,10 @@ yet: the clock is trimmed on the routed database by a stage of its own
 split by extent, and the top's tree stage sets the north port chains in
 columns. Their trials are recorded in Run Record: Lane Clock Tree and
 Routing, section 14, and Run Record: Top Clock Tree and Routing, sections
-10.10 and 10.11. The figures below are release 1.3's.
+10.10 and 10.11. After those trials the tile request branch is planned at
+2.95 ns in the flow's terms (about 0.13 ns inside its limit at sign-off)
+and the patch SRAM taps 0.35 ns ahead of the registers; neither has run
+yet. The figures below are release 1.3's.
 
 ## Targets and results
 
