@@ -198,6 +198,24 @@ proc original_width {inst} {
   }
   return [[$inst getMaster] getWidth]
 }
+# A cell grows to the right of its origin, up to the width it was placed
+# with, unless a delay cell of this stage now stands in that room: one such
+# cell beside each of two stepper branch drivers, sized down in the first
+# round and back to sg13g2_buf_16 later, overlapped them in the make signoff
+# run of commit d5327c7 (sign-off's placement, routing, LVS and DRC failed
+# there)
+set placed_delays {}
+proc room_width {inst} {
+  set width [original_width $inst]
+  set box [$inst getBBox]
+  foreach cell $::placed_delays {
+    set other [$cell getBBox]
+    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin] && [$other xMin] >= [$box xMin]} {
+      set width [expr {min($width, [$other xMin] - [$box xMin])}]
+    }
+  }
+  return $width
+}
 
 # A delay cell put ahead of a leaf's driver, on its input: the driver keeps
 # its load and its transition. Returns the new cell.
@@ -394,7 +412,7 @@ for {set round 0} {1} {incr round} {
     set best_gain 0.0
     foreach cell $ladder {
       if {$cell eq $original ||
-          [[[ord::get_db] findMaster $cell] getWidth] > [original_width $driver]} {
+          [[[ord::get_db] findMaster $cell] getWidth] > [room_width $driver]} {
         continue
       }
       replace_cell $driver_name $cell
@@ -441,7 +459,7 @@ for {set round 0} {1} {incr round} {
       set best_error [expr {abs($mean - $target)}]
       foreach cell $ladder {
         if {$cell eq $original ||
-            [[[ord::get_db] findMaster $cell] getWidth] > [original_width $driver]} {
+            [[[ord::get_db] findMaster $cell] getWidth] > [room_width $driver]} {
           continue
         }
         replace_cell $name $cell
@@ -625,6 +643,7 @@ for {set round 0} {1} {incr round} {
     $cell setOrient $orient
     $cell setLocation $spot_x $spot_y
     $cell setPlacementStatus PLACED
+    lappend placed_delays $cell
     lappend cleared_nets [$upper getName] [[[$cell findITerm X] getNet] getName]
     lappend changed_cells $cell
   }
@@ -671,6 +690,10 @@ for {set round 0} {1} {incr round} {
 }
 
 write_clock_arrivals $stage_dir/clock_arrivals.txt
+
+# The stage stops on an overlap or a cell off its site: the ECO stage after
+# it locks the cells that it leaves alone, so its legalization mends none
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
 
 # Gaps left by smaller and removed cells
 filler_placement $fill_cells

@@ -479,6 +479,10 @@ if {$antenna_left > 0} {
   error "ECO: $antenna_left nets over the antenna rule after repair ($stage_dir/antenna.rpt)"
 }
 
+# The stage stops on an overlap or a cell off its site, as sign-off's
+# placement check would fail on it
+check_placement -verbose -report_file_name $stage_dir/placement.rpt
+
 # Final reports
 report_timing_summary timing
 report_endpoint_slacks timing

@@ -30,16 +30,37 @@ proc net_pins {net} {
 # the cells within 3 um of its pins, and diodes of this round within 5 um of
 # those pins are taken out again (a diode there can leave a pin without
 # access); the router then runs again, at most three times.
+#
+# Violations that the router leaves after its iterations are treated the
+# same way: their nets and the nets of the cells within 3 um of each
+# violation lose their wires and the router runs again, at most three
+# times, so that the new route starts from other choices. In a lane trial
+# of the clock ECO stage after commit d5327c7 one short between net8511 and
+# a tile queue clock net stood through 60 stubborn-tile iterations.
 proc route_eco {label diodes} {
   global stage_dir block dbu
   set log [file join $stage_dir [file tail $stage_dir].log]
   if {![file exists $log]} {
     error "$label: stage log $log not found"
   }
+  set end_iter [expr {[info exists ::route_eco_end_iter] ? $::route_eco_end_iter : 64}]
+  set drc_passes 0
   for {set attempt 0} {1} {incr attempt} {
     set offset [file size $log]
-    if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      return
+    file delete $stage_dir/drc.rpt
+    if {![catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
+      set violations [drc_violations $stage_dir/drc.rpt]
+      if {[llength $violations] == 0 || $drc_passes == 3} {
+        if {[llength $violations] > 0} {
+          puts "$label: [llength $violations] routing violations left after three more passes ($stage_dir/drc.rpt)"
+        }
+        return
+      }
+      incr drc_passes
+      set cleared [clear_at_violations $violations]
+      puts "$label: [llength $violations] routing violations left; wires taken off $cleared nets at them, routing again (pass $drc_passes)"
+      incr attempt -1
+      continue
     }
     if {$attempt == 3} {
       error "$label: detailed routing failed $attempt times, last: $message"
@@ -107,6 +128,74 @@ proc route_eco {label diodes} {
     incr cleared [clear_beside $names]
     puts "$label: $message on [join $names {, }]; $removed diodes beside them taken out, wires taken off $cleared nets, routing again"
   }
+}
+
+# Violations of a router report: a list of {nets xMin yMin xMax yMax} in
+# database units. A violation line that this reads no box from stops the
+# stage.
+proc drc_violations {path} {
+  global dbu
+  if {![file exists $path]} {
+    error "drc_violations: $path not found"
+  }
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set found {}
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^violation type:} $line]} {
+      set nets {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line match sources]} {
+      foreach token [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $token]} {
+          lappend nets [string range $token 4 end]
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend found [list $nets [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    } elseif {[regexp {bbox} $line]} {
+      error "drc_violations: unread line in $path: $line"
+    }
+  }
+  return $found
+}
+
+# Wires off the nets of each violation and off every net of the cells
+# within 3 um of it; returns how many nets lost them
+proc clear_at_violations {violations} {
+  global block dbu
+  set reach [expr {3 * $dbu}]
+  set cleared 0
+  foreach violation $violations {
+    lassign $violation nets x0 y0 x1 y1
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[$box xMax] + $reach < $x0 || [$box xMin] - $reach > $x1 ||
+          [$box yMax] + $reach < $y0 || [$box yMin] - $reach > $y1} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+    }
+  }
+  return $cleared
 }
 
 # Wires off the named nets and off every net of the cells within 3 um of
