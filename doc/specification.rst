@@ -867,8 +867,12 @@ registers both conditions hold together only while that mean is at most
 2.95 + 0.475 = 3.425 ns. In the trials timed together the top's register
 target was 3.366 ns in the flow's terms, and the branch at 2.85 ns stood
 0.52 ns before it; at 2.95 ns it stands about 0.42 ns before it
-(Cancale-GCU Design Review, R24). The 2.95 ns plan and the patch taps at
-0.35 ns have not yet been run.
+(Cancale-GCU Design Review, R24). The make signoff run of commit d5327c7
+ran both plans: the branch came to 2.944 to 2.949 ns and the patch taps to
+3.065 to 3.095 ns in the flow's terms, against a register target of 3.419
+ns; flat timing read the patch taps at 2.910 to 2.930 ns. That run's
+layouts had overlapping cells, and neither level passed sign-off (Run
+Record: make signoff, section 1.7).
 
 The sign-off configuration lists the 20 tile request registers as a timing
 offset, registers clocked apart for pin timing, so sign-off's port register

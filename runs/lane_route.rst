@@ -754,3 +754,84 @@ it now also takes every signal net with two or more pins and no wire
 none on release 1.3's. The lane's mean insertion rose by
 0.20 ns with the trim, which the top's registers and the skew window
 follow (Cancale-GCU Specification, section 7.1).
+
+15 Clock ECO overlaps and the ECO round's setup miss (make signoff of commit d5327c7, lane trial after it)
+==========================================================================================================
+
+The ``make signoff`` run of commit d5327c7 (Run Record: make signoff,
+section 1.7) built the lane with the clock ECO stage. The stage repeated the
+lane trial's figures of section 14: the registers went from 1.924 to
+2.350 ns routed to 2.067 to 2.302 ns after five rounds (spread 0.235 ns),
+the bank taps to 1.750 to 1.787 ns. Sign-off then failed the lane on
+placement, routing, LVS, DRC and slack:
+
+- Placement, routing, LVS and DRC: two ``sg13g2_buf_1`` delay cells of the
+  stage (``clock_eco_delay_13`` and ``_14``) overlapped two stepper branch
+  drivers (``clkbuf_3_2_0`` and ``clkbuf_3_1_0`` of
+  ``u_stepper.g_row[0].g_beat[0].beat_clk``), four shorts on Metal1 and
+  the contact rules at both spots. The first round had sized the two
+  ``sg13g2_buf_16`` drivers down and put the delay cells into the room
+  that they left; a later round sized them back up to ``sg13g2_buf_16``,
+  which the stage allowed within the width that each cell was placed
+  with. ``sg13g2_buf_1`` was new among the delay cells, and is the only one
+  narrow enough for that room. The ECO stage locks the cells that it does
+  not change, so its legalization left the overlaps.
+- Slack: setup -0.048 ns, 2 endpoints, from ``u_tile_cache.u_queue.count[1]``
+  to the enable of a tile queue clock gate copy
+  (``g_entry[27].u_gate.u_cell/GATE``). The enable's driver, an
+  ``sg13g2_o21ai_1`` at (841, 1077) um, reaches the gate copy at (306, 911)
+  um, which the split by extent put beside its registers. On the clock ECO
+  stage's extraction the net had 100 fF and the path +0.568 ns; the ECO
+  round rerouted it with the neighbours of the cells that it changed, and
+  the final extraction read 131 fF, a 2.25 ns transition and -0.048 ns,
+  where the ECO's own estimate had read the design at +0.350 ns. The
+  gate copy's clock pin is at 1.338 ns and the launching register's at
+  2.202 ns: the clock ECO brings registers up to its target (the 90th
+  percentile of the routed leaf means), while the clock gate cells, which
+  are not in its sink groups, keep their early clock, so every clock
+  gating check loses what its register gained.
+
+Changes (commit 3e4a0e0):
+
+- A cell that the clock ECO stage sizes back up grows only into room that
+  no delay cell of the stage took (``room_width``).
+- The clock ECO and ECO stages end with ``check_placement`` and stop on an
+  overlap. On the clock ECO database of that run the check fails (DPL-0005,
+  two overlaps); on the trial below it passes.
+- The ECO stage's detailed routing, when it leaves violations after its
+  iterations, takes the wires off the nets of each violation and off the
+  nets of the cells within 3 um of it and routes again, at most three
+  times. The report's lines are read as a list of nets and boxes; a box
+  line that cannot be read stops the stage, as seen on a bad report.
+
+A first version of the overlap fix kept delay cells out of the footprint
+of every cell sized down. It moved the first round's delay cells, and the
+round's detailed routing kept two violations (a short between net8511 and
+a tile queue clock net on Metal2 and Via1, at (354.1, 1060.4) um) through
+60 stubborn-tile iterations, 50 minutes; the rerun after clearing the
+nets there (the change above, in its first pass) was still at four to
+seven violations after 19 iterations when the trial was stopped. That
+version was dropped.
+
+The lane trial of commit 3e4a0e0's clock ECO stage ran on that run's
+routed lane, at 8 threads beside the top's flow:
+
+=============================== ================== ==================
+Round                           Registers (ns)     Bank taps (ns)
+=============================== ================== ==================
+routed, before the stage        1.924 to 2.350     1.533 to 1.767
+after round 1                   2.058 to 2.323     1.751 to 1.794
+after round 2                   2.074 to 2.314     1.751 to 1.789
+after round 5                   2.071 to 2.317     1.752 to 1.788
+=============================== ================== ==================
+
+The spread after five rounds is 0.245 ns (0.235 ns in the run, where the
+two drivers grew back), against the specification's 0.15 ns. The stage
+ended with a legal placement and no routing violation. Its ECO round
+then read setup -0.083 ns and hold +0.085 ns, again on a tile queue clock
+gate enable (``count[1]`` to ``g_entry[58].u_gate.u_cell/GATE``). A second
+ECO round on the new extraction was tried in the same session: it stopped
+in repair with EST-0104 (inconsistent parasitics state), and the change
+was not kept. The lane's setup after the clock trim is therefore still
+open; its cause is the clock gating checks above, which the next change
+must take into the clock ECO stage's targets or repair.

@@ -59,6 +59,63 @@ and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
 ``make flat`` (65 s) gave the flat timing figures above again and failed as
 in the run.
 
+1.7 Release 1.4 attempt: one make signoff of commit d5327c7
+-----------------------------------------------------------
+
+``make signoff`` was started at 18:11 UTC on 2026-12-25 on a clean clone of
+commit d5327c7 with an empty build folder and an empty HOME (8 threads).
+It is the first make signoff run with the clock ECO stage. From 19:51 a lane
+trial of the clock ECO stage (8 threads) shared the machine. When this
+record was written, the top's sign-off run was still in its DRC step, 80
+minutes after its start, so the make signoff steps after it had not run.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane            5,216 s  lane to GDS and views; clock ECO 2,769 s, ECO
+                              1,187 s
+signoff_lane         1,086 s  SIGNOFF FAIL gcu_lane: 23 passed; failed:
+                              placement, routing, drc, lvs, slack
+flow_top             6,451 s  top to GDS; route 1,119 s, clock ECO 3,036 s,
+                              ECO 1,866 s
+signoff_top          not read still running in DRC; failed by then:
+                              placement, slack, clocks, routing, lvs
+==================== ======== ==================================================
+
+The lane's sign-off failures have two causes (Run Record: Lane Clock Tree
+and Routing, section 15). Placement, routing, LVS and DRC: two delay cells
+of the clock ECO stage overlap two tree drivers that a later round sized
+back up. Slack: setup -0.048 ns on a tile queue clock gate enable, whose
+long net the ECO round rerouted longer. Hold passes (+0.090 ns); the
+lane's figures are 714,250 um2 of cells and 49.51 mW.
+
+The top's sign-off log, read while its DRC ran, gave (Run Record: Top
+Clock Tree and Routing, section 10.12): placement 56 overlaps of the same
+kind; setup -0.250 ns (row setup seed gate copies) and output setup
+-0.204 ns (``pix_data``); clocks: port skew 0.588 ns (limit 0.5 ns) and
+typical clock slew 183.5 ps (limit 150 ps) at ``u_merge.pix_data``;
+routing 127 shorts and LVS one short, on those cells; LVS also reads the
+lane as not shown clean, since the lane failed. Design, size, structure,
+antenna, bench, grid, equivalence, crossings, parasitics, electrical,
+corners, coverage, constraints, exceptions, SDC, macros, power, gate-level
+simulation, IR, RTL and mutants passed. Global routing of the top ended
+with no overflow and detailed routing with no violation.
+
+``scripts/flat_timing.sh`` was run by hand on the run's databases (52 s),
+outside make signoff: setup -0.250 ns (func, slow) and hold +0.090 ns
+(func, fast) fail and pass; the lane budgets pass on all four lanes (worst
+0.003 ns, ``u_lane2`` ``seed_data[37]`` minimum); clk insertion 3.653 ns
+passes, and skew 0.834 ns fails (1.220 ns in release 1.3). By level, mean
+of early and late at the slow corner: top flip-flops 2.645 to 3.417 ns,
+patch taps 2.910 to 2.930 ns, lane flip-flops 3.220 to 3.479 ns, lane bank
+taps 2.917 to 2.985 ns, lane clock pins 1.569 to 1.603 ns. The early end
+is ``u_merge.pix_data[117]``, the late end a lane tile queue register.
+These clock figures come from layouts with overlapping cells and shorted
+clock nets at both levels.
+
+``signoff run --release``, ``make handoff`` and ``make flat`` were not run,
+since neither level passes. Release 1.3 stays the last release.
+
 1.6 Release 1.3: one make signoff of commit 74276c1
 ---------------------------------------------------
 

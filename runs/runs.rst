@@ -109,6 +109,12 @@ top trial port chains   cancale_gcu  clock tree   -0.149    -2.279     +0.007   
 top trial port chains   cancale_gcu  global route -0.979    -73.181    -0.152     0         -      not recorded
 top trial clock ECO     cancale_gcu  clock ECO    -0.952    not read   not read   -         -      not recorded
 top trial on lane trial cancale_gcu  clock ECO    -0.782    not read   not read   -         -      not recorded
+lane d5327c7 make sign. gcu_lane     clock ECO    -0.718    not read   not read   -         -      not recorded
+lane d5327c7 make sign. gcu_lane     route        -0.048    -0.087     +0.090     0         0      714,248
+lane sign-off d5327c7   gcu_lane     sign-off     -0.048    -0.087     +0.090     0         fail   714,250
+top d5327c7 make sign.  cancale_gcu  clock ECO    -1.055    not read   not read   -         -      not recorded
+top d5327c7 make sign.  cancale_gcu  route        -0.250    -2.554     +0.099     0         0      850,812
+lane trial 3e4a0e0      gcu_lane     clock ECO    -0.681    not read   not read   -         -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -121,5 +127,8 @@ the worst hold over all corners at both levels, which is the fast corner's.
 Overflow counts congested gcells (from those rows on, global routing's
 total overflow). The clock ECO rows give the extraction after the clock ECO
 stage's last round, before the ECO round repairs setup and hold; the trials
-and their clock figures are in lane_route.rst, section 14, and
-top_route.rst, sections 10.10 and 10.11.
+and their clock figures are in lane_route.rst, sections 14 and 15, and
+top_route.rst, sections 10.10 to 10.12. The d5327c7 rows come from the
+make signoff run of that commit (make_signoff.rst, section 1.7); its
+sign-off DRC count is not given, since the lane failed DRC at the two
+overlapping cells.

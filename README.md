@@ -31,16 +31,18 @@ these databases and `make flat` repeats the flat timing figures. Releases
 antenna rule, which the ECO stage now buffers (Run Record: Top Clock Tree
 and Routing, section 10.9).
 
-The flow has changed since release 1.3, and no release run has built it
-yet: the clock is trimmed on the routed database by a stage of its own
-(`clock_eco`, between `route` and `eco`), the lane's clock gates are also
-split by extent, and the top's tree stage sets the north port chains in
-columns. Their trials are recorded in Run Record: Lane Clock Tree and
-Routing, section 14, and Run Record: Top Clock Tree and Routing, sections
-10.10 and 10.11. After those trials the tile request branch is planned at
-2.95 ns in the flow's terms (about 0.13 ns inside its limit at sign-off)
-and the patch SRAM taps 0.35 ns ahead of the registers; neither has run
-yet. The figures below are release 1.3's.
+The flow has changed since release 1.3: the clock is trimmed on the routed
+database by a stage of its own (`clock_eco`, between `route` and `eco`),
+the lane's clock gates are also split by extent, and the top's tree stage
+sets the north port chains in columns. One `make signoff` of commit
+d5327c7, the first with these changes, failed at both levels (Run Record:
+make signoff, section 1.7): delay cells of the clock ECO stage overlapped
+tree drivers that a later round sized back up, and setup missed on clock
+gate enables after the trim (lane -0.048 ns, top -0.250 ns). Flat timing
+of that run gave a skew of 0.834 ns (1.220 ns in release 1.3) on those
+layouts. The overlap is fixed since (commit 3e4a0e0, Run Record: Lane
+Clock Tree and Routing, section 15); the setup misses are open. The
+figures below are release 1.3's.
 
 ## Targets and results
 
@@ -204,10 +206,12 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 
 ## Open items
 
-The sign-off command judges no open item at either level. The one row of
-`signoff/pending` is the project's own: the clock skew that
+In release 1.3 the sign-off command judges no open item at either level.
+The one row of `signoff/pending` is the project's own: the clock skew that
 `scripts/flat_timing.sh` judges, with release 1.3's figures (Run Record:
-make signoff, section 1.6). Each open item is listed here with its cause.
+make signoff, section 1.6). The make signoff run of d5327c7 failed sign-off
+at both levels; those failures have no pending row, since they are to be
+fixed, not carried. Each open item is listed here with its cause.
 
 - Clock skew 1.220 ns against 0.6 ns (1.076 ns in release 1.1, 1.220 ns in
   release 1.2). The tile request registers must be clocked by about 2.95 ns
@@ -216,20 +220,33 @@ make signoff, section 1.6). Each open item is listed here with its cause.
   3.782 ns, behind a filter clock gate copy whose tree ran up and down
   between two clusters of registers 320 um apart. Since release 1.3 the
   clock is trimmed on the routed database by a stage of its own
-  (`clock_eco`), and the lane's gates are split past 400 um. In the trials
-  the lane's registers spread 0.229 ns (0.659 ns in release 1.3) and the
-  top's 0.225 ns, with the tile request branch at 2.85 ns. Timed together
-  once in flat timing, before the top's ECO round, the skew was 0.727 ns,
-  from the tile request registers to the latest lane flip-flop; no release
-  run has measured it yet (Run Record: Lane Clock Tree and Routing, section
-  14; Run Record: Top Clock Tree and Routing, section 10.11). The lane
-  spread stays above the specification's 0.15 ns.
+  (`clock_eco`), and the lane's gates are split past 400 um. The make
+  signoff run of commit d5327c7 measured 0.834 ns, from
+  `u_merge.pix_data[117]` (2.645 ns) to a lane tile queue register
+  (3.479 ns), on layouts with overlapping cells (Run Record: make signoff,
+  section 1.7). The lane's registers spread 0.245 ns after the trim in the
+  trial of commit 3e4a0e0, against the specification's 0.15 ns.
+- Setup after the clock trim: the trim brings registers up to a late target,
+  while the clock gate cells keep their early clock, so the clock gating
+  checks lose what the registers gain. The lane's tile queue gate enables
+  missed by 0.048 ns in the make signoff run of d5327c7 and by 0.083 ns in
+  the trial of 3e4a0e0; the top's row setup seed gate copies by 0.250 ns
+  and its `pix_data` outputs by 0.204 ns (Run Record: Lane Clock Tree and
+  Routing, section 15; Run Record: Top Clock Tree and Routing, section
+  10.12). A second ECO round on the new extraction stopped in repair with
+  EST-0104 and was not kept.
+- The top's typical clock slew (183.5 ps at `u_merge.pix_data[65]`, limit
+  150 ps) and port skew (0.588 ns, limit 0.5 ns) failed in that run. Both
+  were read on a layout with overlapping cells and shorted clock nets, and
+  neither is explained yet.
 - Global routing of the top ended with overflow in releases 1.1 to 1.3 (74
   over 73 gcells in release 1.3), all in the spur's northmost 95 um. Its
   cause was the hold repair's delay cells on the fill inputs, packed under
-  the pins in no order; the tree stage now sets them in columns, and the
-  top trial's global routing ended with no overflow (Run Record: Top Clock
-  Tree and Routing, section 10.10). No release run has used it yet.
+  the pins in no order; the tree stage now sets them in columns. The top
+  trial and the make signoff run of d5327c7 ended global routing with no
+  overflow and detailed routing with no violation (Run Record: Top Clock
+  Tree and Routing, sections 10.10 and 10.12). No passing release has
+  used it yet.
 - The four-state simulation runs the RTL through the idle block, one register
   read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
   with no unknown output. In that stripe the tile cache's assertion that no
