@@ -832,6 +832,9 @@ then read setup -0.083 ns and hold +0.085 ns, again on a tile queue clock
 gate enable (``count[1]`` to ``g_entry[58].u_gate.u_cell/GATE``). A second
 ECO round on the new extraction was tried in the same session: it stopped
 in repair with EST-0104 (inconsistent parasitics state), and the change
-was not kept. The lane's setup after the clock trim is therefore still
-open; its cause is the clock gating checks above, which the next change
+was not kept. The ECO stage of commit 3e4a0e0 (one round, and the
+placement check at its end) then ran on the same clock ECO database
+(1,396 s): setup -0.083 ns, hold +0.085 ns, 37,414 cells and 714,391 um2,
+no routing violation, and the placement check passed. The lane's setup
+after the clock trim is therefore still open; its cause is the clock gating checks above, which the next change
 must take into the clock ECO stage's targets or repair.

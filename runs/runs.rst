@@ -115,6 +115,7 @@ lane sign-off d5327c7   gcu_lane     sign-off     -0.048    -0.087     +0.090   
 top d5327c7 make sign.  cancale_gcu  clock ECO    -1.055    not read   not read   -         -      not recorded
 top d5327c7 make sign.  cancale_gcu  route        -0.250    -2.554     +0.099     0         0      850,812
 lane trial 3e4a0e0      gcu_lane     clock ECO    -0.681    not read   not read   -         -      not recorded
+lane trial 3e4a0e0      gcu_lane     route        -0.083    -0.083     +0.085     0         0      714,391
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
