@@ -65,9 +65,9 @@ in the run.
 ``make signoff`` was started at 18:11 UTC on 2026-12-25 on a clean clone of
 commit d5327c7 with an empty build folder and an empty HOME (8 threads).
 It is the first make signoff run with the clock ECO stage. From 19:51 a lane
-trial of the clock ECO stage (8 threads) shared the machine. When this
-record was written, the top's sign-off run was still in its DRC step, 80
-minutes after its start, so the make signoff steps after it had not run.
+trial of the clock ECO stage (8 threads) shared the machine, and from
+22:41 a second lane trial and a CI run (10 minutes). It ran to its end in
+5 h 29 min 27 s (largest process 17.9 GB) and exited with status 2.
 
 ==================== ======== ==================================================
 Step                 Time     Result
@@ -78,8 +78,20 @@ signoff_lane         1,086 s  SIGNOFF FAIL gcu_lane: 23 passed; failed:
                               placement, routing, drc, lvs, slack
 flow_top             6,451 s  top to GDS; route 1,119 s, clock ECO 3,036 s,
                               ECO 1,866 s
-signoff_top          not read still running in DRC; failed by then:
-                              placement, slack, clocks, routing, lvs
+signoff_top          7,753 s  SIGNOFF FAIL cancale_gcu: 22 passed; failed:
+                              placement, routing, drc, lvs, slack, clocks,
+                              levels
+flat_timing             55 s  FAIL: setup -0.250 ns fails, hold +0.090 ns and
+                              the lane budgets pass (worst 0.003 ns); clk
+                              insertion 3.653 ns passes, skew 0.834 ns fails
+scan_shift             214 s  PASS: 20 chains, 29,410 scan flip-flops
+ir_drop                  0 s  PASS: VDD 0.32% (lane 0.15 + top 0.17), VSS
+                              0.39% (0.23 + 0.17), limit 3%
+four_state               3 s  PASS
+fill_latency            21 s  PASS
+scale_clamp              0 s  PASS
+floorplan_lane          22 s  PASS
+floorplan_top           31 s  PASS
 ==================== ======== ==================================================
 
 The lane's sign-off failures have two causes (Run Record: Lane Clock Tree
@@ -89,20 +101,23 @@ back up. Slack: setup -0.048 ns on a tile queue clock gate enable, whose
 long net the ECO round rerouted longer. Hold passes (+0.090 ns); the
 lane's figures are 714,250 um2 of cells and 49.51 mW.
 
-The top's sign-off log, read while its DRC ran, gave (Run Record: Top
-Clock Tree and Routing, section 10.12): placement 56 overlaps of the same
+The top's sign-off gave (Run Record: Top Clock Tree and Routing, section
+10.12): placement 56 overlaps of the same
 kind; setup -0.250 ns (row setup seed gate copies) and output setup
 -0.204 ns (``pix_data``); clocks: port skew 0.588 ns (limit 0.5 ns) and
 typical clock slew 183.5 ps (limit 150 ps) at ``u_merge.pix_data``;
 routing 127 shorts and LVS one short, on those cells; LVS also reads the
-lane as not shown clean, since the lane failed. Design, size, structure,
+lane as not shown clean, since the lane failed, and the levels check
+fails for the same reason. DRC gave no result: KLayout was killed (exit
+-9) in rule GFil.d at 10.5 GB, 7,748 s into the run (release 1.3's whole
+top sign-off took 1,618 s). Design, size, structure,
 antenna, bench, grid, equivalence, crossings, parasitics, electrical,
 corners, coverage, constraints, exceptions, SDC, macros, power, gate-level
 simulation, IR, RTL and mutants passed. Global routing of the top ended
 with no overflow and detailed routing with no violation.
 
-``scripts/flat_timing.sh`` was run by hand on the run's databases (52 s),
-outside make signoff: setup -0.250 ns (func, slow) and hold +0.090 ns
+Flat timing (also run by hand on the run's databases before the make
+signoff reached it, with the same figures): setup -0.250 ns (func, slow) and hold +0.090 ns
 (func, fast) fail and pass; the lane budgets pass on all four lanes (worst
 0.003 ns, ``u_lane2`` ``seed_data[37]`` minimum); clk insertion 3.653 ns
 passes, and skew 0.834 ns fails (1.220 ns in release 1.3). By level, mean
