@@ -202,3 +202,6 @@ set eco_parasitics_source   placement
 set eco_setup_margin        0.15
 set eco_dont_use            {sg13g2_buf_1}
 set eco_skip_buffer_removal 1
+# Repair rounds on the new extraction while a miss remains (eco.tcl): a
+# single round lost up to 0.55 ns on nets that its reroute lengthened
+set eco_rounds 3

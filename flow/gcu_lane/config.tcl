@@ -118,6 +118,9 @@ set eco_slew_margin      20
 set eco_setup_margin     0.35
 # Nets that the ECO's repair changes are timed with the placement estimate
 set eco_parasitics_source placement
+# Repair rounds on the new extraction while a miss remains (eco.tcl): a
+# single round lost up to 0.55 ns on nets that its reroute lengthened
+set eco_rounds 3
 
 # Routing. The adjustments move wires off Metal2 and Metal3, where the
 # detailed router found 27,000 violations after its first pass at 0.2. At

@@ -269,11 +269,25 @@ for {set round 0} {1} {incr round} {
 
   lassign [clock_tree] tree_nets parent
   set leaves {}
+  set branch_flops 0
   foreach net $tree_nets {
     set leaf [leaf_of $net]
     if {$leaf ne ""} {
       lappend leaves [list $net {*}$leaf]
+      continue
     }
+    # Flip-flops on a net that also drives tree cells sit on no leaf, and
+    # no round trims them (the tree stage gives each such group a buffer)
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [$master isSequential] &&
+          ![string match "sg13g2_*lgcp_*" [$master getName]]} {
+        incr branch_flops
+      }
+    }
+  }
+  if {$branch_flops > 0} {
+    note "round $round: $branch_flops flip-flop clock pins on branch nets, not trimmed"
   }
 
   # Targets, fixed in the first round
@@ -561,15 +575,21 @@ for {set round 0} {1} {incr round} {
     }
     read_corner_spef $stage_dir/routed.spef slow
   }
+  # Each early leaf takes the delay cell nearest to what it needs, where
+  # that leaves it closer to its target by more than the tolerance. The
+  # stage took the largest cell within the need and the tolerance before:
+  # leaves 0.06 to 0.116 ns early then found none, since the smallest cell
+  # gives 0.146 ns, and the lane's filter bank read leaves stayed 0.10 to
+  # 0.12 ns early after five rounds (lane trial of commit 3e4a0e0).
   set insertions {}
   foreach item $early {
     lassign $item driver remaining
     set best ""
-    set best_delay 0.0
+    set best_error [expr {$remaining - $clock_eco_tolerance}]
     dict for {name delay} $delays {
-      if {$delay <= $remaining + $clock_eco_tolerance && $delay > $best_delay} {
+      if {abs($remaining - $delay) < $best_error} {
         set best $name
-        set best_delay $delay
+        set best_error [expr {abs($remaining - $delay)}]
       }
     }
     if {$best ne ""} {

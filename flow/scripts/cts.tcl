@@ -110,9 +110,31 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
   }
 }
 
+# A net that clocks flip-flops is a leaf, and takes no tap: a tap makes it
+# a branch, and the clock ECO stage trims no register on a branch. Two
+# pixel stream registers beside two patch SRAM taps stayed at 2.79 ns,
+# 0.35 ns ahead of their branch, and sign-off's port skew read 0.588 ns
+# against 0.5 (make signoff run of commit d5327c7).
+proc tree_cell {master} {
+  set name [$master getName]
+  return [expr {[string match "sg13g2_buf_*" $name] || [string match "sg13g2_dly*" $name] ||
+                [string match "sg13g2_*lgcp_*" $name]}]
+}
+proc clocks_flops {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![tree_cell $master]} {
+      return 1
+    }
+  }
+  return 0
+}
 set tree_drivers {}
 foreach inst $free_drivers {
   set output [$inst getFirstOutput]
+  if {[clocks_flops [$output getNet]]} {
+    continue
+  }
   set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival > -1e9} {
@@ -238,6 +260,67 @@ foreach net [$block getNets] {
   puts [format "Clock net %s: %d loads split under %d buffers" [$net getName] $count $groups]
 }
 estimate_parasitics -placement
+
+# Flip-flops on a net that also drives tree cells get a buffer of their
+# own, so that each hangs on a leaf that the clock ECO stage measures and
+# trims. The tree builder left three top registers on branch nets, at 2.99
+# to 3.15 ns after routing, among the earliest of the level (same run). A
+# buffer under an early port group's driver keeps that driver's name as
+# its prefix, and with it the group.
+set mixed {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set flops {}
+  set tree 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set master [[$iterm getInst] getMaster]
+      if {[tree_cell $master]} {
+        incr tree
+      } elseif {[$master isSequential]} {
+        lappend flops $iterm
+      }
+    }
+  }
+  if {$tree > 0 && [llength $flops] > 0} {
+    lappend mixed [list $driver $flops]
+  }
+}
+set isolate_buffers 0
+foreach item $mixed {
+  lassign $item driver flops
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm $flops {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "clock isolation: pin $name not found by the timer"
+    }
+    lappend pins $pin
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [expr {$x / double($dbu)}]
+    lappend ys [expr {$y / double($dbu)}]
+  }
+  set prefix clock_isolate
+  if {$driver ne "" && [string match "early_*" [$driver getName]]} {
+    set prefix "[$driver getName]_isolate"
+  }
+  insert_buffer -buffer_cell $clock_split_buffer -load_pins $pins \
+    -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+    -buffer_name ${prefix}_$isolate_buffers -net_name ${prefix}_net_$isolate_buffers
+  incr isolate_buffers
+}
+puts "Clock nets with flip-flops beside tree cells: $isolate_buffers, each given a leaf buffer"
+if {$isolate_buffers > 0} {
+  estimate_parasitics -placement
+}
 
 set handle [open $stage_dir/sram_clock.txt w]
 foreach macro_pin $macro_clock_pins {

@@ -212,265 +212,312 @@ report_endpoint_slacks timing_routed
 # macros' and ports' nets, whose slanted access wires at off-grid pins the
 # router rejects on reading them back (DRT-1010). Taking every wire off
 # instead cost the lane 59 minutes of detailed routing against 6.
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns  [sta::worst_slack_cmd min]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed.rpt]
-set slew_misses [sta::max_slew_violation_count]
-set cap_misses  [sta::max_capacitance_violation_count]
-puts "ECO: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
-foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0} {
+#
+# The round repeats on the new extraction while it still shows a miss, at
+# most eco_rounds times. Routing the neighbours of changed cells again can
+# lengthen a net that repair left alone: in the lane trial of commit
+# 3e4a0e0 a tile queue clock gate copy's enable net (an sg13g2_o21ai_1 over
+# 730 um to three gate copies) went from 117 to 141 fF, and its path from
+# +0.463 ns on the routed extraction, which repair kept, to -0.083 ns after
+# the round; at the top the row setup seed gate copies went from +0.227 to
+# -0.250 ns (make signoff run of commit d5327c7). Rounds after the first
+# remove no buffer: a cell destroyed after the session's first detailed
+# route stopped the next route (signal 11, clock ECO stage).
+foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0 eco_rounds 1} {
   if {![info exists $setting]} {
     set $setting $value
   }
 }
-set eco_wanted [expr {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0}]
-if {$eco_wanted && [info exists eco_repair] && !$eco_repair} {
-  puts "ECO: repair turned off for this level"
-  set eco_wanted 0
-}
-if {$eco_wanted} {
-  puts [format "ECO: setup %.3f ns, hold %.3f ns, repairing" \
-    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
-  remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+for {set eco_round 1} {1} {incr eco_round} {
+  set suffix [expr {$eco_round == 1 ? "" : "_$eco_round"}]
+  set setup_wns [sta::worst_slack_cmd max]
+  set hold_wns  [sta::worst_slack_cmd min]
+  set antenna_nets [check_antennas -report_file $stage_dir/antenna_routed$suffix.rpt]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses  [sta::max_capacitance_violation_count]
+  puts "ECO: round $eco_round: $antenna_nets antenna nets, $slew_misses slew and $cap_misses capacitance misses"
+  set eco_wanted [expr {$setup_wns < 0 || $hold_wns < 0 || $antenna_nets > 0 || $slew_misses > 0 || $cap_misses > 0}]
+  if {$eco_wanted && [info exists eco_repair] && !$eco_repair} {
+    puts "ECO: repair turned off for this level"
+    set eco_wanted 0
   }
-  set pins_before [dict create]
-  foreach net [$block getNets] {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-  global_route -start_incremental
-  # Nets that repair changes lose their extracted parasitics, and were then
-  # timed with no wire at all (EST-0027): the lane's repair read +0.025 ns
-  # and the rerouted design -0.279 ns (make signoff run of commit 8ae079f).
-  # With the source set to placement (eco_parasitics_source), each changed
-  # net gets the placement estimate and every other net keeps its
-  # extraction. The source named detailed_routing stops repair_design on
-  # this database (RSZ-0074), and at the top the placement source stopped
-  # repair_timing with GRT-0703 on a net at a lane pin (release run of
-  # commit b2d5b38); that came from buffer removal, which the top now skips
-  # (below), and the top takes the placement source too.
-  if {[info exists eco_parasitics_source]} {
-    est::set_parasitics_src $eco_parasitics_source
-  }
-  # Margins: sign-off found the lane's port paths 0.32 ns and its bank
-  # address slews 1.4 ns worse than this stage's own extraction read them,
-  # so slew, capacitance and setup are repaired with room to spare
-  #
-  # Cells named in eco_dont_use are barred from slew, capacitance, fanout
-  # and setup repair, and released for hold repair. In the top trial of
-  # commit 0415ae0 fanout repair split the 13-load enable net of row
-  # setup's first ring gate with two sg13g2_buf_1, one of them on 188 fF;
-  # the path went from +0.438 ns on the routed extraction to -1.238 ns.
-  set eco_barred {}
-  if {[info exists eco_dont_use]} {
-    foreach name $eco_dont_use {
-      if {[info exists repair_dont_use] && [lsearch -exact $repair_dont_use $name] >= 0} {
-        error "eco_dont_use: $name is already barred from every repair (repair_dont_use)"
-      }
-      set cells [get_lib_cells -quiet */$name]
-      if {[llength $cells] == 0} {
-        error "eco_dont_use: $name is not a library cell"
-      }
-      lappend eco_barred {*}$cells
+  if {$eco_round > 1 && (!$eco_wanted || $eco_round > $eco_rounds)} {
+    if {$eco_wanted} {
+      puts [format "ECO: setup %.3f ns, hold %.3f ns after %d rounds, no round left" \
+        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns] $eco_rounds]
     }
-    set_dont_use $eco_barred
+    break
   }
-  # Buffer removal merges the global routes of a buffer's two nets, and at
-  # the top that merge stopped repair with GRT-0703 on a net at a lane pin
-  # once the changed nets had the placement source; eco_skip_buffer_removal
-  # leaves buffers in place there
-  set setup_options [list -setup -repair_tns 100 -setup_margin $eco_setup_margin]
-  if {[info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal} {
-    lappend setup_options -skip_buffer_removal
-  }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  repair_timing {*}$setup_options
-  # Rebuffer chains, as after placement and the tree: in the lane trial of
-  # commit ca445e5 this repair strung nine sg13g2_buf_2, each driving the
-  # next within 50 um, on the stepper to footprint path (1.1 ns of it)
-  if {[remove_buffer_chains] > 0} {
-    repair_timing {*}$setup_options -skip_buffering
-  }
-  if {[llength $eco_barred] > 0} {
-    unset_dont_use $eco_barred
-  }
-  repair_timing -hold -hold_margin $hold_margin
-  # Hold cells can drive long wires (a delay cell on a bank's write
-  # address): their slews are repaired again after them
-  if {[llength $eco_barred] > 0} {
-    set_dont_use $eco_barred
-  }
-  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-  if {[llength $eco_barred] > 0} {
-    unset_dont_use $eco_barred
-  }
-  # That slew repair can speed a hold path up again: in the top trial after
-  # commit 02e6e1a it put an sg13g2_buf_8 on the hold cells of scan_in[0],
-  # which then missed hold by 0.093 ns at the fast corner once rerouted.
-  # Hold is repaired once more after it.
-  repair_timing -hold -hold_margin $hold_margin
-  report_timing_summary timing_repaired
-  report_endpoint_slacks timing_repaired
-  # Cells that repair left as they were are locked through legalization
-  # and antenna repair, so that only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {$eco_wanted} {
+    puts [format "ECO: round %d: setup %.3f ns, hold %.3f ns, repairing" $eco_round \
+      [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
+    remove_fillers
+    # A later round brings the estimator up to date once the fillers are
+    # out, and reads the new extraction again over its estimates. Edits
+    # after the first round's repair leave it with nets marked invalid
+    # (the fillers' supply pins among them), and the next incremental
+    # global route stopped with EST-0104 (inconsistent parasitics state):
+    # in the lane trial of this loop with the estimate taken before
+    # remove_fillers, and in a test session on that trial's database, which
+    # passed with the estimate after it.
+    if {$eco_round > 1} {
+      estimate_parasitics -placement
+      read_corner_spef $stage_dir/$top.spef {slow fast}
     }
-  }
-  legalize
-  global_connect
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Changed cells, and their neighbours through a grid of 20 um squares
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] ||
-        [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      lappend changed $inst
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
     }
-  }
-  set touched [dict create]
-  foreach inst $changed {
-    dict set touched [$inst getName] 1
-  }
-  set square [expr {20 * $dbu}]
-  set reach  [expr {3 * $dbu}]
-  set grid [dict create]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      lassign [$inst getLocation] x y
-      dict lappend grid [list [expr {$x / $square}] [expr {$y / $square}]] $inst
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+      dict set pins_before [$net getName] [net_pins $net]
     }
-  }
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set gx [expr {[$box xMin] / $square}]
-    set gy [expr {[$box yMin] / $square}]
-    foreach dx {-1 0 1} {
-      foreach dy {-1 0 1} {
-        set key [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
-        if {![dict exists $grid $key]} {
-          continue
+    global_route -start_incremental
+    # Nets that repair changes lose their extracted parasitics, and were then
+    # timed with no wire at all (EST-0027): the lane's repair read +0.025 ns
+    # and the rerouted design -0.279 ns (make signoff run of commit 8ae079f).
+    # With the source set to placement (eco_parasitics_source), each changed
+    # net gets the placement estimate and every other net keeps its
+    # extraction. The source named detailed_routing stops repair_design on
+    # this database (RSZ-0074), and at the top the placement source stopped
+    # repair_timing with GRT-0703 on a net at a lane pin (release run of
+    # commit b2d5b38); that came from buffer removal, which the top now skips
+    # (below), and the top takes the placement source too.
+    if {[info exists eco_parasitics_source]} {
+      est::set_parasitics_src $eco_parasitics_source
+    }
+    # Margins: sign-off found the lane's port paths 0.32 ns and its bank
+    # address slews 1.4 ns worse than this stage's own extraction read them,
+    # so slew, capacitance and setup are repaired with room to spare
+    #
+    # Cells named in eco_dont_use are barred from slew, capacitance, fanout
+    # and setup repair, and released for hold repair. In the top trial of
+    # commit 0415ae0 fanout repair split the 13-load enable net of row
+    # setup's first ring gate with two sg13g2_buf_1, one of them on 188 fF;
+    # the path went from +0.438 ns on the routed extraction to -1.238 ns.
+    set eco_barred {}
+    if {[info exists eco_dont_use]} {
+      foreach name $eco_dont_use {
+        if {[info exists repair_dont_use] && [lsearch -exact $repair_dont_use $name] >= 0} {
+          error "eco_dont_use: $name is already barred from every repair (repair_dont_use)"
         }
-        foreach near [dict get $grid $key] {
-          set near_box [$near getBBox]
-          if {[$near_box xMax] + $reach >= [$box xMin] && [$near_box xMin] - $reach <= [$box xMax] &&
-              [$near_box yMax] + $reach >= [$box yMin] && [$near_box yMin] - $reach <= [$box yMax]} {
-            dict set touched [$near getName] 1
+        set cells [get_lib_cells -quiet */$name]
+        if {[llength $cells] == 0} {
+          error "eco_dont_use: $name is not a library cell"
+        }
+        lappend eco_barred {*}$cells
+      }
+      set_dont_use $eco_barred
+    }
+    # Buffer removal merges the global routes of a buffer's two nets, and at
+    # the top that merge stopped repair with GRT-0703 on a net at a lane pin
+    # once the changed nets had the placement source; eco_skip_buffer_removal
+    # leaves buffers in place there
+    set setup_options [list -setup -repair_tns 100 -setup_margin $eco_setup_margin]
+    if {([info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal) || $eco_round > 1} {
+      lappend setup_options -skip_buffer_removal
+    }
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_timing {*}$setup_options
+    # Rebuffer chains, as after placement and the tree: in the lane trial of
+    # commit ca445e5 this repair strung nine sg13g2_buf_2, each driving the
+    # next within 50 um, on the stepper to footprint path (1.1 ns of it)
+    if {$eco_round == 1 && [remove_buffer_chains] > 0} {
+      repair_timing {*}$setup_options -skip_buffering
+    }
+    if {[llength $eco_barred] > 0} {
+      unset_dont_use $eco_barred
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    # Hold cells can drive long wires (a delay cell on a bank's write
+    # address): their slews are repaired again after them
+    if {[llength $eco_barred] > 0} {
+      set_dont_use $eco_barred
+    }
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    if {[llength $eco_barred] > 0} {
+      unset_dont_use $eco_barred
+    }
+    # That slew repair can speed a hold path up again: in the top trial after
+    # commit 02e6e1a it put an sg13g2_buf_8 on the hold cells of scan_in[0],
+    # which then missed hold by 0.093 ns at the fast corner once rerouted.
+    # Hold is repaired once more after it.
+    repair_timing -hold -hold_margin $hold_margin
+    report_timing_summary timing_repaired$suffix
+    report_endpoint_slacks timing_repaired$suffix
+    # Cells that repair left as they were are locked through legalization
+    # and antenna repair, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+          [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    legalize
+    global_connect
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+
+    # Changed cells, and their neighbours through a grid of 20 um squares
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] ||
+          [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend changed $inst
+      }
+    }
+    set touched [dict create]
+    foreach inst $changed {
+      dict set touched [$inst getName] 1
+    }
+    set changed_names $touched
+    set square [expr {20 * $dbu}]
+    set reach  [expr {3 * $dbu}]
+    set grid [dict create]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        dict lappend grid [list [expr {$x / $square}] [expr {$y / $square}]] $inst
+      }
+    }
+    foreach inst $changed {
+      set box [$inst getBBox]
+      set gx [expr {[$box xMin] / $square}]
+      set gy [expr {[$box yMin] / $square}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [list [expr {$gx + $dx}] [expr {$gy + $dy}]]
+          if {![dict exists $grid $key]} {
+            continue
+          }
+          foreach near [dict get $grid $key] {
+            set near_box [$near getBBox]
+            if {[$near_box xMax] + $reach >= [$box xMin] && [$near_box xMin] - $reach <= [$box xMax] &&
+                [$near_box yMax] + $reach >= [$box yMin] && [$near_box yMin] - $reach <= [$box yMax]} {
+              dict set touched [$near getName] 1
+            }
           }
         }
       }
     }
-  }
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    # Ports, and nets whose pins changed: buffers taken out (their loads
-    # join the driver's net) and swapped pins on cells that stayed as they
-    # were (an open on the lane in a run that missed them)
-    set take [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]] ||
-                    [dict get $pins_before [$net getName]] ne [net_pins $net] ||
-                    [lsearch -exact $open_nets [$net getName]] >= 0}]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $touched [$inst getName]] || [[$inst getMaster] isBlock]} {
-        set take 1
-        break
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      # Ports, and nets whose pins changed: buffers taken out (their loads
+      # join the driver's net) and swapped pins on cells that stayed as they
+      # were (an open on the lane in a run that missed them)
+      set take [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]] ||
+                      [dict get $pins_before [$net getName]] ne [net_pins $net] ||
+                      [lsearch -exact $open_nets [$net getName]] >= 0}]
+      # A clock net comes off only at a changed cell or a macro, not at a
+      # neighbour: routed again beside hold buffers, the top's pixel stream
+      # leaves went from 0.176 to 0.300 ns of clock slew and 0.08 ns later
+      # (make signoff run of commit d5327c7; sign-off's typical clock slew
+      # then read 183.5 ps against 150). The clock ECO stage keeps them too.
+      set clock [expr {[$net getSigType] eq "CLOCK"}]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists [expr {$clock ? $changed_names : $touched}] [$inst getName]] ||
+            [[$inst getMaster] isBlock]} {
+          set take 1
+          break
+        }
+      }
+      if {$take} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
     }
-    if {$take} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "ECO: [llength $changed] cells changed, [dict size $touched] with neighbours; wires taken off $cleared nets"
-  route_eco "repair round" {}
+    puts "ECO: [llength $changed] cells changed, [dict size $touched] with neighbours; wires taken off $cleared nets"
+    route_eco "repair round" {}
 
-  # Antenna repair on the routed wires, then the router again on the
-  # touched nets, in the same session; every other cell is locked, so that
-  # placing the diodes moves no cell under its wires
-  for {set round 1} {$round <= 3} {incr round} {
-    if {![diode_round $round]} {
-      break
-    }
-  }
-  # A gate that the diode rounds leave over the rule gets a buffer beside
-  # it (antenna_buffers, above). Routing its neighbours again can leave
-  # another net over: on the database of that make signoff the buffer on
-  # net12320 cleared it, and after two more diode rounds hold17047/A was
-  # over (452.87 on Metal2, in a session of its own). Buffers and two diode
-  # rounds repeat, at most three times.
-  set round 4
-  for {set cycle 1} {$cycle <= 3} {incr cycle} {
-    set left [check_antennas -report_file $stage_dir/antenna_left_$cycle.rpt]
-    if {$left == 0} {
-      break
-    }
-    antenna_buffers $left $stage_dir/antenna_left_$cycle.rpt
-    foreach repeat {1 2} {
+    # Antenna repair on the routed wires, then the router again on the
+    # touched nets, in the same session; every other cell is locked, so that
+    # placing the diodes moves no cell under its wires
+    for {set round 1} {$round <= 3} {incr round} {
       if {![diode_round $round]} {
         break
       }
-      incr round
     }
+    # A gate that the diode rounds leave over the rule gets a buffer beside
+    # it (antenna_buffers, above). Routing its neighbours again can leave
+    # another net over: on the database of that make signoff the buffer on
+    # net12320 cleared it, and after two more diode rounds hold17047/A was
+    # over (452.87 on Metal2, in a session of its own). Buffers and two diode
+    # rounds repeat, at most three times.
+    set round 4
+    for {set cycle 1} {$cycle <= 3} {incr cycle} {
+      set left [check_antennas -report_file $stage_dir/antenna_left_$cycle.rpt]
+      if {$left == 0} {
+        break
+      }
+      antenna_buffers $left $stage_dir/antenna_left_$cycle.rpt
+      foreach repeat {1 2} {
+        if {![diode_round $round]} {
+          break
+        }
+        incr round
+      }
+    }
+    filler_placement $fill_cells
+    global_connect
+    set open_nets {}
+  } else {
+    puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
+      [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
+    file copy -force $stage_dir/routed.spef $stage_dir/$top.spef
   }
-  filler_placement $fill_cells
-  global_connect
-  set open_nets {}
-} else {
-  puts [format "ECO: setup %.3f ns, hold %.3f ns, nothing to repair" \
-    [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
-  file copy -force $stage_dir/routed.spef $stage_dir/$top.spef
-}
 
-# Open nets. Each saved database is extracted in a session of its own
-# (extract.tcl), and a net whose wires start at no pin, or that has no wire
-# (unrouted_nets), is rerouted with the nets beside its pins, at most three
-# times. The release run of 4a812a9
-# left two lane nets open after the ECO round's reroute (their Metal1 at a
-# flip-flop's Q did not reach a resized nor2's pins) with no router error;
-# sign-off's routing, LVS and parasitics checks each found them.
-set extract_needed $eco_wanted
-for {set round 1} {1} {incr round} {
-  if {$extract_needed} {
-    write_db $stage_dir/$top.odb.tmp
-    write_def $stage_dir/$top.def
-    exec env EXTRACT_DB=$stage_dir/$top.odb.tmp EXTRACT_SPEF=$stage_dir/$top.spef \
-      EXTRACT_OPEN=$stage_dir/open_nets.txt \
-      [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
-      $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
-    set open_nets [read_open_nets $stage_dir/open_nets.txt]
-    read_corner_spef $stage_dir/$top.spef {slow fast}
+  # Open nets. Each saved database is extracted in a session of its own
+  # (extract.tcl), and a net whose wires start at no pin, or that has no wire
+  # (unrouted_nets), is rerouted with the nets beside its pins, at most three
+  # times. The release run of 4a812a9
+  # left two lane nets open after the ECO round's reroute (their Metal1 at a
+  # flip-flop's Q did not reach a resized nor2's pins) with no router error;
+  # sign-off's routing, LVS and parasitics checks each found them.
+  set extract_needed $eco_wanted
+  for {set round 1} {1} {incr round} {
+    if {$extract_needed} {
+      write_db $stage_dir/$top.odb.tmp
+      write_def $stage_dir/$top.def
+      exec env EXTRACT_DB=$stage_dir/$top.odb.tmp EXTRACT_SPEF=$stage_dir/$top.spef \
+        EXTRACT_OPEN=$stage_dir/open_nets.txt \
+        [info nameofexecutable] -no_init -no_splash -threads $::env(THREADS) -exit \
+        $flow_dir/scripts/extract.tcl >@ stdout 2>@ stderr
+      set open_nets [read_open_nets $stage_dir/open_nets.txt]
+      read_corner_spef $stage_dir/$top.spef {slow fast}
+    }
+    set open_nets [lsort -unique [concat $open_nets [unrouted_nets]]]
+    if {[llength $open_nets] == 0} {
+      break
+    }
+    if {$round > 3} {
+      error "ECO: nets still start at no pin after three reroutes: [join $open_nets {, }]"
+    }
+    set cleared [clear_beside $open_nets]
+    puts "ECO: open nets round $round: [join $open_nets {, }]; wires taken off $cleared nets, routing again"
+    route_eco "open nets round $round" {}
+    set extract_needed 1
   }
-  set open_nets [lsort -unique [concat $open_nets [unrouted_nets]]]
-  if {[llength $open_nets] == 0} {
+  if {!$eco_wanted} {
     break
   }
-  if {$round > 3} {
-    error "ECO: nets still start at no pin after three reroutes: [join $open_nets {, }]"
-  }
-  set cleared [clear_beside $open_nets]
-  puts "ECO: open nets round $round: [join $open_nets {, }]; wires taken off $cleared nets, routing again"
-  route_eco "open nets round $round" {}
-  set extract_needed 1
+  report_timing_summary timing_round_$eco_round
+  report_endpoint_slacks timing_round_$eco_round
 }
+
 # The stage stops when its final check still counts a net over the antenna
 # rule: in the make signoff of commit 4e92ca9 it counted one, ended without
 # error, and sign-off failed on that net
