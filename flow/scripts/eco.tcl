@@ -243,13 +243,22 @@ for {set eco_round 1} {1} {incr eco_round} {
     puts "ECO: repair turned off for this level"
     set eco_wanted 0
   }
-  if {$eco_round > 1 && (!$eco_wanted || $eco_round > $eco_rounds)} {
+  # A round that gained less than 0.01 ns of setup on the one before ends
+  # the loop, unless hold, antennas, slew or capacitance still miss: at the
+  # top, the tile request valid output reads -0.105 ns in the flow's terms
+  # after repair, which no round mends (its register is clocked on the early
+  # port branch, which sign-off reads 0.135 ns earlier than the flow)
+  set stalled [expr {$eco_round > 1 && $hold_wns >= 0 && $antenna_nets == 0 && $slew_misses == 0 &&
+                     $cap_misses == 0 && $setup_wns < $last_setup_wns + 1e-11}]
+  if {$eco_round > 1 && (!$eco_wanted || $eco_round > $eco_rounds || $stalled)} {
     if {$eco_wanted} {
-      puts [format "ECO: setup %.3f ns, hold %.3f ns after %d rounds, no round left" \
-        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns] $eco_rounds]
+      puts [format "ECO: setup %.3f ns, hold %.3f ns after %d rounds, %s" \
+        [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns] [expr {$eco_round - 1}] \
+        [expr {$stalled ? "the last gained under 0.01 ns" : "no round left"}]]
     }
     break
   }
+  set last_setup_wns $setup_wns
   if {$eco_wanted} {
     puts [format "ECO: round %d: setup %.3f ns, hold %.3f ns, repairing" $eco_round \
       [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
@@ -319,6 +328,15 @@ for {set eco_round 1} {1} {incr eco_round} {
     if {([info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal) || $eco_round > 1} {
       lappend setup_options -skip_buffer_removal
     }
+    # Flip-flops and clock gates stay as they are: the clock ECO stage
+    # trimmed their clock on the routed wires. In the top trial of commit
+    # 8e94574 setup repair sized pixel stream registers up, legalization
+    # moved two of them 113 and 151 um, and their leaf net came out at
+    # 95 fF, 0.307 ns of clock slew and 0.11 ns later, with the outputs at
+    # -0.277 ns (the same slew, 183.5 ps at the typical corner, failed
+    # sign-off's clock check in the make signoff run of commit d5327c7).
+    set eco_held [all_registers -cells]
+    set_dont_touch $eco_held
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing {*}$setup_options
     # Rebuffer chains, as after placement and the tree: in the lane trial of
@@ -345,6 +363,7 @@ for {set eco_round 1} {1} {incr eco_round} {
     # which then missed hold by 0.093 ns at the fast corner once rerouted.
     # Hold is repaired once more after it.
     repair_timing -hold -hold_margin $hold_margin
+    unset_dont_touch $eco_held
     report_timing_summary timing_repaired$suffix
     report_endpoint_slacks timing_repaired$suffix
     # Cells that repair left as they were are locked through legalization
