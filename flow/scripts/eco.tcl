@@ -335,8 +335,17 @@ for {set eco_round 1} {1} {incr eco_round} {
     # 95 fF, 0.307 ns of clock slew and 0.11 ns later, with the outputs at
     # -0.277 ns (the same slew, 183.5 ps at the typical corner, failed
     # sign-off's clock check in the make signoff run of commit d5327c7).
-    set eco_held [all_registers -cells]
-    set_dont_touch $eco_held
+    # The macros and hardened blocks are left out: held, the lanes' input
+    # pins took no buffer and repair stopped (RSZ-3006).
+    set eco_held {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$inst isDoNotTouch] &&
+          ([$master isSequential] || [string match "sg13g2_*lgcp_*" [$master getName]])} {
+        $inst setDoNotTouch 1
+        lappend eco_held $inst
+      }
+    }
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing {*}$setup_options
     # Rebuffer chains, as after placement and the tree: in the lane trial of
@@ -363,7 +372,9 @@ for {set eco_round 1} {1} {incr eco_round} {
     # which then missed hold by 0.093 ns at the fast corner once rerouted.
     # Hold is repaired once more after it.
     repair_timing -hold -hold_margin $hold_margin
-    unset_dont_touch $eco_held
+    foreach inst $eco_held {
+      $inst setDoNotTouch 0
+    }
     report_timing_summary timing_repaired$suffix
     report_endpoint_slacks timing_repaired$suffix
     # Cells that repair left as they were are locked through legalization
