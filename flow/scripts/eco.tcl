@@ -50,7 +50,12 @@ proc diode_round {round} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  # Its incremental global route may leave a gcell over by a track: with
+  # the guides marked congested, the next detailed route stopped at once
+  # (DRT-0352, input route guides are congested) in the lane trial of the
+  # stage that bars sequential cells from repair, so congestion is allowed
+  # here as in the repair round's own antenna repair
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -328,24 +333,36 @@ for {set eco_round 1} {1} {incr eco_round} {
     if {([info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal) || $eco_round > 1} {
       lappend setup_options -skip_buffer_removal
     }
-    # Flip-flops and clock gates stay as they are: the clock ECO stage
-    # trimmed their clock on the routed wires. In the top trial of commit
-    # 8e94574 setup repair sized pixel stream registers up, legalization
-    # moved two of them 113 and 151 um, and their leaf net came out at
-    # 95 fF, 0.307 ns of clock slew and 0.11 ns later, with the outputs at
-    # -0.277 ns (the same slew, 183.5 ps at the typical corner, failed
-    # sign-off's clock check in the make signoff run of commit d5327c7).
-    # The macros and hardened blocks are left out: held, the lanes' input
-    # pins took no buffer and repair stopped (RSZ-3006).
-    set eco_held {}
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {![$master isBlock] && ![$inst isDoNotTouch] &&
-          ([$master isSequential] || [string match "sg13g2_*lgcp_*" [$master getName]])} {
-        $inst setDoNotTouch 1
-        lappend eco_held $inst
+    # Flip-flops keep their size: the clock ECO stage trimmed their clock on
+    # the routed wires. In the top trial of commit 8e94574 setup repair sized
+    # pixel stream registers up, legalization moved two of them 113 and
+    # 151 um, and their leaf net came out at 95 fF, 0.307 ns of clock slew
+    # and 0.11 ns later, with the outputs at -0.277 ns (the same slew, 183.5
+    # ps at the typical corner, failed sign-off's clock check in the make
+    # signoff run of commit d5327c7). Every sequential cell of the kit is
+    # barred from repair for the round. Holding the flip-flops themselves
+    # (do-not-touch) stopped repair with RSZ-3006, since no buffer can then
+    # go ahead of their pins.
+    set eco_flops {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        set name [$master getName]
+        set barred 0
+        foreach pattern [concat [dont_use_cells] [expr {[info exists repair_dont_use] ? $repair_dont_use : {}}]] {
+          if {[string match $pattern $name]} {
+            set barred 1
+          }
+        }
+        # Cells barred for the whole flow stay barred after the round
+        if {[$master isSequential] && ![$master isBlock] && !$barred} {
+          lappend eco_flops {*}[get_lib_cells -quiet */$name]
+        }
       }
     }
+    if {[llength $eco_flops] == 0} {
+      error "ECO: no sequential cell of the kit found to bar from repair"
+    }
+    set_dont_use $eco_flops
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing {*}$setup_options
     # Rebuffer chains, as after placement and the tree: in the lane trial of
@@ -372,9 +389,7 @@ for {set eco_round 1} {1} {incr eco_round} {
     # which then missed hold by 0.093 ns at the fast corner once rerouted.
     # Hold is repaired once more after it.
     repair_timing -hold -hold_margin $hold_margin
-    foreach inst $eco_held {
-      $inst setDoNotTouch 0
-    }
+    unset_dont_use $eco_flops
     report_timing_summary timing_repaired$suffix
     report_endpoint_slacks timing_repaired$suffix
     # Cells that repair left as they were are locked through legalization
