@@ -137,10 +137,16 @@ set balance_tolerance   0.05
 # Specification, section 7.3). The arrivals are in the flow's terms, with
 # the SDC's driving cell on the clock port; flat timing and sign-off read
 # the tile request registers 0.135 ns earlier (top trial on the lane trial's
-# views), so 2.95 ns here stands about 0.13 ns inside their limit.
+# views), so 2.95 ns here stands about 0.13 ns inside their limit. The
+# pixel stream registers are planned at 3.00 ns: at 3.14 ns their outputs
+# missed by up to 0.076 ns after three ECO rounds in the top trial of
+# commit d3bb7c5's ECO stage, where the register's clock to output came to
+# 0.69 ns on 68 fF and the port buffer to 0.28 ns (the specification's
+# derivation assumes 0.45 and 0.15 ns), and their inputs had 0.80 ns of
+# setup slack or more.
 set early_port_groups {
   tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.95
-  pixel    {pix_valid pix_last pix_data*}                3.14
+  pixel    {pix_valid pix_last pix_data*}                3.00
 }
 set max_balance_buffers 40
 
