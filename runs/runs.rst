@@ -116,6 +116,12 @@ top d5327c7 make sign.  cancale_gcu  clock ECO    -1.055    not read   not read 
 top d5327c7 make sign.  cancale_gcu  route        -0.250    -2.554     +0.099     0         0      850,812
 lane trial 3e4a0e0      gcu_lane     clock ECO    -0.681    not read   not read   -         -      not recorded
 lane trial 3e4a0e0      gcu_lane     route        -0.083    -0.083     +0.085     0         0      714,391
+lane trial 8e94574 ECO  gcu_lane     route        +0.184    0.000      +0.098     0         0      715,082
+lane sign-off 8e94574   gcu_lane     sign-off     +0.184    0.000      +0.094     0         0      715,080
+lane trial d3bb7c5      gcu_lane     clock ECO    -0.760    -18.275    -0.129     -         -      not recorded
+lane trial d3bb7c5      gcu_lane     route        +0.176    0.000      +0.099     0         0      716,035
+top trial d3bb7c5       cancale_gcu  clock ECO    -0.972    -96.906    -0.012     -         -      not recorded
+top trial d3bb7c5       cancale_gcu  route        -0.109    -0.425     +0.101     0         0      852,666
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -132,4 +138,7 @@ and their clock figures are in lane_route.rst, sections 14 and 15, and
 top_route.rst, sections 10.10 to 10.12. The d5327c7 rows come from the
 make signoff run of that commit (make_signoff.rst, section 1.7); its
 sign-off DRC count is not given, since the lane failed DRC at the two
-overlapping cells.
+overlapping cells. The rows from ``lane trial 8e94574 ECO`` on come from
+the trials of lane_route.rst, section 16, and top_route.rst, section
+10.13; the ``route`` rows there give the ECO stage's last extraction, and
+the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial.
