@@ -471,7 +471,9 @@ run or check that covers each.
        placement estimates.
      - high
      - The pixel stream output registers take an early branch of their own
-       at 3.14 ns (section 7.3). The pixel ready input into the same
+       at 3.00 ns (section 7.3; 3.14 ns until the top trial of Run Record:
+       Top Clock Tree and Routing, section 10.13, where the outputs missed
+       by up to 0.109 ns at 3.13 ns). The pixel ready input into the same
        registers loses setup by the same amount but needs less hold delay
        for its 0 ns minimum.
      - sign-off ``slack`` (top, port outputs)

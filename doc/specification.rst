@@ -745,14 +745,21 @@ slow corner and moves it towards its target in the following ways:
   ``sg13g2_dlygate4sd3_1`` to the size that brings it nearest its target,
   with no register clock slower than 0.18 ns at the slow corner and no cell
   wider than the one placed there.
-- A leaf still early takes a delay cell (``sg13g2_buf_2`` or one of the
-  ``sg13g2_dlygate4sd`` cells) ahead of its driver.
+- A leaf still early takes the delay cell (``sg13g2_buf_1``,
+  ``sg13g2_buf_2`` or one of the ``sg13g2_dlygate4sd`` cells) ahead of its
+  driver that comes nearest to what it needs, where that brings it closer
+  by more than the tolerance.
 - A delay or balance buffer of the tree stage is taken out of a late branch
   where its stage is worth at least half the lateness of the branch's
   latest leaf.
 
 Only the changed nets, and those of the cells beside a changed cell, are
-routed again. Five rounds are run. The targets are listed below.
+routed again. Five rounds are run. Every flip-flop hangs on a leaf: the
+tree stage hangs no SRAM tap on a net that clocks flip-flops, and gives
+flip-flops on a net that also drives tree cells a leaf buffer of their
+own. The ECO stage after it keeps the clock as trimmed: it sizes no
+sequential cell and routes a clock net again only where a cell on it
+changed. The targets are listed below.
 
 =============================== ==============================================
 Sinks                           Target at the slow corner
@@ -762,7 +769,7 @@ Lane bank SRAM taps             0.4 ns ahead of the lane flip-flops
 Top flip-flops                  lane clock pins' mean plus the lane's mean
                                 insertion from its slow view
 Tile request output registers   2.95 ns (section 7.3)
-Pixel stream output registers   3.14 ns (section 7.3)
+Pixel stream output registers   3.00 ns (section 7.3)
 Patch SRAM taps                 0.35 ns ahead of the top flip-flops
 =============================== ==============================================
 
@@ -857,7 +864,13 @@ driving cell on the clock port. Flat timing and sign-off read them 0.135 ns
 earlier (top trial on the lane trial's views, where they were trimmed to
 2.85 ns), so they stand about 0.13 ns inside their limit. The 122 pixel
 stream registers hang on 16 leaf buffers under two buffers between, and are
-planned at 3.14 ns. The pixel stream registers also take the
+planned at 3.00 ns. The derivation above assumes 0.45 ns of clock to
+output and 0.15 ns to the pin; routed, a pixel stream register gave
+0.69 ns on 68 fF and its port buffer 0.28 ns, which leaves 3.06 ns of
+insertion for that port, and the outputs missed by up to 0.109 ns with the
+registers at 3.13 ns (Run Record: Top Clock Tree and Routing, section
+10.13). At 3.00 ns they stand after the tile request branch, and their
+inputs had 0.80 ns of setup slack or more in that trial. The pixel stream registers also take the
 pixel ready input, whose 0 ns minimum delay needs hold delay equal to their
 fast-corner insertion, so the early clock shortens that padding as well.
 
