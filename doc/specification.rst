@@ -859,18 +859,21 @@ the trunk's end, with delay buffers at each branch's start until their
 registers arrive at their planned arrival, and the clock ECO stage trims
 them there on the routed clock (section 7.1). The 20 tile request registers,
 in rows under their pins at the spur's north end, hang on three leaf
-buffers and are planned at 2.95 ns in the flow's terms, with the SDC's
-driving cell on the clock port. Flat timing and sign-off read them 0.135 ns
-earlier (top trial on the lane trial's views, where they were trimmed to
-2.85 ns), so they stand about 0.13 ns inside their limit. The 122 pixel
-stream registers hang on 16 leaf buffers under two buffers between, and are
+buffers and are planned at 2.85 ns, at the late arrival with the SDC's
+driving cell on the clock port, as setup reads it. The 122 pixel stream
+registers hang on 16 leaf buffers under two buffers between, and are
 planned at 3.00 ns. The derivation above assumes 0.45 ns of clock to
-output and 0.15 ns to the pin; routed, a pixel stream register gave
-0.69 ns on 68 fF and its port buffer 0.28 ns, which leaves 3.06 ns of
-insertion for that port, and the outputs missed by up to 0.109 ns with the
-registers at 3.13 ns (Run Record: Top Clock Tree and Routing, section
-10.13). At 3.00 ns they stand after the tile request branch, and their
-inputs had 0.80 ns of setup slack or more in that trial. The pixel stream registers also take the
+output and 0.15 ns to the pin. Routed, ``tile_req_valid`` gave 0.51 ns and
+0.32 ns through two buffers, and a pixel stream register 0.69 ns on 68 fF
+and 0.28 ns of port buffer; with the branches at 2.95 and 3.14 ns sign-off
+read ``tile_req_valid`` at -0.085 ns, the same as the flow, and the pixel
+outputs at up to -0.109 ns (Run Record: Top Clock Tree and Routing,
+section 10.13). The plans of 2.85 and 3.00 ns follow from those paths.
+The inputs of both groups had 0.37 ns of setup slack or more in that
+trial. Flat timing's skew takes the mean of early and late arrival, about
+0.135 ns below the late arrival at these registers; an earlier version of
+this section took that lower reading for sign-off's and planned the tile
+request branch at 2.95 ns on it. The pixel stream registers also take the
 pixel ready input, whose 0 ns minimum delay needs hold delay equal to their
 fast-corner insertion, so the early clock shortens that padding as well.
 
@@ -885,7 +888,12 @@ ran both plans: the branch came to 2.944 to 2.949 ns and the patch taps to
 3.065 to 3.095 ns in the flow's terms, against a register target of 3.419
 ns; flat timing read the patch taps at 2.910 to 2.930 ns. That run's
 layouts had overlapping cells, and neither level passed sign-off (Run
-Record: make signoff, section 1.7).
+Record: make signoff, section 1.7). In the top trial of section 10.13 of
+Run Record: Top Clock Tree and Routing, with the branch at 2.95 ns, flat
+timing read a skew of 0.646 ns, from the tile request registers (2.836
+ns in its terms) to a lane tile queue register (3.482 ns); with the
+branch at 2.85 ns about 0.1 ns more is expected. The skew window and the
+tile request outputs cannot both be met with the port paths as routed.
 
 The sign-off configuration lists the 20 tile request registers as a timing
 offset, registers clocked apart for pin timing, so sign-off's port register

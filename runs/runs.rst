@@ -120,6 +120,7 @@ lane trial 8e94574 ECO  gcu_lane     route        +0.184    0.000      +0.098   
 lane sign-off 8e94574   gcu_lane     sign-off     +0.184    0.000      +0.094     0         0      715,080
 lane trial d3bb7c5      gcu_lane     clock ECO    -0.760    -18.275    -0.129     -         -      not recorded
 lane trial d3bb7c5      gcu_lane     route        +0.176    0.000      +0.099     0         0      716,035
+lane sign-off d3bb7c5   gcu_lane     sign-off     +0.176    0.000      +0.099     0         0      716,030
 top trial d3bb7c5       cancale_gcu  clock ECO    -0.972    -96.906    -0.012     -         -      not recorded
 top trial d3bb7c5       cancale_gcu  route        -0.109    -0.425     +0.101     0         0      852,666
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================

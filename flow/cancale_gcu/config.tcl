@@ -134,18 +134,19 @@ set trunk_offset        6.0
 set balance_tolerance   0.05
 # Output port registers on branches of their own, clocked at the slow
 # corner inside the insertion their ports can stand (Cancale-GCU
-# Specification, section 7.3). The arrivals are in the flow's terms, with
-# the SDC's driving cell on the clock port; flat timing and sign-off read
-# the tile request registers 0.135 ns earlier (top trial on the lane trial's
-# views), so 2.95 ns here stands about 0.13 ns inside their limit. The
-# pixel stream registers are planned at 3.00 ns: at 3.14 ns their outputs
-# missed by up to 0.076 ns after three ECO rounds in the top trial of
-# commit d3bb7c5's ECO stage, where the register's clock to output came to
-# 0.69 ns on 68 fF and the port buffer to 0.28 ns (the specification's
-# derivation assumes 0.45 and 0.15 ns), and their inputs had 0.80 ns of
-# setup slack or more.
+# Specification, section 7.3). The arrivals are the late arrivals, with
+# the 5% late derate, as setup reads them; flat timing's skew takes the
+# mean of early and late, about 0.135 ns lower at these registers. The
+# tile request registers are planned at 2.85 ns: at 2.95 ns sign-off read
+# tile_req_valid at -0.085 ns, the same as the flow (top trial of commit
+# d3bb7c5's ECO stage), with 0.51 ns of clock to output and 0.32 ns of
+# buffers to the pin where the specification's derivation assumes 0.45 and
+# 0.15 ns. The pixel stream registers are planned at 3.00 ns: at 3.14 ns
+# their outputs missed by up to 0.109 ns in that trial, with 0.69 ns of
+# clock to output on 68 fF and 0.28 ns of port buffer, and their inputs had
+# 0.80 ns of setup slack or more.
 set early_port_groups {
-  tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.95
+  tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.85
   pixel    {pix_valid pix_last pix_data*}                3.00
 }
 set max_balance_buffers 40
