@@ -41,8 +41,20 @@ tree drivers that a later round sized back up, and setup missed on clock
 gate enables after the trim (lane -0.048 ns, top -0.250 ns). Flat timing
 of that run gave a skew of 0.834 ns (1.220 ns in release 1.3) on those
 layouts. The overlap is fixed since (commit 3e4a0e0, Run Record: Lane
-Clock Tree and Routing, section 15); the setup misses are open. The
-figures below are release 1.3's.
+Clock Tree and Routing, section 15). Since then the ECO stage repeats its
+repair on the new extraction while a miss remains and keeps the trimmed
+clock (it sizes no sequential cell and reroutes a clock net only at a
+changed cell), and the top's tree stage leaves no flip-flop off a leaf.
+In the lane trial of commit d3bb7c5 sign-off passed every group but the
+record (setup +0.176 ns, hold +0.099 ns; the record group compares with
+release 1.3's figures, which a make signoff run records anew). In the top
+trial of that stage, sign-off failed only on output setup (`pix_data`
+-0.109 ns, `tile_req_valid` -0.085 ns) and on LVS's check inside the
+lane, which the trial could not give (the lane of that trial was not
+signed off in its folder); the port skew and clock slew of the d5327c7
+run passed. The port branches are now planned at 2.85 and 3.00 ns (Run
+Record: Top Clock Tree and Routing, section 10.13). No make signoff run
+has used these changes yet. The figures below are release 1.3's.
 
 ## Targets and results
 
@@ -213,32 +225,36 @@ make signoff, section 1.6). The make signoff run of d5327c7 failed sign-off
 at both levels; those failures have no pending row, since they are to be
 fixed, not carried. Each open item is listed here with its cause.
 
-- Clock skew 1.220 ns against 0.6 ns (1.076 ns in release 1.1, 1.220 ns in
-  release 1.2). The tile request registers must be clocked by about 2.95 ns
-  for their output delay (they arrive from 2.381 ns), and the latest sinks
-  are the lanes' filter bank read registers (`u_filter.read_data`) at
-  3.782 ns, behind a filter clock gate copy whose tree ran up and down
-  between two clusters of registers 320 um apart. Since release 1.3 the
-  clock is trimmed on the routed database by a stage of its own
-  (`clock_eco`), and the lane's gates are split past 400 um. The make
-  signoff run of commit d5327c7 measured 0.834 ns, from
-  `u_merge.pix_data[117]` (2.645 ns) to a lane tile queue register
-  (3.479 ns), on layouts with overlapping cells (Run Record: make signoff,
-  section 1.7). The lane's registers spread 0.245 ns after the trim in the
-  trial of commit 3e4a0e0, against the specification's 0.15 ns.
-- Setup after the clock trim: the trim brings registers up to a late target,
-  while the clock gate cells keep their early clock, so the clock gating
-  checks lose what the registers gain. The lane's tile queue gate enables
-  missed by 0.048 ns in the make signoff run of d5327c7 and by 0.083 ns in
-  the trial of 3e4a0e0; the top's row setup seed gate copies by 0.250 ns
-  and its `pix_data` outputs by 0.204 ns (Run Record: Lane Clock Tree and
-  Routing, section 15; Run Record: Top Clock Tree and Routing, section
-  10.12). A second ECO round on the new extraction stopped in repair with
-  EST-0104 and was not kept.
-- The top's typical clock slew (183.5 ps at `u_merge.pix_data[65]`, limit
-  150 ps) and port skew (0.588 ns, limit 0.5 ns) failed in that run. Both
-  were read on a layout with overlapping cells and shorted clock nets, and
-  neither is explained yet.
+- Clock skew 1.220 ns against 0.6 ns in release 1.3 (1.076 ns in release
+  1.1, 1.220 ns in release 1.2). Since release 1.3 the clock is trimmed on
+  the routed database by a stage of its own (`clock_eco`), and the lane's
+  gates are split past 400 um. The make signoff run of commit d5327c7
+  measured 0.834 ns from `u_merge.pix_data[117]` (2.645 ns), which hung on
+  a leaf with two patch SRAM taps and was never trimmed. With that fixed,
+  flat timing of the top trial after commit 8e94574 read 0.646 ns, from
+  the tile request registers (2.836 ns) to a lane tile queue register
+  (3.482 ns); the lane's registers spread 0.203 ns in the lane trial of
+  commit d3bb7c5, against the specification's 0.15 ns. The tile request
+  registers are now planned 0.1 ns earlier for their outputs (below),
+  which widens the window by about as much: the skew window and the tile
+  request outputs cannot both be met with those port paths as routed
+  (Cancale-GCU Specification, section 7.3).
+- Output setup at the top. With the tile request branch at 2.95 ns and the
+  pixel stream branch at 3.14 ns, sign-off read `tile_req_valid` at
+  -0.085 ns and `pix_data` at up to -0.109 ns (9 endpoints) in the top
+  trial: the registers' clock to output and the port buffers take 0.83 and
+  0.97 ns, where the specification's derivation assumes 0.60 ns. The
+  branches are now planned at 2.85 and 3.00 ns (commits 97de7a2 and
+  d167d0c), which no run has yet confirmed. The ECO stage keeps its last
+  round, not its best: in that trial the third round lost 0.033 ns.
+- Setup after the clock trim (lane -0.048 ns and top -0.250 ns in the make
+  signoff run of d5327c7) came from the ECO round's reroute lengthening
+  nets that repair left alone; a second round on the new extraction
+  repairs it (lane trial: -0.095 ns after round 1, +0.176 ns after round
+  2; Run Record: Lane Clock Tree and Routing, section 16).
+- The top DRC of the make signoff run of d5327c7 was killed in rule GFil.d
+  at 10.5 GB after 7,748 s, on a layout with 127 shorts; release 1.3's
+  whole top sign-off took 1,618 s.
 - Global routing of the top ended with overflow in releases 1.1 to 1.3 (74
   over 73 gcells in release 1.3), all in the spur's northmost 95 um. Its
   cause was the hold repair's delay cells on the fill inputs, packed under
