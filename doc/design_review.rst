@@ -446,12 +446,21 @@ run or check that covers each.
        registers to the lanes' mean, the tile request branch to 2.85 ns.
        In the trials the parts spread from 0.436 ns before the mean to
        0.111 ns after it (0.547 ns); timed together once, the skew was
-       0.727 ns, from the tile request branch, which stands 0.25 ns inside
-       its port limit in sign-off's terms, to the latest lane flip-flop.
-       The skew stays open until a release run measures it.
+       0.727 ns, from the tile request branch to the latest lane
+       flip-flop. In the top trial after commit 8e94574, with every top
+       flip-flop on a trimmed leaf and the branch at 2.95 ns, flat timing
+       read 0.646 ns (2.836 to 3.482 ns), and sign-off read
+       ``tile_req_valid`` at -0.085 ns: the "0.135 ns inside the limit" of
+       the earlier plan was flat timing's mean of early and late arrival,
+       not sign-off's late arrival. The branch is therefore planned at
+       2.85 ns again, and the finding stands as the case states it: with
+       these port paths the window is at least about 0.75 ns. A fix needs
+       faster tile request output paths (0.83 ns of clock to output and
+       buffers, against 0.60 ns in the derivation) or a lane that arrives
+       earlier at the top, not more balancing.
      - ``scripts/flat_timing.sh`` (insertion and skew); the clock ECO
-       stage's report (lane trial of commit c0719d5, top trial of commit
-       5a97bb7)
+       stage's report; sign-off ``slack`` (Run Record: Top Clock Tree and
+       Routing, section 10.13)
    * - R25
      - Balancing cannot pull the 1.79 ns lane leaves in, so a lane spread of
        +-0.075 ns needs a lane mean of at least 1.715 ns, over the 1.6 ns
@@ -462,7 +471,12 @@ run or check that covers each.
        percentile of the routed leaf means. The lane's mean rises with it
        (2.092 to 2.179 ns in the stage's terms, lane trial of commit
        c0719d5), and the spread came to 0.229 ns, short of the 0.15 ns
-       that +-0.075 ns needs. The lane segment is stated as measured.
+       that +-0.075 ns needs. With the nearest delay cell for each early
+       leaf (lane trial of commit d3bb7c5) it came to 0.203 ns (2.096 to
+       2.300 ns); the latest leaves lie below two tile queue gate copies
+       and two ``sg13g2_buf_16`` levels that no size brings in (Run Record:
+       Lane Clock Tree and Routing, section 16). The lane segment is stated
+       as measured.
      - ``scripts/flat_timing.sh``, lane views' insertion, the clock ECO
        stage's report
    * - R26
