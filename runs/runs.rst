@@ -123,6 +123,9 @@ lane trial d3bb7c5      gcu_lane     route        +0.176    0.000      +0.099   
 lane sign-off d3bb7c5   gcu_lane     sign-off     +0.176    0.000      +0.099     0         0      716,030
 top trial d3bb7c5       cancale_gcu  clock ECO    -0.972    -96.906    -0.012     -         -      not recorded
 top trial d3bb7c5       cancale_gcu  route        -0.109    -0.425     +0.101     0         0      852,666
+top sign-off d3bb7c5    cancale_gcu  sign-off     -0.109    -0.425     +0.101     0         -      852,666
+top trial d167d0c       cancale_gcu  clock ECO    -1.031    -103.260   -0.011     -         -      not recorded
+top trial d167d0c       cancale_gcu  route        -0.290    -1.754     +0.101     0         -      stopped (overlap)
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -142,4 +145,7 @@ sign-off DRC count is not given, since the lane failed DRC at the two
 overlapping cells. The rows from ``lane trial 8e94574 ECO`` on come from
 the trials of lane_route.rst, section 16, and top_route.rst, section
 10.13; the ``route`` rows there give the ECO stage's last extraction, and
-the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial.
+the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial. The
+``top sign-off d3bb7c5`` row gives no DRC count: its DRC group was still
+running after 90 minutes when this record was written, and the stop of
+the session ended it.

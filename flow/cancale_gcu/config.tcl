@@ -210,5 +210,9 @@ set eco_setup_margin        0.15
 set eco_dont_use            {sg13g2_buf_1}
 set eco_skip_buffer_removal 1
 # Repair rounds on the new extraction while a miss remains (eco.tcl): a
-# single round lost up to 0.55 ns on nets that its reroute lengthened
-set eco_rounds 3
+# single round lost up to 0.55 ns on nets that its reroute lengthened. Two
+# at the top: in both top trials of commit d3bb7c5's ECO stage the third
+# round ended worse than the second (-0.076 to -0.109 ns, and -0.053 to
+# -0.290 ns on the row setup seed gate copies), and the stage keeps its
+# last round
+set eco_rounds 2

@@ -245,8 +245,19 @@ fixed, not carried. Each open item is listed here with its cause.
   trial: the registers' clock to output and the port buffers take 0.83 and
   0.97 ns, where the specification's derivation assumes 0.60 ns. The
   branches are now planned at 2.85 and 3.00 ns (commits 97de7a2 and
-  d167d0c), which no run has yet confirmed. The ECO stage keeps its last
-  round, not its best: in that trial the third round lost 0.033 ns.
+  d167d0c). A second top trial with the pixel branch at 3.00 ns passed
+  every pixel output from its first round (+0.105 ns after the second),
+  with `tile_req_valid` at -0.053 ns after round 2 and the branch still at
+  2.95 ns; no run has yet used both plans. The ECO stage keeps its last
+  round, not its best: in the two top trials the third round lost 0.033
+  and 0.237 ns, so the top now runs two rounds.
+- In that second top trial the ECO stage stopped on its own placement
+  check: an antenna buffer that the free position search placed in round 1
+  overlaps a clock tree buffer by one site. Why the search did not see
+  that cell has not been read.
+- The top DRC of the first top trial had not finished after 90 minutes
+  (KLayout at 12 GB), and the session's stop ended it; that trial's
+  sign-off has no DRC figure.
 - Setup after the clock trim (lane -0.048 ns and top -0.250 ns in the make
   signoff run of d5327c7) came from the ECO round's reroute lengthening
   nets that repair left alone; a second round on the new extraction
