@@ -147,5 +147,5 @@ the trials of lane_route.rst, section 16, and top_route.rst, section
 10.13; the ``route`` rows there give the ECO stage's last extraction, and
 the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial. The
 ``top sign-off d3bb7c5`` row gives no DRC count: its DRC group was still
-running after 90 minutes when this record was written, and the stop of
+running after about 85 minutes when this record was written, and the stop of
 the session ended it.

@@ -52,7 +52,8 @@ trial of that stage, sign-off failed only on output setup (`pix_data`
 -0.109 ns, `tile_req_valid` -0.085 ns) and on LVS's check inside the
 lane, which the trial could not give (the lane of that trial was not
 signed off in its folder); the port skew and clock slew of the d5327c7
-run passed. The port branches are now planned at 2.85 and 3.00 ns (Run
+run passed, and its DRC had not finished when the session stopped. The
+port branches are now planned at 2.85 and 3.00 ns (Run
 Record: Top Clock Tree and Routing, section 10.13). No make signoff run
 has used these changes yet. The figures below are release 1.3's.
 
@@ -255,8 +256,8 @@ fixed, not carried. Each open item is listed here with its cause.
   check: an antenna buffer that the free position search placed in round 1
   overlaps a clock tree buffer by one site. Why the search did not see
   that cell has not been read.
-- The top DRC of the first top trial had not finished after 90 minutes
-  (KLayout at 12 GB), and the session's stop ended it; that trial's
+- The top DRC of the first top trial had not finished after about 85
+  minutes (KLayout at 12 GB), and the session's stop ended it; that trial's
   sign-off has no DRC figure.
 - Setup after the clock trim (lane -0.048 ns and top -0.250 ns in the make
   signoff run of d5327c7) came from the ECO round's reroute lengthening
