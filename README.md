@@ -51,8 +51,9 @@ release 1.3's figures, which a make signoff run records anew). In the top
 trial of that stage, sign-off failed only on output setup (`pix_data`
 -0.109 ns, `tile_req_valid` -0.085 ns) and on LVS's check inside the
 lane, which the trial could not give (the lane of that trial was not
-signed off in its folder); the port skew and clock slew of the d5327c7
-run passed, and its DRC had not finished when the session stopped. The
+signed off in its folder). The port skew and clock slew checks, which
+failed in the d5327c7 run, passed; its DRC had not finished when the
+session stopped. The
 port branches are now planned at 2.85 and 3.00 ns (Run
 Record: Top Clock Tree and Routing, section 10.13). No make signoff run
 has used these changes yet. The figures below are release 1.3's.
