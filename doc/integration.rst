@@ -476,8 +476,9 @@ Cancale-GCU Interface, section 2.1 requires, and the same simulation then
 performed the next write. The testbench's resets run has withdrawn register
 accesses since commit 25ad719, after the release, and passes on the release
 RTL, which no later commit changes. Patch accesses, which can wait for row
-setup, were not tried in the simulation on its own. A host should still
-withdraw a request only around a reset.
+setup, were not tried in the simulation on its own. In the RTL a withdrawn
+patch access ends in the same way once row setup lets it through, so a host
+may withdraw a request at any time (Cancale-GCU Interface, section 2.1).
 
 The flow after the release has changed three things that integration sees.
 None of them has been through a full sign-off run, and the figures of this

@@ -105,11 +105,12 @@ The port serves one access at a time. The request crosses into the ``clk``
 domain and the acknowledge back through two-flop synchronizers, so the
 latency is not fixed. It is normally a few ``reg_clk`` cycles, and a patch
 access can wait further for row setup (section 9). An access whose ``reg_ack``
-the host has seen high is complete. The host should withdraw a request (lower
-``reg_req`` before ``reg_ack`` rises) only around a reset. A withdrawn write may
-or may not be performed, and the next request is served once the block has
-closed the withdrawn one. A withdrawn access ends without ``reg_ack``, so the
-first ``reg_ack`` after a withdrawal belongs to the next request.
+the host has seen high is complete. The host may withdraw a request (lower
+``reg_req`` before ``reg_ack`` rises) at any time. A withdrawn write may or may
+not be performed, and the next request is served once the block has closed the
+withdrawn one, which for a patch access can wait for row setup. A withdrawn
+access ends without ``reg_ack``, so the first ``reg_ack`` after a withdrawal
+belongs to the next request.
 
 2.2 Register map
 ----------------
