@@ -433,11 +433,13 @@ listed below. Where the order is free, either outcome is correct.
      - Ignored, and RUN_ERR is set. The running stripe is not affected.
    * - START while BUSY is 0 and PATCH_H or STRIPE_H is 0
      - Ignored, and RUN_ERR is set. BUSY stays 0.
-   * - A settings write (0x0002 to 0x0007) or a patch write while BUSY
+   * - A settings write (0x0002 to 0x0007) or a patch write (f = 0 or 1)
+       while BUSY
      - Ignored, and RUN_ERR is set.
    * - A read, or a write to STATUS, while BUSY
      - Served. A patch read may wait as in the first row.
-   * - A write to a reserved address or a read-only field
+   * - A write to a reserved address (unlisted, or a patch address with
+       f = 2 or 3) or a read-only field
      - Ignored at any time, without RUN_ERR.
    * - A write straight after the START write
      - BUSY is already 1, so a settings or patch write is ignored and sets
