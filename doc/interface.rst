@@ -358,12 +358,15 @@ below.
      - Not affected
 
 ``reg_ack`` is high for at least one ``reg_clk`` cycle, so the host sees every
-acknowledge. An access whose ``reg_ack`` has risen is never performed again,
-even when a core reset lowers ``reg_ack`` before the host lowers ``reg_req``.
-The host then lowers ``reg_req`` as usual. An access that a core reset
-interrupts before ``reg_ack`` rises is performed after the reset, and it may
-have been performed before the reset as well. A read of a register tells the
-host whether an interrupted write took effect (STATUS.BUSY for a START).
+acknowledge. An access whose ``reg_ack`` has risen is never performed again
+after a core reset alone, even when the reset lowers ``reg_ack`` before the
+host lowers ``reg_req``. The host then lowers ``reg_req`` as usual. An access
+that a core reset interrupts before ``reg_ack`` rises is performed after the
+reset, and it may have been performed before the reset as well. A request
+still held high through a register port reset, alone or with a core reset, is
+served again after it, even one acknowledged before the reset. A read of a
+register tells the host whether an interrupted write took effect (STATUS.BUSY
+for a START).
 
 An access can start in the first cycle after a reset ends:
 
@@ -373,8 +376,6 @@ An access can start in the first cycle after a reset ends:
 - After ``reg_rst_n`` rises, the access is served once the register side is
   out of reset and has seen the core's acknowledge flag low. The core's
   registers keep the values they had before the reset.
-
-A request that the host holds high through either reset is served after it.
 
 7 Scan chains
 =============

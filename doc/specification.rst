@@ -1032,7 +1032,10 @@ again.
 ``reg_rst_n`` resets only the register side of ``gcu_reg_port``. The core keeps
 running, a stripe in progress continues, and the registers keep their values.
 The core side sees the request flag fall and ends the access that it was
-serving. A write interrupted this way may or may not have been performed.
+serving. A write interrupted this way may or may not have been performed. The
+reset also clears the register side's record of a served access, so a request
+that the host still holds high is sent to the core again once the register
+side has seen the core's acknowledge flag low, even one already acknowledged.
 
 8.4 Modes
 ---------
