@@ -460,8 +460,11 @@ listed below. Where the order is free, either outcome is correct.
    * - A demand miss for a tile whose slot is being evicted
      - Held until the eviction is decided, then merged (eviction cancelled) or
        given a new slot.
-   * - A hint for a tile being evicted, or a hint that may not take a slot
+   * - A lane hint for a tile being evicted, already in the hint queue, or
+       with the queue full
      - Dropped.
+   * - Another lane hint for an absent tile
+     - Queued in the hint queue until a slot may be taken.
    * - A lane pins a slot in the cycle its UNMAP arrives
      - Counted as a miss, with no pin.
    * - A lane pins a slot after its eviction starts and before the UNMAP
