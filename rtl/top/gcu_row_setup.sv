@@ -30,11 +30,15 @@ module gcu_row_setup
   output logic             idle
 );
 
-  localparam int W           = INTERNAL_BITS;
   localparam int SEED_LSB    = 8;
   localparam int SEED_MSB    = SEED_LSB + SEED_BITS - 1;
   localparam int SW          = SEED_MSB + 1;
+
+  // Carries only move up, so bits SW to INTERNAL_BITS - 1 of the words reach
+  // no seed, and the rings and the table keep SW bits
+  localparam int W           = SW;
   localparam int CREDIT_BITS = $clog2(SEED_FIFO_DEPTH + 1);
+  localparam int CHOOSE_BITS = 31;
 
   // Each coordinate keeps two rings of eight words, one for the even and one
   // for the odd y terms. Position 2*i + m holds N[i][2*m] in the even ring and
@@ -42,39 +46,85 @@ module gcu_row_setup
   // two adders (8 cycles).
   typedef enum logic [2:0] {
     SETUP_IDLE,
-    SETUP_LOAD,
-    SETUP_SHIFT,
-    SETUP_SHIFT_END,
-    SETUP_STEP,
+    SETUP_FIRST,
+    SETUP_SWAP,
     SETUP_WAIT,
     SETUP_ROW,
     SETUP_DRAIN
   } setup_state_t;
 
+  // The next patch is loaded into a table of its own and moved to its X
+  // offset (and at START to its Y offset) while the rings still send rows
+  typedef enum logic [1:0] {
+    NEXT_IDLE,
+    NEXT_LOAD,
+    NEXT_JUMP,
+    NEXT_READY
+  } next_state_t;
+
+  typedef enum logic [1:0] {
+    JUMP_CLEAR,
+    JUMP_BITS,
+    JUMP_WRITE,
+    JUMP_MOVE
+  } jump_phase_t;
+
   setup_state_t            state;
-  logic [4:0]              count;
-  logic [2:0]              patch_index;
-  logic [5:0]              x_left;
-  logic                    x_first;
-  logic [10:0]             y_left;
+  logic [2:0]              count;
   logic [10:0]             rows_left;
   logic [10:0]             row_in_patch;
+  logic                    patch_end;
+  logic                    last_row;
+  logic                    swap_due;
+  logic                    swap_end;
   logic                    row_go;
   logic                    pass_end;
-  logic [1:0]              shift_ring;
-  logic                    shift_x;
+  logic                    shift_ring;
   logic                    seed_clock_on;
-  logic                    clk_x;
   logic                    clk_seed;
 
   // Coordinate rings, [coordinate][parity][position]
   logic [W-1:0]            ring [2][2][8];
   logic [W-1:0]            tail [2][2];
   logic [W-1:0]            step_sum [2][2];
-  logic [W-1:0]            load_word [2][2];
+
+  // Next patch table, [coordinate][position], position 4*i + j
+  next_state_t             next_state;
+  logic [3:0]              next_count;
+  logic [2:0]              next_index;
+  logic                    next_ready;
+  logic                    next_needed;
+  logic                    next_y;
+  logic [11:0]             patch_rows;
+  logic [W-1:0]            table_word [2][16];
   logic [2:0]              load_index;
-  logic [2:0]              load_order [2];
-  logic [W-1:0]            x_out [2];
+  logic                    table_load;
+  logic                    table_pair;
+  logic                    table_turn;
+  logic                    table_write;
+  logic                    clk_table;
+  logic                    clk_result;
+
+  // Offset jumps
+  jump_phase_t             jump_phase;
+  logic                    jump_run;
+  logic                    jump_y;
+  logic [1:0]              jump_line;
+  logic [1:0]              jump_target;
+  logic [4:0]              jump_bit;
+  logic [3:0]              jump_turns;
+  logic [2:0]              jump_digit;
+  logic                    clk_jump;
+  logic [W-1:0]            jump_acc [2];
+  logic [W-1:0]            jump_next [2];
+  logic [W-1:0]            jump_result [2];
+
+  // Binomial coefficients C(n,1..3) and their lengths for the X and Y spans
+  logic [4:0]              choose_step;
+  logic                    choose_pass;
+  logic [1:0]              choose_valid;
+  logic [CHOOSE_BITS-1:0]  choose [2][3];
+  logic [4:0]              choose_bits [2][3];
 
   // Seed engine
   logic                    seed_active;
@@ -113,76 +163,42 @@ module gcu_row_setup
   logic [3:0][CREDIT_BITS-1:0] credits;
 
   // --------------------------------------------------------------------------
-  // Sequencer
+  // Row sequencer
   // --------------------------------------------------------------------------
-  assign pass_end   = (count[2:0] == 3'd7);
+  // A patch's last row waits for the next patch, which then takes the place
+  // of the row step in the rings (SETUP_SWAP, 8 cycles).
+  assign pass_end   = (count == 3'd7);
   assign seed_ready = ~seed_active | (seed_step == 4'd10);
-  assign row_go     = (state == SETUP_WAIT) & (rows_left != '0) & seed_ready & advance;
+  assign swap_due   = patch_end & ~last_row;
+  assign row_go     = (state == SETUP_WAIT) & (rows_left != '0) & seed_ready & advance
+                    & (~swap_due | next_ready);
+  assign swap_end   = (state == SETUP_SWAP) & pass_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state        <= SETUP_IDLE;
       count        <= '0;
-      patch_index  <= '0;
-      x_left       <= '0;
-      x_first      <= 1'b0;
-      y_left       <= '0;
       rows_left    <= '0;
       row_in_patch <= '0;
+      patch_end    <= 1'b0;
+      last_row     <= 1'b0;
     end else begin
-      count <= count + 1'b1;
+      count     <= count + 1'b1;
+      patch_end <= ({1'b0, row_in_patch} + 12'd1 >= {1'b0, patch_h});
+      last_row  <= (rows_left == 11'd1);
       case (state)
         SETUP_IDLE: begin
           count <= '0;
           if (start) begin
-            state        <= SETUP_LOAD;
-            patch_index  <= patch_row;
-            y_left       <= y_offset;
+            state        <= SETUP_FIRST;
             rows_left    <= stripe_h;
             row_in_patch <= y_offset;
           end
         end
-        SETUP_LOAD: begin
-          if (count == 5'd9) begin
-            count   <= '0;
-            x_left  <= x_offset;
-            x_first <= 1'b1;
-            if (x_offset != '0) begin
-              state <= SETUP_SHIFT;
-            end else if (y_left != '0) begin
-              state <= SETUP_STEP;
-            end else begin
-              state <= SETUP_WAIT;
-            end
-          end
-        end
-        SETUP_SHIFT: begin
-          if (count == 5'd15) begin
-            count   <= '0;
-            x_left  <= x_left - 1'b1;
-            x_first <= 1'b0;
-            if (x_left == 6'd1) begin
-              state <= SETUP_SHIFT_END;
-            end
-          end
-        end
-        SETUP_SHIFT_END: begin
-          if (count == 5'd2) begin
-            count <= '0;
-            if (y_left != '0) begin
-              state <= SETUP_STEP;
-            end else begin
-              state <= SETUP_WAIT;
-            end
-          end
-        end
-        SETUP_STEP: begin
-          if (pass_end) begin
-            count  <= '0;
-            y_left <= y_left - 1'b1;
-            if (y_left == 11'd1) begin
-              state <= SETUP_WAIT;
-            end
+        SETUP_FIRST: begin
+          count <= '0;
+          if (next_ready) begin
+            state <= SETUP_SWAP;
           end
         end
         SETUP_WAIT: begin
@@ -191,19 +207,19 @@ module gcu_row_setup
             state <= SETUP_DRAIN;
           end else if (row_go) begin
             rows_left <= rows_left - 1'b1;
-            if (rows_left == 11'd1) begin
+            if (last_row) begin
               state <= SETUP_DRAIN;
-            end else if ({1'b0, row_in_patch} + 12'd1 >= {1'b0, patch_h}) begin
-              state        <= SETUP_LOAD;
-              patch_index  <= patch_index + 1'b1;
+            end else if (patch_end) begin
+              state        <= SETUP_SWAP;
               row_in_patch <= '0;
             end else begin
               state        <= SETUP_ROW;
-              count        <= 5'd1;
+              count        <= 3'd1;
               row_in_patch <= row_in_patch + 1'b1;
             end
           end
         end
+        SETUP_SWAP,
         SETUP_ROW: begin
           if (pass_end) begin
             count <= '0;
@@ -212,7 +228,7 @@ module gcu_row_setup
         end
         default: begin
           count <= '0;
-          if (!seed_active && due == '0) begin
+          if (!seed_active && due == '0 && next_state == NEXT_IDLE) begin
             state <= SETUP_IDLE;
           end
         end
@@ -222,61 +238,12 @@ module gcu_row_setup
 
   assign idle = (state == SETUP_IDLE);
 
-  // Patch reads: one per coefficient row i, two cycles apart
-  assign store_hold = (state == SETUP_LOAD);
-  assign store_read = (state == SETUP_LOAD) & (count[0] == 1'b0) & (count < 5'd8);
-  assign store_addr = {patch_index, patch_col, count[2:1]};
-
   // --------------------------------------------------------------------------
   // Coordinate rings
   // --------------------------------------------------------------------------
-  // The X shift runs the even and odd rings of one coordinate through their
-  // pipelines together: u taps in cycles 0 to 7 of a step, v taps in cycles
-  // 8 to 15. Each ring turns 11 times per step so the three words still in
-  // the pipeline land before the next pass, and the v ring finishes its turn
-  // in cycles 0 to 2 of the next step (or in SETUP_SHIFT_END).
-  assign shift_x = (state == SETUP_SHIFT) | (state == SETUP_SHIFT_END);
-
-  assign shift_ring[0] = ((state == SETUP_LOAD) & (count >= 5'd2))
-                       | ((state == SETUP_SHIFT) & (count <= 5'd10))
-                       | (state == SETUP_STEP) | (state == SETUP_ROW) | row_go;
-  assign shift_ring[1] = ((state == SETUP_LOAD) & (count >= 5'd2))
-                       | ((state == SETUP_SHIFT) & ((count >= 5'd8) | ((count <= 5'd2) & ~x_first)))
-                       | (state == SETUP_SHIFT_END)
-                       | (state == SETUP_STEP) | (state == SETUP_ROW) | row_go;
-
-  gcu_clock_gate u_gate_x (
-    .clk       (clk),
-    .enable    (shift_x | ~rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (clk_x)
-  );
-
-  // Load: N[i][j] takes F_ij << (16 - 4*min(i+j, 4)), read i arrives twice
-  assign load_index = 3'(count - 5'd2);
-
-  function automatic logic [W-1:0] coefficient(input logic [23:0] field, input logic [2:0] order);
-    logic [W-1:0] value;
-    value = {{(W-24){field[23]}}, field};
-    case (order)
-      3'd0:    return value << 16;
-      3'd1:    return value << 12;
-      3'd2:    return value << 8;
-      3'd3:    return value << 4;
-      default: return value;
-    endcase
-  endfunction
-
-  for (genvar p = 0; p < 2; p++) begin : g_load
-    logic [1:0]  sram;
-    logic [47:0] store_word;
-
-    assign sram            = {load_index[0], 1'(p)};
-    assign store_word      = store_data[sram];
-    assign load_order[p]   = 3'(load_index[2:1]) + 3'(sram);
-    assign load_word[0][p] = coefficient(store_word[23:0], load_order[p]);
-    assign load_word[1][p] = coefficient(store_word[47:24], load_order[p]);
-  end
+  // The row step's first cycle is the row_go cycle. A swap starts in the cycle
+  // after row_go, so the rings do not shift at a row_go that ends a patch.
+  assign shift_ring = (state == SETUP_SWAP) | (state == SETUP_ROW) | (row_go & ~swap_due);
 
   // Row step on old values: even word += odd word, odd word += next even
   // word except for j = 3
@@ -285,21 +252,12 @@ module gcu_row_setup
     assign step_sum[c][1] = ring[c][1][0] + ((count[0] == 1'b0) ? ring[c][0][1] : '0);
   end
 
+  // Swap: table positions 0 and 1 hold N[i][2m] and N[i][2m+1] of ring word
+  // 2i + m in swap cycle 2i + m
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       for (int p = 0; p < 2; p++) begin
-        case (state)
-          SETUP_LOAD: begin
-            tail[c][p] = load_word[c][p];
-          end
-          SETUP_SHIFT,
-          SETUP_SHIFT_END: begin
-            tail[c][p] = x_out[p];
-          end
-          default: begin
-            tail[c][p] = step_sum[c][p];
-          end
-        endcase
+        tail[c][p] = (state == SETUP_SWAP) ? table_word[c][p] : step_sum[c][p];
       end
     end
   end
@@ -310,7 +268,7 @@ module gcu_row_setup
 
     gcu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (shift_ring[c] | ~rst_n),
+      .enable    (shift_ring | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (ring_clk)
     );
@@ -332,50 +290,395 @@ module gcu_row_setup
   end
 
   // --------------------------------------------------------------------------
-  // X step pipelines: N[i] += 32 N[i+1] + 496 N[i+2] + 4960 N[i+3]
-  // computed as N[i] + 32 N[i+1] + 496 (N[i+2] + 10 N[i+3])
+  // Next patch sequencer
   // --------------------------------------------------------------------------
-  for (genvar p = 0; p < 2; p++) begin : g_x
-    logic [W-1:0] tap0;
-    logic [W-1:0] tap1;
-    logic [W-1:0] tap2;
-    logic [W-1:0] tap3;
-    logic [W-1:0] x_y1;
-    logic [W-1:0] x_x1;
-    logic [W-1:0] x_h3;
-    logic [W-1:0] x_q;
-    logic [W-1:0] x_y2;
-    logic [W-1:0] x_m;
-    logic [W-1:0] x_q2;
+  // Rows of the patch just swapped in, and whether the stripe goes on past
+  // them. With Y_OFFSET at or past PATCH_H the first patch counts as one row,
+  // so the stripe cannot wait for a patch that is never prepared.
+  assign patch_rows  = (row_in_patch >= patch_h) ? 12'd1 : ({1'b0, patch_h} - {1'b0, row_in_patch});
+  assign next_needed = ({1'b0, rows_left} > patch_rows);
+  assign next_ready  = (next_state == NEXT_READY);
+  assign jump_run    = (next_state == NEXT_JUMP) & choose_valid[jump_y];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_state  <= NEXT_IDLE;
+      next_count  <= '0;
+      next_index  <= '0;
+      next_y      <= 1'b0;
+      jump_phase  <= JUMP_CLEAR;
+      jump_y      <= 1'b0;
+      jump_line   <= '0;
+      jump_target <= '0;
+      jump_bit    <= '0;
+      jump_turns  <= '0;
+    end else begin
+      case (next_state)
+        NEXT_IDLE: begin
+          next_count <= '0;
+          if (start && state == SETUP_IDLE) begin
+            next_state <= NEXT_LOAD;
+            next_index <= patch_row;
+            next_y     <= (y_offset != '0);
+          end
+        end
+        NEXT_LOAD: begin
+          next_count  <= next_count + 1'b1;
+          jump_phase  <= JUMP_CLEAR;
+          jump_line   <= '0;
+          jump_target <= '0;
+          if (next_count == 4'd9) begin
+            next_count <= '0;
+            if (x_offset != '0) begin
+              next_state <= NEXT_JUMP;
+              jump_y     <= 1'b0;
+            end else if (next_y) begin
+              next_state <= NEXT_JUMP;
+              jump_y     <= 1'b1;
+            end else begin
+              next_state <= NEXT_READY;
+            end
+          end
+        end
+        NEXT_JUMP: begin
+          if (jump_run) begin
+            case (jump_phase)
+              JUMP_CLEAR: begin
+                jump_phase <= JUMP_BITS;
+                jump_bit   <= choose_bits[jump_y][jump_target] - 1'b1;
+              end
+              JUMP_BITS: begin
+                jump_bit <= jump_bit - 1'b1;
+                if (jump_bit == '0) begin
+                  jump_phase <= JUMP_WRITE;
+                end
+              end
+              JUMP_WRITE: begin
+                if (jump_target != 2'd2) begin
+                  jump_phase  <= JUMP_CLEAR;
+                  jump_target <= jump_target + 1'b1;
+                end else begin
+                  // Next line: 4 positions along j, 1 along i, and 13 after
+                  // the last X line so the table is back in order
+                  jump_phase  <= JUMP_MOVE;
+                  jump_target <= '0;
+                  jump_turns  <= jump_y ? 4'd3 : ((jump_line == 2'd3) ? 4'd12 : 4'd0);
+                end
+              end
+              default: begin
+                jump_turns <= jump_turns - 1'b1;
+                if (jump_turns == '0) begin
+                  jump_phase <= JUMP_CLEAR;
+                  jump_line  <= jump_line + 1'b1;
+                  if (jump_line == 2'd3) begin
+                    if (!jump_y && next_y) begin
+                      jump_y <= 1'b1;
+                    end else begin
+                      next_state <= NEXT_READY;
+                      next_y     <= 1'b0;
+                    end
+                  end
+                end
+              end
+            endcase
+          end
+        end
+        default: begin
+          if (swap_end) begin
+            if (next_needed) begin
+              next_state <= NEXT_LOAD;
+              next_index <= next_index + 1'b1;
+            end else begin
+              next_state <= NEXT_IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // Patch reads: one per coefficient row i, two cycles apart
+  assign store_hold = (next_state == NEXT_LOAD);
+  assign store_read = (next_state == NEXT_LOAD) & (next_count[0] == 1'b0) & (next_count < 4'd8);
+  assign store_addr = {next_index, patch_col, next_count[2:1]};
+
+  // --------------------------------------------------------------------------
+  // Next patch table
+  // --------------------------------------------------------------------------
+  // Each coordinate's 16 words turn as one ring: two positions a cycle while
+  // the patch is loaded and while it is swapped into the rings, one position
+  // a cycle between the lines of a jump.
+  function automatic logic [W-1:0] coefficient(input logic [23:0] field, input logic [2:0] order);
+    logic [W-1:0] value;
+    value = {{(W-24){field[23]}}, field};
+    case (order)
+      3'd0:    return value << 16;
+      3'd1:    return value << 12;
+      3'd2:    return value << 8;
+      3'd3:    return value << 4;
+      default: return value;
+    endcase
+  endfunction
+
+  // Read i arrives in cycles 2i + 2 (SRAMs 0 and 1, j = 0 and 1) and 2i + 3
+  // (SRAMs 2 and 3)
+  assign load_index  = 3'(next_count - 4'd2);
+  assign table_load  = (next_state == NEXT_LOAD) & (next_count >= 4'd2);
+  assign table_pair  = table_load | (state == SETUP_SWAP);
+  assign table_turn  = jump_run & (jump_phase == JUMP_MOVE);
+  assign table_write = jump_run & (jump_phase == JUMP_WRITE);
+
+  // Positions 0, 1, 2, 4 and 8 take jump results and have a gate of their own
+  gcu_clock_gate u_gate_table (
+    .clk       (clk),
+    .enable    (table_pair | table_turn | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_table)
+  );
+
+  gcu_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (table_pair | table_turn | table_write | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_result)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_table
+    logic [W-1:0] load_word [2];
+    logic [W-1:0] feed [16];
+
+    for (genvar p = 0; p < 2; p++) begin : g_load
+      assign load_word[p] = coefficient(store_data[{load_index[0], 1'(p)}][24*c +: 24],
+                                        3'(load_index[2:1]) + 3'({load_index[0], 1'(p)}));
+    end
+
+    for (genvar q = 0; q < 16; q++) begin : g_position
+      localparam bit RESULT = (q == 0) || (q == 1) || (q == 2) || (q == 4) || (q == 8);
+      localparam int TARGET = (q < 4) ? q : q / 4;
+
+      if (q >= 14) begin : g_tail
+        assign feed[q] = table_pair ? (table_load ? load_word[q-14] : table_word[c][q-14])
+                                    : table_word[c][(q+1) % 16];
+      end else begin : g_body
+        assign feed[q] = table_pair ? table_word[c][q+2] : table_word[c][q+1];
+      end
+
+      logic [W-1:0] word;
+
+      assign table_word[c][q] = word;
+
+      if (RESULT) begin : g_result
+        logic hit;
+
+        assign hit = (jump_target == 2'(TARGET)) & ((q == 0) | (jump_y == (q < 4)));
+
+        always_ff @(posedge clk_result) begin
+          if (table_pair || table_turn) begin
+            word <= feed[q];
+          end else if (hit) begin
+            word <= jump_result[c];
+          end
+        end
+      end else begin : g_plain
+        always_ff @(posedge clk_table) begin
+          word <= feed[q];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset jumps
+  // --------------------------------------------------------------------------
+  // n X shifts of 32 columns, or n row steps, in one pass: along each line
+  // w[t] += C(n,1) w[t+1] + C(n,2) w[t+2] + C(n,3) w[t+3], with n = 32 X_OFFSET
+  // along i or n = Y_OFFSET along j, mod 2^44 as the repeated steps. Each
+  // target t is formed MSB first, one bit of the coefficients a cycle, for u
+  // and v together. A line lies at positions 0, 4, 8 and 12 along i and at
+  // 0 to 3 along j.
+  assign jump_digit = {choose[jump_y][2][jump_bit] & (jump_target == 2'd0),
+                       choose[jump_y][1][jump_bit] & (jump_target != 2'd2),
+                       choose[jump_y][0][jump_bit]};
+
+  gcu_clock_gate u_gate_jump (
+    .clk       (clk),
+    .enable    (jump_run | ~rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (clk_jump)
+  );
+
+  for (genvar c = 0; c < 2; c++) begin : g_jump
+    logic [W-1:0] line [4];
+    logic [W-1:0] term [3];
+
+    assign line[0] = table_word[c][0];
+    for (genvar a = 1; a < 4; a++) begin : g_line
+      assign line[a] = jump_y ? table_word[c][a] : table_word[c][4*a];
+    end
 
     always_comb begin
-      tap0 = ring[count[3]][p][0];
-      tap1 = ring[count[3]][p][2];
-      tap2 = ring[count[3]][p][4];
-      tap3 = ring[count[3]][p][6];
-      // Terms beyond i = 3 are zero
-      if (count[2:0] >= 3'd6) begin
-        tap1 = '0;
-      end
-      if (count[2:0] >= 3'd4) begin
-        tap2 = '0;
-      end
-      if (count[2:0] >= 3'd2) begin
-        tap3 = '0;
-      end
+      case (jump_target)
+        2'd0: begin
+          term[0]        = line[1];
+          term[1]        = line[2];
+          term[2]        = line[3];
+          jump_result[c] = line[0] + jump_acc[c];
+        end
+        2'd1: begin
+          term[0]        = line[2];
+          term[1]        = line[3];
+          term[2]        = line[3];
+          jump_result[c] = line[1] + jump_acc[c];
+        end
+        default: begin
+          term[0]        = line[3];
+          term[1]        = line[3];
+          term[2]        = line[3];
+          jump_result[c] = line[2] + jump_acc[c];
+        end
+      endcase
+      jump_next[c] = (jump_acc[c] << 1)
+                   + (jump_digit[0] ? term[0] : '0)
+                   + (jump_digit[1] ? term[1] : '0)
+                   + (jump_digit[2] ? term[2] : '0);
     end
 
-    always_ff @(posedge clk_x) begin
-      x_y1 <= tap0 + (tap1 << 5);
-      x_x1 <= tap2 + (tap3 << 3);
-      x_h3 <= tap3;
-      x_q  <= x_x1 + (x_h3 << 1);
-      x_y2 <= x_y1;
-      x_m  <= x_y2 - (x_q << 4);
-      x_q2 <= x_q;
+    always_ff @(posedge clk_jump) begin
+      if (jump_phase == JUMP_BITS) begin
+        jump_acc[c] <= jump_next[c];
+      end else begin
+        jump_acc[c] <= '0;
+      end
     end
+  end
 
-    assign x_out[p] = x_m + (x_q2 << 9);
+  // --------------------------------------------------------------------------
+  // Binomial coefficients
+  // --------------------------------------------------------------------------
+  // C(n,2) = n (n - 1) / 2 and C(n,3) = q f / 2, where q = n / 3 and f is the
+  // product of the two of n, n - 1, n - 2 that are not the multiple of 3.
+  // Shift-and-add products of 11 cycles, for the X span and then the Y span,
+  // from START. The first jump waits for them.
+  localparam logic [4:0] CHOOSE_TAKE   = 5'd1;
+  localparam logic [4:0] CHOOSE_DIVIDE = 5'd2;
+  localparam logic [4:0] CHOOSE_SETUP  = 5'd3;
+  localparam logic [4:0] CHOOSE_SECOND = 5'd15;
+  localparam logic [4:0] CHOOSE_DONE   = 5'd27;
+  localparam logic [4:0] CHOOSE_LENGTH = 5'd28;
+
+  logic [10:0] span;
+  logic [9:0]  third;
+  logic [1:0]  rest;
+  logic [9:0]  third_next;
+  logic [1:0]  rest_next;
+  logic [31:0] product;
+  logic [21:0] multiplicand;
+  logic [10:0] multiplier;
+  logic [21:0] pair;
+  logic [21:0] pair_multiplicand;
+  logic [10:0] pair_multiplier;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      choose_step  <= '0;
+      choose_pass  <= 1'b0;
+      choose_valid <= '0;
+    end else if (start && state == SETUP_IDLE) begin
+      choose_step  <= CHOOSE_TAKE;
+      choose_pass  <= 1'b0;
+      choose_valid <= '0;
+    end else if (choose_step != '0) begin
+      choose_step <= choose_step + 1'b1;
+      if (choose_step == CHOOSE_LENGTH) begin
+        choose_valid[choose_pass] <= 1'b1;
+        choose_pass               <= 1'b1;
+        choose_step               <= choose_pass ? 5'd0 : CHOOSE_TAKE;
+      end
+    end
+  end
+
+  // Long division by 3, MSB first
+  always_comb begin
+    logic [2:0] partial;
+    rest_next  = '0;
+    third_next = '0;
+    for (int b = 10; b >= 0; b--) begin
+      partial = {rest_next, span[b]};
+      if (partial >= 3'd3) begin
+        partial = partial - 3'd3;
+        if (b < 10) begin
+          third_next[b] = 1'b1;
+        end
+      end
+      rest_next = partial[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (choose_step)
+      CHOOSE_TAKE: begin
+        span <= choose_pass ? y_offset : {x_offset, 5'd0};
+      end
+      CHOOSE_DIVIDE: begin
+        third <= third_next;
+        rest  <= rest_next;
+      end
+      CHOOSE_SETUP: begin
+        multiplicand <= 22'(span);
+        multiplier   <= span - 11'd1;
+        product      <= '0;
+        pair         <= '0;
+        case (rest)
+          2'd0: begin
+            pair_multiplicand <= 22'(span - 11'd1);
+            pair_multiplier   <= span - 11'd2;
+          end
+          2'd1: begin
+            pair_multiplicand <= 22'(span);
+            pair_multiplier   <= span - 11'd2;
+          end
+          default: begin
+            pair_multiplicand <= 22'(span);
+            pair_multiplier   <= span - 11'd1;
+          end
+        endcase
+      end
+      CHOOSE_SECOND: begin
+        choose[choose_pass][1] <= CHOOSE_BITS'(product >> 1);
+        multiplicand           <= pair;
+        multiplier             <= {1'b0, third};
+        product                <= '0;
+      end
+      CHOOSE_DONE: begin
+        choose[choose_pass][0] <= CHOOSE_BITS'(span);
+        choose[choose_pass][2] <= CHOOSE_BITS'(product >> 1);
+      end
+      CHOOSE_LENGTH: begin
+        // Bits to run for targets 0, 1 and 2
+        for (int target = 0; target < 3; target++) begin
+          choose_bits[choose_pass][target] <= '0;
+        end
+        for (int b = 0; b < CHOOSE_BITS; b++) begin
+          if (choose[choose_pass][0][b] | choose[choose_pass][1][b] | choose[choose_pass][2][b]) begin
+            choose_bits[choose_pass][0] <= 5'(b + 1);
+          end
+          if (choose[choose_pass][0][b] | choose[choose_pass][1][b]) begin
+            choose_bits[choose_pass][1] <= 5'(b + 1);
+          end
+          if (choose[choose_pass][0][b]) begin
+            choose_bits[choose_pass][2] <= 5'(b + 1);
+          end
+        end
+      end
+      default: begin
+        product    <= (product << 1) + (multiplier[10] ? 32'(multiplicand) : '0);
+        multiplier <= multiplier << 1;
+        if (choose_step < CHOOSE_SECOND) begin
+          pair            <= (pair << 1) + (pair_multiplier[10] ? pair_multiplicand : '0);
+          pair_multiplier <= pair_multiplier << 1;
+        end
+      end
+    endcase
   end
 
   // --------------------------------------------------------------------------
