@@ -59,18 +59,20 @@ class Poly:
 
 @dataclass
 class Warp:
-    u: Poly
-    v: Poly
+    u:    Poly
+    v:    Poly
+    kind: str = ""
 
 
-def keystone_warp():
-    # s(Y) = 0.7 (1 + Y/480), u = AXIS_U + s(Y) (X - 960), v = V0 + sum of s over rows
+def keystone_warp(first_row=0):
+    # s(y) = 0.7 (1 + y/480), u = AXIS_U + s(y) (X - 960), v = V0 + sum of s over rows,
+    # with y counted from first_row
     axis_u = 560
     v0 = 12
     slope = Fraction(7, 4800)
-    u = Poly({(0, 0): axis_u, (1, 0): Fraction(7, 10), (1, 1): slope}, 960, 0)
-    v = Poly({(0, 0): v0, (0, 1): Fraction(7, 10) - slope / 2, (0, 2): slope / 2}, 0, 0)
-    return Warp(u, v)
+    u = Poly({(0, 0): axis_u, (1, 0): Fraction(7, 10), (1, 1): slope}, 960, first_row)
+    v = Poly({(0, 0): v0, (0, 1): Fraction(7, 10) - slope / 2, (0, 2): slope / 2}, 0, first_row)
+    return Warp(u, v, "keystone")
 
 
 def affine_warp(x_origin, y_origin, u0, v0, scale, degrees, shear_u=0, shear_v=0):
@@ -284,13 +286,25 @@ def lane_skew_case():
                 note="step 1.25, lane 2 slowest")
 
 
+def grid_case(name, patch_w, patch_h, patch_col, patch_row, x_offset, y_offset, note):
+    # The keystone map starts at the stripe's first row wherever the stripe
+    # lies, so every position sees the same steps and drift
+    first_row = patch_row * patch_h + y_offset
+    return Case(name, keystone_warp(first_row), patch_w, patch_h, patch_col, patch_row,
+                x_offset, y_offset, 480, "ramp", note=note, target=True)
+
+
 def build_cases():
     keystone = keystone_warp()
     cases = [
         Case("workload", keystone, 480, 480, 3, 0, 0, 0, 480, "ramp",
              note="keystone stripe 480 columns right of the axis", target=True),
         Case("edge", keystone, 480, 480, 3, 0, 14, 0, 480, "ramp",
-             note="keystone stripe at the right frame edge"),
+             note="keystone stripe at the right frame edge", target=True),
+        grid_case("grid135", 256, 135, 5, 0, 5, 0, "workload stripe, 256 x 135 patches"),
+        grid_case("grid135_y75", 256, 135, 5, 3, 5, 75, "workload stripe at Y_OFFSET 75"),
+        grid_case("grid135_y120", 256, 135, 5, 3, 5, 120, "workload stripe at Y_OFFSET 120"),
+        grid_case("grid135_wide", 512, 135, 2, 0, 13, 0, "workload stripe, 512 x 135 patches"),
         Case("frame_edges", keystone, 480, 480, 1, 1, 5, 316, 32, "ramp",
              note="keystone stripe across source column 0 and row 1080"),
         Case("short_a", affine_warp(96, 24, Fraction("150.34375"), Fraction("81.84375"), 1, 0,
@@ -401,6 +415,12 @@ def drift(case):
             for column in (0, 31)]
 
 
+def steps(case):
+    x, y = case.origin()
+    return [float(case.warp.u.exact(x + 1, row) - case.warp.u.exact(x, row))
+            for row in (y, y + case.stripe_h - 1)]
+
+
 def main():
     scale, largest, hits, errors = rounding_search(gm.axis_bits())
     cases = build_cases()
@@ -424,9 +444,13 @@ def main():
     print("fit u, fit v: largest error in texels of the patch polynomial or the lane")
     print("coordinate against the warp over the stripe")
     for case in cases:
-        if case.warp.u is cases[0].warp.u:
+        if case.warp.kind == "keystone":
+            x, y = case.origin()
             first, last = drift(case)
-            print(f"{case.name}: drift {first:.4f} to {last:.4f} texel a row across the stripe")
+            top, bottom = steps(case)
+            print(f"{case.name}: origin ({x}, {y}), step {top:.4f} to {bottom:.4f} down the stripe, "
+                  f"source row {float(case.warp.v.exact(x, y)):.4f} at its first row, "
+                  f"drift {first:.4f} to {last:.4f} texel a row across it")
     print(f"rounding step {scale}/16 texel: weight sum {(1 << 2 * gm.axis_bits()) + largest}"
           f"/{1 << 2 * gm.axis_bits()} before the remainder rule at {hits} of 256 phase "
           f"pairs, one-axis sum error by phase {errors}")

@@ -301,6 +301,21 @@ class CaseFileTests(unittest.TestCase):
                 word = (beat >> (30 * lane)) & ((1 << 30) - 1)
                 self.assertEqual(gm.unpack_rgb(word), pixel.rgb)
 
+    def test_grid_positions_share_the_workload_map(self):
+        # Each grid position is fitted on its own patch grid, so its lane
+        # coordinates differ from the aligned stripe's only by fit rounding
+        cases = {case.name: case for case in gen_cases.build_cases()}
+        _, _, aligned, _ = gen_cases.run_case(cases["workload"])
+        reference = {(pixel.row, pixel.column): (pixel.u, pixel.v) for pixel in aligned.pixels}
+        tolerance = 1 << 15                     # 1/32 texel in Q12.20
+        for name in ("grid135", "grid135_y75", "grid135_y120", "grid135_wide"):
+            with self.subTest(case=name):
+                _, _, result, _ = gen_cases.run_case(cases[name])
+                worst = max(max(abs(pixel.u - reference[pixel.row, pixel.column][0]),
+                                abs(pixel.v - reference[pixel.row, pixel.column][1]))
+                            for pixel in result.pixels)
+                self.assertLessEqual(worst, tolerance)
+
     def test_unit_step_reproduces_texture(self):
         # u = X + 1/2, v = Y + 1/2 puts every box exactly on one texel
         warp = gen_cases.affine_warp(96, 40, Fraction("100.5"), Fraction("52.5"), 1, 0)
