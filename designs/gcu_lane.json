@@ -54,7 +54,6 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=edge",
    "+test=resets",
    "+test=fill_errors",
    "+test=backpressure +seed=3",

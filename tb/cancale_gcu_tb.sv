@@ -677,32 +677,52 @@ module cancale_gcu_tb;
   // --------------------------------------------------------------------------
   // Runs
   // --------------------------------------------------------------------------
+  // Workload stripe positions, the aligned one first
+  localparam string WORKLOAD_CASES [6] =
+    '{"workload", "grid135", "grid135_y75", "grid135_y120", "grid135_wide", "edge"};
+
+  // A rate miss fails the run only after every position has been measured,
+  // so that each figure is printed. The run's figure is the lowest rate.
   task automatic run_workload();
-    real pixels_per_cycle;
-    real occupancy;
     longint cycles;
+    longint slowest;
+    int     busy;
+    real    rate;
+    real    lowest;
+    string  misses;
 
-    run_case("workload");
-    cycles           = u_sink.last_beat - stripe_start + 1;
-    pixels_per_cycle = real'(32 * case_stripe_h) / real'(cycles);
-    occupancy        = real'(u_memory.busy_cycles) / real'(cycles);
-    $display("workload: %0d pixels in %0d cycles from the START request to the last beat", 32 * case_stripe_h, cycles);
-    $display("workload: first tile request %0d cycles after the START request", u_memory.first_request - stripe_start);
-    $display("workload: fill bus occupancy %.3f (%0d busy cycles in %0d)", occupancy, u_memory.busy_cycles, cycles);
-    $display("workload: tile requests %0d against %0d model tiles", u_memory.requests, case_tiles);
-    $display("FIGURE cycles %0d", cycles);
-    $display("FIGURE pixels_per_cycle %.4f", pixels_per_cycle);
-    if (pixels_per_cycle < TARGET_PIXELS_PER_CYCLE)
-      fail($sformatf("%.4f pixels a cycle, the target is %.1f", pixels_per_cycle, TARGET_PIXELS_PER_CYCLE));
-  endtask
+    lowest  = 0.0;
+    slowest = 0;
+    misses  = "";
+    foreach (WORKLOAD_CASES[i]) begin
+      load_case(WORKLOAD_CASES[i]);
+      program_case();
+      start_stripe();
+      wait_stream();
 
-  task automatic run_edge();
-    longint cycles;
-    run_case("edge");
-    cycles = u_sink.last_beat - stripe_start + 1;
-    $display("edge: %.4f pixels per cycle, fill bus occupancy %.3f, %0d requests against %0d model tiles (reported, not bound)",
-             real'(32 * case_stripe_h) / real'(cycles), real'(u_memory.busy_cycles) / real'(cycles),
-             u_memory.requests, case_tiles);
+      // Window from the START request to the last beat
+      cycles = u_sink.last_beat - stripe_start + 1;
+      busy   = u_memory.busy_cycles;
+      rate   = real'(32 * case_stripe_h) / real'(cycles);
+      $display("%s: %0d pixels in %0d cycles from the START request to the last beat, %.4f pixels a cycle",
+               case_name, 32 * case_stripe_h, cycles, rate);
+      $display("%s: first tile request %0d cycles after the START request, fill bus occupancy %.3f (%0d busy cycles in %0d)",
+               case_name, u_memory.first_request - stripe_start, real'(busy) / real'(cycles), busy, cycles);
+      finish_stripe();
+
+      if (i == 0 || rate < lowest) begin
+        lowest  = rate;
+        slowest = cycles;
+      end
+      if (rate < TARGET_PIXELS_PER_CYCLE)
+        misses = {misses, $sformatf(" %s %.4f", case_name, rate)};
+    end
+
+    phase = "workload positions";
+    $display("FIGURE cycles %0d", slowest);
+    $display("FIGURE pixels_per_cycle %.4f", lowest);
+    if (misses != "")
+      fail($sformatf("pixels a cycle below the target of %.1f:%s", TARGET_PIXELS_PER_CYCLE, misses));
   endtask
 
   task automatic run_resets();
@@ -1229,7 +1249,6 @@ module cancale_gcu_tb;
 
     case (test)
       "workload":        run_workload();
-      "edge":            run_edge();
       "resets":          run_resets();
       "fill_errors":     run_fill_errors();
       "backpressure": begin
