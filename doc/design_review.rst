@@ -43,8 +43,8 @@ named. Runs marked as planned come later in the flow.
        the bus) and the edge stripe to 7,480 (97%).
      - medium
      - The workload stripe lies a quarter of the frame width off the axis,
-       and the edge stripe is measured and reported (section 6).
-     - ``test=workload``, ``test=edge``
+       and the edge stripe is measured and bound with it (section 6).
+     - ``test=workload``
    * - R4
      - Four lanes miss one tile within three cycles and the tile is fetched
        up to four times, or a lookup that hits an evicting slot sends a miss
@@ -329,7 +329,7 @@ cases through it. The faults found are listed below with their fix.
        demand miss waits, and hints wait in a queue and take a slot only
        while more than the reserve is FREE or released (section 5.4).
        Measured: 120 refetches on the workload before, none after.
-     - ``test=workload``, ``test=edge``
+     - ``test=workload``
    * - V4
      - Lane port budgets referenced to the lane clock pin let each level pass
        alone and fail flat by about 1.1 ns, because the lane's insertion is
@@ -409,7 +409,7 @@ is listed below.
      - Row setup needs no multiplier or divider, and the bit-exact contract
        is a short sequence of wrapping additions.
      - Every bench run against the reference model, among them
-       ``test=workload``, ``test=edge`` and ``test=constant_step``
+       ``test=workload`` and ``test=constant_step``
 
 6 Review of the floorplan and clocking as built
 ===============================================

@@ -227,6 +227,17 @@ make signoff, section 1.6). The make signoff run of d5327c7 failed sign-off
 at both levels; those failures have no pending row, since they are to be
 fixed, not carried. Each open item is listed here with its cause.
 
+- Pixel rate away from the aligned stripe. The bench's workload run
+  measures the workload stripe at six positions in the patch grid
+  (Cancale-GCU Top-Level Testbench, section 2). On the RTL of commit
+  1e0fe33 three miss 2.0 pixels a cycle: 1.9473 at Y_OFFSET 75 and 1.8553
+  at Y_OFFSET 120 on 256 x 135 patches, and 1.9889 on 512 x 135 patches at
+  X_OFFSET 13. Their first tile request comes 727, 1,086 and 254 cycles
+  after the START request, against 44 on the aligned stripe, which matches
+  the Y offset and X shift that row setup applies before its first seed
+  (Cancale-GCU Specification, section 2.3). `test=workload` fails at both
+  levels until row setup is changed, and the record's rate figures are
+  release 1.3's aligned stripe.
 - Clock skew 1.220 ns against 0.6 ns in release 1.3 (1.076 ns in release
   1.1, 1.220 ns in release 1.2). Since release 1.3 the clock is trimmed on
   the routed database by a stage of its own (`clock_eco`), and the lane's
