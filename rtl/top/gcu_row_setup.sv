@@ -110,21 +110,20 @@ module gcu_row_setup
   logic                    jump_run;
   logic                    jump_y;
   logic [1:0]              jump_line;
-  logic [1:0]              jump_target;
   logic [4:0]              jump_bit;
   logic [3:0]              jump_turns;
   logic [2:0]              jump_digit;
   logic                    clk_jump;
-  logic [W-1:0]            jump_acc [2];
-  logic [W-1:0]            jump_next [2];
-  logic [W-1:0]            jump_result [2];
+  logic [W-1:0]            jump_acc [2][3];
+  logic [W-1:0]            jump_next [2][3];
+  logic [W-1:0]            jump_result [2][3];
 
   // Binomial coefficients C(n,1..3) and their lengths for the X and Y spans
   logic [4:0]              choose_step;
   logic                    choose_pass;
   logic [1:0]              choose_valid;
   logic [CHOOSE_BITS-1:0]  choose [2][3];
-  logic [4:0]              choose_bits [2][3];
+  logic [4:0]              choose_bits [2];
 
   // Seed engine
   logic                    seed_active;
@@ -309,7 +308,6 @@ module gcu_row_setup
       jump_phase  <= JUMP_CLEAR;
       jump_y      <= 1'b0;
       jump_line   <= '0;
-      jump_target <= '0;
       jump_bit    <= '0;
       jump_turns  <= '0;
     end else begin
@@ -326,7 +324,6 @@ module gcu_row_setup
           next_count  <= next_count + 1'b1;
           jump_phase  <= JUMP_CLEAR;
           jump_line   <= '0;
-          jump_target <= '0;
           if (next_count == 4'd9) begin
             next_count <= '0;
             if (x_offset != '0) begin
@@ -345,7 +342,7 @@ module gcu_row_setup
             case (jump_phase)
               JUMP_CLEAR: begin
                 jump_phase <= JUMP_BITS;
-                jump_bit   <= choose_bits[jump_y][jump_target] - 1'b1;
+                jump_bit   <= choose_bits[jump_y] - 1'b1;
               end
               JUMP_BITS: begin
                 jump_bit <= jump_bit - 1'b1;
@@ -354,16 +351,10 @@ module gcu_row_setup
                 end
               end
               JUMP_WRITE: begin
-                if (jump_target != 2'd2) begin
-                  jump_phase  <= JUMP_CLEAR;
-                  jump_target <= jump_target + 1'b1;
-                end else begin
-                  // Next line: 4 positions along j, 1 along i, and 13 after
-                  // the last X line so the table is back in order
-                  jump_phase  <= JUMP_MOVE;
-                  jump_target <= '0;
-                  jump_turns  <= jump_y ? 4'd3 : ((jump_line == 2'd3) ? 4'd12 : 4'd0);
-                end
+                // Next line: 4 positions along j, 1 along i, and 13 after
+                // the last X line so the table is back in order
+                jump_phase <= JUMP_MOVE;
+                jump_turns <= jump_y ? 4'd3 : ((jump_line == 2'd3) ? 4'd12 : 4'd0);
               end
               default: begin
                 jump_turns <= jump_turns - 1'b1;
@@ -470,13 +461,13 @@ module gcu_row_setup
       if (RESULT) begin : g_result
         logic hit;
 
-        assign hit = (jump_target == 2'(TARGET)) & ((q == 0) | (jump_y == (q < 4)));
+        assign hit = (q == 0) | (jump_y == (q < 4));
 
         always_ff @(posedge clk_result) begin
           if (table_pair || table_turn) begin
             word <= feed[q];
           end else if (hit) begin
-            word <= jump_result[c];
+            word <= jump_result[c][TARGET];
           end
         end
       end else begin : g_plain
@@ -492,13 +483,11 @@ module gcu_row_setup
   // --------------------------------------------------------------------------
   // n X shifts of 32 columns, or n row steps, in one pass: along each line
   // w[t] += C(n,1) w[t+1] + C(n,2) w[t+2] + C(n,3) w[t+3], with n = 32 X_OFFSET
-  // along i or n = Y_OFFSET along j, mod 2^44 as the repeated steps. Each
-  // target t is formed MSB first, one bit of the coefficients a cycle, for u
-  // and v together. A line lies at positions 0, 4, 8 and 12 along i and at
-  // 0 to 3 along j.
-  assign jump_digit = {choose[jump_y][2][jump_bit] & (jump_target == 2'd0),
-                       choose[jump_y][1][jump_bit] & (jump_target != 2'd2),
-                       choose[jump_y][0][jump_bit]};
+  // along i or n = Y_OFFSET along j, mod 2^40 as the repeated steps. The
+  // three sums of a line are formed MSB first, one bit of the coefficients a
+  // cycle, for u and v together. A line lies at positions 0, 4, 8 and 12
+  // along i and at 0 to 3 along j.
+  assign jump_digit = {choose[jump_y][2][jump_bit], choose[jump_y][1][jump_bit], choose[jump_y][0][jump_bit]};
 
   gcu_clock_gate u_gate_jump (
     .clk       (clk),
@@ -509,45 +498,31 @@ module gcu_row_setup
 
   for (genvar c = 0; c < 2; c++) begin : g_jump
     logic [W-1:0] line [4];
-    logic [W-1:0] term [3];
 
     assign line[0] = table_word[c][0];
     for (genvar a = 1; a < 4; a++) begin : g_line
       assign line[a] = jump_y ? table_word[c][a] : table_word[c][4*a];
     end
 
-    always_comb begin
-      case (jump_target)
-        2'd0: begin
-          term[0]        = line[1];
-          term[1]        = line[2];
-          term[2]        = line[3];
-          jump_result[c] = line[0] + jump_acc[c];
-        end
-        2'd1: begin
-          term[0]        = line[2];
-          term[1]        = line[3];
-          term[2]        = line[3];
-          jump_result[c] = line[1] + jump_acc[c];
-        end
-        default: begin
-          term[0]        = line[3];
-          term[1]        = line[3];
-          term[2]        = line[3];
-          jump_result[c] = line[2] + jump_acc[c];
-        end
-      endcase
-      jump_next[c] = (jump_acc[c] << 1)
-                   + (jump_digit[0] ? term[0] : '0)
-                   + (jump_digit[1] ? term[1] : '0)
-                   + (jump_digit[2] ? term[2] : '0);
-    end
+    assign jump_next[c][0] = (jump_acc[c][0] << 1)
+                           + (jump_digit[0] ? line[1] : '0)
+                           + (jump_digit[1] ? line[2] : '0)
+                           + (jump_digit[2] ? line[3] : '0);
+    assign jump_next[c][1] = (jump_acc[c][1] << 1)
+                           + (jump_digit[0] ? line[2] : '0)
+                           + (jump_digit[1] ? line[3] : '0);
+    assign jump_next[c][2] = (jump_acc[c][2] << 1)
+                           + (jump_digit[0] ? line[3] : '0);
 
-    always_ff @(posedge clk_jump) begin
-      if (jump_phase == JUMP_BITS) begin
-        jump_acc[c] <= jump_next[c];
-      end else begin
-        jump_acc[c] <= '0;
+    for (genvar k = 0; k < 3; k++) begin : g_target
+      assign jump_result[c][k] = line[k] + jump_acc[c][k];
+
+      always_ff @(posedge clk_jump) begin
+        if (jump_phase == JUMP_BITS) begin
+          jump_acc[c][k] <= jump_next[c][k];
+        end else begin
+          jump_acc[c][k] <= '0;
+        end
       end
     end
   end
@@ -654,19 +629,10 @@ module gcu_row_setup
         choose[choose_pass][2] <= CHOOSE_BITS'(product >> 1);
       end
       CHOOSE_LENGTH: begin
-        // Bits to run for targets 0, 1 and 2
-        for (int target = 0; target < 3; target++) begin
-          choose_bits[choose_pass][target] <= '0;
-        end
+        choose_bits[choose_pass] <= '0;
         for (int b = 0; b < CHOOSE_BITS; b++) begin
           if (choose[choose_pass][0][b] | choose[choose_pass][1][b] | choose[choose_pass][2][b]) begin
-            choose_bits[choose_pass][0] <= 5'(b + 1);
-          end
-          if (choose[choose_pass][0][b] | choose[choose_pass][1][b]) begin
-            choose_bits[choose_pass][1] <= 5'(b + 1);
-          end
-          if (choose[choose_pass][0][b]) begin
-            choose_bits[choose_pass][2] <= 5'(b + 1);
+            choose_bits[choose_pass] <= 5'(b + 1);
           end
         end
       end
