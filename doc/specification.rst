@@ -123,30 +123,53 @@ setup reads one word from all four SRAMs in one cycle. A register access goes
 to one SRAM. Each pair of SRAMs has its read data registered in its own pin
 channel, and the data reaches row setup one cycle later.
 
-``gcu_row_setup`` holds the forward-difference state of u and v (2 x 16 words
-of 44 bits). Each coordinate keeps its even and odd y terms in two rings of
-eight words, so a row step takes 8 cycles through two adders a coordinate. A
-patch is loaded in four SRAM reads two cycles apart. The X shift runs both
-rings of one coordinate through two pipelines at once, u and then v, and
-takes 16 cycles a step. The seed engine loads the row, forms the step-4
-differences of lane 0 in two cycles and then takes two cycles for each lane.
-It can start a new row every 10 cycles, and each lane's five beats leave on
-consecutive cycles from the lane's own output register. Each seed link runs
-on credits, one for each entry of the lane's seed FIFO, and the engine stalls
-while a beat that is due has no credit. Row setup is clock gated.
+``gcu_row_setup`` holds the forward-difference state of u and v in rings of
+2 x 16 words. Each coordinate keeps its even and odd y terms in two rings of
+eight words, so a row step takes 8 cycles through two adders a coordinate.
+Carries only move up, so bits 40 to 43 of the 44-bit words of section 4.3
+reach no seed, and the rings keep 40 bits. The seed engine loads the row,
+forms the step-4 differences of lane 0 in two cycles and then takes two cycles
+for each lane. It can start a new row every 10 cycles, and each lane's five
+beats leave on consecutive cycles from the lane's own output register. Each
+seed link runs on credits, one for each entry of the lane's seed FIFO, and the
+engine stalls while a beat that is due has no credit. Row setup is clock
+gated.
 
-The cycle counts below are not part of the bit-exact contract.
+The next patch is prepared in a table of its own (2 x 16 words) while the
+rings send rows. A patch is loaded in four SRAM reads two cycles apart. The
+table then jumps to the stripe's X offset, and at START also to its Y offset,
+in one pass each. A jump of n X shifts or n row steps gives the state that
+section 4.3 reaches step by step::
+
+    w[t] += C(n,1) w[t+1] + C(n,2) w[t+2] + C(n,3) w[t+3]   for t = 0..2
+
+along i with n = 32 X_OFFSET, or along j with n = Y_OFFSET, mod 2^40. The
+three sums of a line are formed one coefficient bit a cycle, MSB first, for u
+and v together, and the four lines of a coordinate follow one another. The
+coefficients C(n,k) are formed by shift-and-add from START, for the X span and
+then the Y span. At a patch's last row the table takes the place of the row
+step in the rings (8 cycles). A patch row change therefore costs no cycle when
+the next patch is ready, which it is unless the patch before it has fewer rows
+than the preparation takes cycles (about 10 cycles a row).
+
+The cycle counts below are not part of the bit-exact contract. K is the bit
+length of the largest of C(n,1), C(n,2) and C(n,3), which is at most 31.
 
 =============================== ===========================
 Operation                       Cycles
 =============================== ===========================
 Row, seeds of all four lanes    10
-Patch load without X shift      10
-X shift                         16 X_OFFSET + 3
-Y offset at START               8 Y_OFFSET
+Patch load into the table       10
+Coefficients from START         28 (X span), 56 (both)
+X jump                          4 K + 24, n = 32 X_OFFSET
+Y jump at START                 4 K + 24, n = Y_OFFSET
+Table into the rings            8
+Patch row change                0 with the next patch ready
 =============================== ===========================
 
-The lookahead stops while a patch is loaded and shifted.
+From START the first row starts after the load, the X jump (not before the
+X coefficients), the Y jump (not before the Y coefficients) and the move into
+the rings: 20 cycles with both offsets 0, and at most about 340.
 
 ``gcu_miss_arbiter`` is split between the north spur and the band. The spur
 holds the fill input register at its mouth and the tile request output
@@ -682,6 +705,16 @@ first miss of the stripe to its last. With a memory latency of 20 cycles and 16
 beats a tile, three requests in flight keep the bus busy, and the design allows
 four.
 
+Row setup adds cycles only at START. The lanes see only rows already sent
+(section 5.6), so the first tile request waits for the first row, which
+starts 20 cycles after START with both offsets 0 and at most about 340 cycles
+after it with both at their largest (section 2.3). That is at most 4.4% of the
+7,680 cycles. A patch row change costs nothing, because the next patch is
+prepared while the rows of the patch before it are sent. The rate therefore
+holds wherever the stripe lies in its patch grid, provided the fill bus
+margin above covers the START cycles, which the edge stripe's 97% leaves
+least room for.
+
 6.3 Lane rate and two-port banks
 --------------------------------
 
@@ -695,15 +728,44 @@ two-port.
 6.4 Measurement
 ---------------
 
-The workload frame is 1920 x 1080 under vertical keystone, with a step of 0.7
-source texels per output pixel on both axes at the stripe's first row and 1.4
-at its last. The measured stripe lies 480 output pixels from the keystone axis,
-so its drift (D = 0.7) is the frame's average. The edge stripe (D = 1.4) is
-reported and not bound. The bench memory answers each accepted request with 16
-back-to-back beats starting 20 cycles after acceptance and holds up to four
-requests. The workload run prints ``FIGURE pixels_per_cycle X`` (pixels from
-START to the last beat, over those cycles) and the fill bus occupancy. The
-target is at least 2.0 pixels a cycle, fills included.
+The workload frame is 1920 x 1080 under vertical keystone. Output row y of a
+stripe, counted from the stripe's first row wherever the stripe lies in the
+frame, has a step of s(y) = 0.7 (1 + y / 480) source texels per output pixel
+on both axes, 0.7 at the stripe's first row and 1.4 at its last. Output
+column X maps to u = 560 + s(y) (X - 960), so the keystone axis is column 960,
+and v = 12 + the sum of s over the rows above, so the stripe's first row reads
+source row 12. The drift is D = 0.7 (X - 960) / 480 texels a row. The two
+stripes measured are listed below.
+
+======== ============ ================== ==================
+Stripe   First column Columns from axis  Drift D
+======== ============ ================== ==================
+Workload 1440         480 to 511         0.700 to 0.745
+Edge     1888         928 to 959         1.353 to 1.398
+======== ============ ================== ==================
+
+Each stripe is 32 x 480 pixels. It is measured at the positions below in the
+8 x 8 patch grid, with the patches fitted to the same map at each position.
+The first row is the stripe's first row in the frame.
+
+======== ======= =========== ========= ======== ========= ======== =========
+Stripe   PATCH_H Patch width PATCH_ROW Y_OFFSET PATCH_COL X_OFFSET First row
+======== ======= =========== ========= ======== ========= ======== =========
+Workload 480     480         0         0        3         0        0
+Workload 135     256         0         0        5         5        0
+Workload 135     256         3         75       5         5        480
+Workload 135     256         3         120      5         5        525
+Workload 135     512         0         0        2         13       0
+Edge     480     480         0         0        3         14       0
+======== ======= =========== ========= ======== ========= ======== =========
+
+The bench memory answers each accepted request with 16 back-to-back beats
+starting 20 cycles after acceptance and holds up to four requests. Each
+position is timed from START to the last beat. The target of at least 2.0
+pixels a cycle, fills included, applies at every position, the edge stripe
+included. The workload run prints the cycles, rate, first tile request and
+fill bus occupancy of each position, and the lowest rate as
+``FIGURE pixels_per_cycle X``.
 
 7 Clocks and timing
 ===================
@@ -1102,7 +1164,8 @@ x 1,190.70 + 529.20 = 2,910.60 um or 770 rows of 3.78 um. The aspect ratio is
 1.057, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
 from the measured cell areas and is held in each level's ``die_size``. The top
 floorplan stage stops when the frozen width differs from the width that the
-lanes need or the frozen height is less than the derived one.
+lanes need, or when the frozen band cannot hold the patch SRAM pairs or would
+hold the top cells at more than 70% of the band and spur rows.
 
 Soft blockages cover the three channels from the south edge of the die to y =
 1,185.70 um, the floor of the band less the 5 um halo. They keep logic out of
@@ -1256,6 +1319,14 @@ Band, the larger rounded up to whole rows (140 rows)                    529.20 u
 The estimate counts each patch SRAM with the halos of its three inner sides. As
 built, the band holds 1,132,120 um^2 of rows and the spur 129,327 um^2, and the
 top starts at 54.3% of the band and spur rows.
+
+Row setup's next patch table (section 2.3) came after the freeze. With it the
+top standard cell area is 846,993 um^2 once the synthesis buffers have been
+removed (top floorplan stage of the placed-lane trial of commit 29b9664). At
+55% that would need a band of 634.81 um and a die 2,997.54 um high
+(8.25 mm^2), so the top keeps the frozen outline and starts at 67.8% of the
+band and spur rows. Placement repair took the band and spur to 73.1%, and the
+floorplan check fails on its rule of 65%.
 
 One facing pair of patch SRAMs stands at each end of the band. Each SRAM stands
 against a lane row, so that the pair spans the band and its pin channel is the
