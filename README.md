@@ -66,7 +66,7 @@ named.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.17 (7,086 cycles), held by the bench | bench `test=workload` at both levels' sign-off |
+| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0562 (edge stripe, 7,470 cycles), the lowest of six positions in the patch grid; the 256 x 135 and 512 x 135 patch positions 2.0995 to 2.1283, the aligned stripe 2.1649 | bench `test=workload` at commit 480ba28 (sign-off's bench group, `--out` of its own) |
 | Core clock, slow corner, lane | 7.14 ns | setup +0.168 ns | sign-off |
 | Core clock, fast corner, lane | hold met | hold +0.074 ns | sign-off |
 | Core clock, top | 7.14 ns | setup +0.062 ns, hold +0.099 ns | sign-off |
@@ -74,7 +74,7 @@ named.
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.782 ns / 1.220 ns (clk, slow); reg_clk 0.591 ns / 0.010 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | all pass; worst margin 0.056 ns (`u_lane0` `scan_in[0]` minimum, func, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); band 59.6% with the spur blocked (Design Review, R28) | floorplan, sign-off |
+| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top **missed**: 67.8% of the band and spur rows at floorplan in the frozen outline, 65.1% of all rows at global placement, 73.1% of the band and spur after placement repair | lane: floorplan, sign-off; top: placed-lane trial of commit 29b9664 |
 | Aspect ratio | 1:1 to 1.25:1 | 1.06 (2,752.80 x 2,910.60 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
 | Static IR drop, both levels added | 3% a rail | VDD 0.38% (lane 0.18 + top 0.20), VSS 0.49% (0.30 + 0.19) | `scripts/ir_sum.py` |
@@ -104,6 +104,7 @@ RTL changes after the freeze, each with its reason:
 |---|---|---|
 | 28dbf27 | The lane units' protocol assertions hold in functional mode only (each unit with assertions takes `test_mode`) | the top's gate-level simulation failed `test=run_writes`: in the bench's scan phase the top's scan chains shift arbitrary data into the lanes and `gcu_tile_cache`'s miss credit assertion fired. The lane's synthesized netlist is byte-identical. |
 | aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. The bench's `resets` run now withdraws register accesses and fails on the port before this change. |
+| ffcb222, 480ba28 | `gcu_row_setup`: the next patch is loaded into a table of its own and jumped there to its X offset (and at START to its Y offset) while the rings send rows, and takes the place of a row step at the patch's last row; a jump of n shifts or row steps is one pass per line with binomial coefficients (Cancale-GCU Specification, section 2.3) | the bench's workload run, which measures the workload stripe at six positions in the patch grid, failed on the RTL of commit e30b7fa: 1.9473 and 1.8553 pixels a cycle at Y_OFFSET 75 and 120 of 256 x 135 patches and 1.9889 on 512 x 135 patches at X_OFFSET 13, because row setup sent no row while it applied X_OFFSET shifts and Y_OFFSET row steps at START and loaded and shifted each next patch. With the change the lowest of the six is 2.0562 (edge stripe) and the three read 2.1015, 2.0995 and 2.1236. The arithmetic is unchanged (every pixel matches the reference model). Row setup grew from 21,876 to 38,708 cells in synthesis, so the frozen outline no longer holds the top at 55% (Open items). |
 | 4230669 | `gcu_lane_stepper`: both scales are clamped by `clamp_magnitude`, which decides the clamps on the inverted upper bits of a negative offset and increments only their six low bits, in place of the full 14- and 16-bit increment ahead of `clamp_scale` | every setup miss of the lane (11 endpoints, -0.253 ns at sign-off, lane trial of commit fc59cee, Run Record: Lane Clock Tree and Routing, sections 12.3 and 13) lay on the two clamps. `scripts/scale_clamp.sh` proves the new function equal to the frozen expressions for every offset; the lane trial of the change met setup at sign-off (+0.168 ns). |
 
 ## Building and testing
@@ -227,17 +228,16 @@ make signoff, section 1.6). The make signoff run of d5327c7 failed sign-off
 at both levels; those failures have no pending row, since they are to be
 fixed, not carried. Each open item is listed here with its cause.
 
-- Pixel rate away from the aligned stripe. The bench's workload run
-  measures the workload stripe at six positions in the patch grid
-  (Cancale-GCU Top-Level Testbench, section 2). On the RTL of commit
-  1e0fe33 three miss 2.0 pixels a cycle: 1.9473 at Y_OFFSET 75 and 1.8553
-  at Y_OFFSET 120 on 256 x 135 patches, and 1.9889 on 512 x 135 patches at
-  X_OFFSET 13. Their first tile request comes 727, 1,086 and 254 cycles
-  after the START request, against 44 on the aligned stripe, which matches
-  the Y offset and X shift that row setup applies before its first seed
-  (Cancale-GCU Specification, section 2.3). `test=workload` fails at both
-  levels until row setup is changed, and the record's rate figures are
-  release 1.3's aligned stripe.
+- Top starting utilization. Row setup's next patch table and jump datapath
+  (commits ffcb222 and 480ba28) took the top's cells to 846,993 um2 after
+  the synthesis buffers are removed. At the starting utilization of 55% they
+  would need a die 2,997.54 um high (8.25 mm2) against the frozen 2,910.60
+  um (8.01 mm2, sign-off's die area goal). The top keeps the frozen outline
+  and starts at 67.8% of the band and spur rows (65.1% of all rows at
+  global placement); placement repair took the band and spur to 73.1%, so
+  `make check-place LEVEL=cancale_gcu` fails on its rule of 65%. In the
+  placed-lane trial the legalizer moved cells by up to 243 um after the
+  tree stage's hold repair.
 - Clock skew 1.220 ns against 0.6 ns in release 1.3 (1.076 ns in release
   1.1, 1.220 ns in release 1.2). Since release 1.3 the clock is trimmed on
   the routed database by a stage of its own (`clock_eco`), and the lane's
