@@ -439,8 +439,14 @@ module gcu_row_setup
     logic [W-1:0] feed [16];
 
     for (genvar p = 0; p < 2; p++) begin : g_load
-      assign load_word[p] = coefficient(store_data[{load_index[0], 1'(p)}][24*c +: 24],
-                                        3'(load_index[2:1]) + 3'({load_index[0], 1'(p)}));
+      logic [1:0]  sram;
+      logic [2:0]  order;
+      logic [47:0] store_word;
+
+      assign sram          = {load_index[0], 1'b0} + 2'(p);
+      assign order         = {1'b0, load_index[2:1]} + {1'b0, sram};
+      assign store_word    = store_data[sram];
+      assign load_word[p]  = coefficient(store_word[24*c +: 24], order);
     end
 
     for (genvar q = 0; q < 16; q++) begin : g_position
