@@ -290,7 +290,7 @@ fixed, not carried. Each open item is listed here with its cause.
 - The four-state simulation runs the RTL through the idle block, one register
   read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
   with no unknown output. In that stripe the tile cache's assertion that no
-  tile is mapped in two slots fails on unknown hits in 1,626 samples, because
+  tile is mapped in two slots fails on unknown hits in 1,618 samples, because
   the extent register also loads from the empty head, whose vertical scale is
   read from a row not yet written. `scripts/four_state.sh` passes over these
   reports only when the bench, judging the same hits, counts as many unknown
