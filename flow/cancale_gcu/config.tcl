@@ -30,10 +30,7 @@ set abc_period_ps  7140
 
 # Floorplan: the band grows from the patch SRAM pairs' height until the top
 # cells fill the band and spur at the starting utilization. A die_size of
-# {width height} freezes the outline. Since row setup took its next patch
-# table, the frozen outline holds the top's cells at 0.678 and not at 0.55;
-# the floorplan goes on up to frozen_utilization, and check-place reports
-# the starting utilization against 0.55.
+# {width height} freezes the outline.
 set core_utilization   0.55
 set die_size           {2752.80 2910.60}
 set frozen_utilization 0.70
