@@ -31,9 +31,8 @@ set abc_period_ps  7140
 # Floorplan: the band grows from the patch SRAM pairs' height until the top
 # cells fill the band and spur at the starting utilization. A die_size of
 # {width height} freezes the outline.
-set core_utilization   0.55
-set die_size           {2752.80 2910.60}
-set frozen_utilization 0.70
+set core_utilization 0.55
+set die_size         {2752.80 2910.60}
 set macro_halo       5.0
 
 # North port registers, held in the spur during global placement

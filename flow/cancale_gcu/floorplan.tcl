@@ -79,26 +79,17 @@ set band_height [expr {ceil(max($band_for_cells, $band_for_srams) / $row_height)
 set band_bottom [expr {ceil($lane_height / $row_height - 1e-6) * $row_height}]
 set die_height  [expr {ceil(($band_bottom + $band_height + $lane_height) / $row_height - 1e-6) * $row_height}]
 
-# A frozen outline replaces the derived height; its width follows the lanes.
-# Its band must still hold the SRAM pairs, and the cells at no more than
-# frozen_utilization.
+# A frozen outline replaces the derived height; its width follows the lanes
 if {[llength $die_size] == 2} {
   lassign $die_size frozen_width frozen_height
-  if {abs($frozen_width - $die_width) > 0.001} {
-    error [format "floorplan: frozen outline %s um wide, the lanes give %.2f um" $frozen_width $die_width]
+  if {abs($frozen_width - $die_width) > 0.001 || $frozen_height < $die_height} {
+    error [format "floorplan: frozen outline %s x %s um does not hold %.2f x %.2f um" \
+      $frozen_width $frozen_height $die_width $die_height]
   }
   set die_height $frozen_height
 }
 set band_top    [expr {$die_height - $lane_height}]
 set band_height [expr {$band_top - $band_bottom}]
-set band_rows   [expr {($band_height - 2 * $macro_halo) * $die_width + $spur_rows - $sram_lost}]
-set utilization [expr {$cell_area / $band_rows}]
-if {[llength $die_size] == 2} {
-  if {$band_height < $band_for_srams || $utilization > $frozen_utilization} {
-    error [format "floorplan: frozen outline %s x %s um gives a %.2f um band at %.3f utilization (SRAMs need %.2f um, limit %.2f)" \
-      $frozen_width $frozen_height $band_height $utilization $band_for_srams $frozen_utilization]
-  }
-}
 
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 if {$aspect > 1.25} {
@@ -129,7 +120,6 @@ set lines [list \
   [format "%-26s %10.2f um"        "band for the SRAMs" $band_for_srams] \
   [format "%-26s %10.2f um"        "band for the cells" $band_for_cells] \
   [format "%-26s %10.2f um"        "band"               $band_height] \
-  [format "%-26s %10.3f"           "utilization"        $utilization] \
   [format "%-26s %10.2f um"        "spur"               [expr {$die_width - 2 * $lane_width}]] \
   [format "%-26s %10.2f um"        "channels"           $channel_width] \
   [format "%-26s %10.2f x %.2f um" "die"                $die_width $die_height] \
