@@ -70,3 +70,51 @@ was -0.206 ns (TNS -1.091 ns) in the functional mode and +18.66 ns in shift,
 with shift hold at +0.289 ns. The worst functional paths were still the patch
 SRAM reads. The scan enable tree added about 1,240 buffers (1.3% of cell
 area), because of the cells' fanout limit of 8.
+
+5 Row setup's next patch table and the outline
+==============================================
+
+Row setup took a next patch table and its jump datapath (commit 480ba28), and
+the top's synthesis grew from 39,893 to 56,595 cells (row setup 21,876 to
+38,708). Once the synthesis buffers were removed the top held 846,993 um^2 of
+standard cells. At the starting utilization of 55% the floorplan derivation
+needs a band of 635.04 um and a die of 2,752.80 x 3,016.44 um, where the frozen
+outline is 2,752.80 x 2,910.60 um::
+
+    Error: floorplan.tcl, 21 floorplan: frozen outline 2752.80 x 2910.60 um
+    does not hold 2752.80 x 2997.54 um
+
+(the figure of the first version of the table, commit ffcb222). Two trials
+followed, both with placed-lane views (``LANE_VIEWS=placed``), through global
+routing (``ROUTE_GLOBAL_ONLY=1`` for the second of each).
+
+In the frozen outline (commit 29b9664, floorplan allowed to 70%) the band and
+spur started at 67.8% of their rows and held 73.1% after placement repair;
+global placement raised its target density to 0.77 and the timing-driven
+passes to 0.82. Setup at placement was +0.035 ns with ideal clocks. Global
+routing did not converge in its 40 congestion iterations::
+
+    Metal2          228164        176001           77.14%    1 /  4 /  8206
+    Metal3          298049        241070           80.88%    6 /  1 / 27100
+    Total          1329954        791610           59.52%   21 / 20 / 39579
+
+Of the 19,124 congested gcells, 780 lie in the band (most at x = 800 to 1,200
+um, over row setup, where the band held 0.77 to 0.87 of its area in cells, and
+at the east end, x = 2,400 to 2,750 um, under the pixel outputs) and the rest
+over the lanes, where the router had pushed detours into gcells of no
+capacity. With the Metal2 and Metal3 adjustments lowered from 0.40 and 0.35
+to 0.20, the overflow was 25,270, 1,158 of it in the band. The placed-lane
+views' hold repair at the tree stage (1,448 buffers on lane scan inputs, an
+artefact of their zero insertion) moved cells by up to 243 um in that dense
+band before routing.
+
+The derived outline (2,752.80 x 3,016.44 um, band 635.04 um, commit 0251a36's
+setting, same netlist) placed at 54.2% of the rows with +0.004 ns setup, read
+-0.067 ns setup and +0.100 ns hold after the tree stage, and global routing
+ended with no overflow (Metal2 58.4%, Metal3 52.0% of their derated
+capacity). The top therefore takes the derived outline. Its die area,
+8,303,656 um^2, is 3.6% over sign-off's goal of 8,012,300 um^2 for the outline
+of the RTL freeze, which the top now misses.
+
+Not checked in these trials: detailed routing, extraction and sign-off. The
+lane views were the placed lane's, with zero insertion delay.
