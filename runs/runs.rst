@@ -126,6 +126,10 @@ top trial d3bb7c5       cancale_gcu  route        -0.109    -0.425     +0.101   
 top sign-off d3bb7c5    cancale_gcu  sign-off     -0.109    -0.425     +0.101     0         -      852,666
 top trial d167d0c       cancale_gcu  clock ECO    -1.031    -103.260   -0.011     -         -      not recorded
 top trial d167d0c       cancale_gcu  route        -0.290    -1.754     +0.101     0         -      stopped (overlap)
+top trial 29b9664       cancale_gcu  place        +0.035    0.000      -0.506     -         -      897,888
+top trial 29b9664       cancale_gcu  global route -33.059   -2380.223  -3.172     39,579    -      not recorded
+top trial 0251a36       cancale_gcu  place        +0.004    0.000      -0.458     -         -      not recorded
+top trial 0251a36       cancale_gcu  global route not read  not read   -0.134     0         -      not recorded
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -148,4 +152,6 @@ the trials of lane_route.rst, section 16, and top_route.rst, section
 the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial. The
 ``top sign-off d3bb7c5`` row gives no DRC count: its DRC group was still
 running after about 85 minutes when this record was written, and the stop of
-the session ended it.
+the session ended it. The 29b9664 and 0251a36 rows are placed-lane trials of row setup's next
+patch table in the frozen and in the derived outline (top_place.rst,
+section 5); their global route stopped before detailed routing.
