@@ -34,9 +34,9 @@ set abc_period_ps  7140
 # 2,752.80 x 2,910.60 um, held the top at 67.8% once row setup took its next
 # patch table, and its global route ended with 39,579 overflow (placed-lane
 # trial of commit 29b9664); this one is the derivation at 0.55, which routed
-# with none.
+# with none (one row more with the routed lane views).
 set core_utilization 0.55
-set die_size         {2752.80 3016.44}
+set die_size         {2752.80 3020.22}
 set macro_halo       5.0
 
 # North port registers, held in the spur during global placement
