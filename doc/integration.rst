@@ -6,7 +6,7 @@ Cancale-GCU Integration Notes
 =======
 
 ``cancale_gcu`` is placed in a chip as one hard macro of 2,752.80 x
-3,016.44 um (8.304 mm2) in IHP SG13G2. It contains four placements of the
+3,020.22 um (8.314 mm2) in IHP SG13G2. It contains four placements of the
 hardened lane ``gcu_lane`` and four patch SRAMs. The chip sees its outline,
 its 405 signal pins on the four edges and its VDD and VSS straps on
 TopMetal2. It has two clocks, ``clk`` at 7.14 ns and ``reg_clk`` at 40 ns,
@@ -38,13 +38,13 @@ listed below.
 ================ ========= ==================== ==================== ====================================
 Region           Placement Lower left           Upper right          Contents
 ================ ========= ==================== ==================== ====================================
-``u_lane0`` NW   MX        (0.00, 1,825.74)     (1,316.64, 3,016.44) Lane, pin edge south
-``u_lane1`` NE   R180      (1,436.16, 1,825.74) (2,752.80, 3,016.44) Lane, pin edge south
+``u_lane0`` NW   MX        (0.00, 1,829.52)     (1,316.64, 3,020.22) Lane, pin edge south
+``u_lane1`` NE   R180      (1,436.16, 1,829.52) (2,752.80, 3,020.22) Lane, pin edge south
 ``u_lane2`` SW   R0        (39.84, 0.00)        (1,356.48, 1,190.70) Lane, pin edge north
 ``u_lane3`` SE   MY        (1,396.32, 0.00)     (2,712.96, 1,190.70) Lane, pin edge north
-Band             top       (0.00, 1,190.70)     (2,752.80, 1,825.74) Register port, patch SRAMs, row
+Band             top       (0.00, 1,190.70)     (2,752.80, 1,829.52) Register port, patch SRAMs, row
                                                                      setup, miss arbiter, merge
-North spur       top       (1,316.64, 1,825.74) (1,436.16, 3,016.44) Fill and tile request registers
+North spur       top       (1,316.64, 1,829.52) (1,436.16, 3,020.22) Fill and tile request registers
 West channel     top       (0.00, 0.00)         (39.84, 1,190.70)    Clock trunk
 Middle channel   top       (1,356.48, 0.00)     (1,396.32, 1,190.70) Scan wiring
 East channel     top       (2,712.96, 0.00)     (2,752.80, 1,190.70) Routing only
@@ -52,7 +52,7 @@ East channel     top       (2,712.96, 0.00)     (2,752.80, 1,190.70) Routing onl
 
 The four patch SRAMs (596.48 x 118.78 um) stand in the band in two facing
 pairs, SRAMs 0 and 1 at x = 39.84 um and SRAMs 2 and 3 at x = 2,116.48 um.
-The upper SRAM of each pair spans y = 1,706.96 to 1,825.74 um and the lower
+The upper SRAM of each pair spans y = 1,710.74 to 1,829.52 um and the lower
 one y = 1,190.70 to 1,309.48 um. The band between the two SRAMs of a pair is
 the pin channel of the register port (west) and of the pixel stream (east).
 
@@ -68,13 +68,13 @@ with the range of their pin centres. Bus bits run in ascending order.
 ===================== ===== ================================== ===== ============== ==============================================
 Group                 Edge  Pin centres (um)                   Pins  Layers         Order
 ===================== ===== ================================== ===== ============== ==============================================
-Fill and tile request north x 1,321.92 to 1,430.88, y 3,015.94 153   Metal2, Metal4 West to east: ``fill_valid``, ``fill_id``,
+Fill and tile request north x 1,321.92 to 1,430.88, y 3,019.72 153   Metal2, Metal4 West to east: ``fill_valid``, ``fill_id``,
                                                                                     ``fill_data``, ``tile_req_valid``,
                                                                                     ``tile_req_ready``, ``tile_req_id``,
                                                                                     ``tile_req_tile``
-Pixel stream          east  y 1,315.86 to 1,700.58, x 2,752.30 123   Metal3, Metal5 South to north: ``pix_valid``, ``pix_ready``,
+Pixel stream          east  y 1,316.28 to 1,703.94, x 2,752.30 123   Metal3, Metal5 South to north: ``pix_valid``, ``pix_ready``,
                                                                                     ``pix_last``, ``pix_data``
-Register port         west  y 1,316.70 to 1,699.74, x 0.50     85    Metal3, Metal5 South to north: ``reg_clk``, ``reg_rst_n``,
+Register port         west  y 1,316.70 to 1,703.52, x 0.50     85    Metal3, Metal5 South to north: ``reg_clk``, ``reg_rst_n``,
                                                                                     ``reg_req``, ``reg_we``, ``reg_addr``,
                                                                                     ``reg_wdata``, ``reg_ack``, ``reg_rdata``
 Scan and test         south x 1,361.76 to 1,391.04, y 0.50     42    Metal2, Metal4 West to east: ``scan_en``, ``test_mode``,

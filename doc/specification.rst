@@ -1143,13 +1143,13 @@ database built after commit e9d3444.
 ================ ========= ==================== =================== ==================================
 Region           Placement Lower left (um)      Size (um)           Contents
 ================ ========= ==================== =================== ==================================
-``u_lane0`` NW   MX        (0, 1,825.74)        1,316.64 x 1,190.70 Pin edge south, inner end east
-``u_lane1`` NE   R180      (1,436.16, 1,825.74) 1,316.64 x 1,190.70 Pin edge south, inner end west
+``u_lane0`` NW   MX        (0, 1,829.52)        1,316.64 x 1,190.70 Pin edge south, inner end east
+``u_lane1`` NE   R180      (1,436.16, 1,829.52) 1,316.64 x 1,190.70 Pin edge south, inner end west
 ``u_lane2`` SW   R0        (39.84, 0)           1,316.64 x 1,190.70 Pin edge north, inner end east
 ``u_lane3`` SE   MY        (1,396.32, 0)        1,316.64 x 1,190.70 Pin edge north, inner end west
-Band             top       (0, 1,190.70)        2,752.80 x 635.04   Patch SRAM pairs at both ends and
+Band             top       (0, 1,190.70)        2,752.80 x 638.82   Patch SRAM pairs at both ends and
                                                                     the top logic
-North spur       top       (1,316.64, 1,825.74) 119.52 x 1,190.70   North pins and their port
+North spur       top       (1,316.64, 1,829.52) 119.52 x 1,190.70   North pins and their port
                                                                     registers
 West channel     top       (0, 0)               39.84 x 1,190.70    Clock trunk, ``clk`` and ``rst_n``
 Middle channel   top       (1,356.48, 0)        39.84 x 1,190.70    Scan pins and chain wiring
@@ -1160,8 +1160,8 @@ A channel is the largest whole number of sites (0.48 um) within the 40 um limit
 on plain channels, which is 83 sites or 39.84 um. The spur is three channels
 wide, so both rows of lanes take the same width and the die is 2 x 1,316.64 +
 119.52 = 2,752.80 um wide. The die height is the two lane rows and the band, 2
-x 1,190.70 + 635.04 = 3,016.44 um or 798 rows of 3.78 um. The aspect ratio is
-1.096, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
+x 1,190.70 + 638.82 = 3,020.22 um or 799 rows of 3.78 um. The aspect ratio is
+1.097, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
 from the measured cell areas and is held in each level's ``die_size``. The top
 floorplan stage stops when the frozen width differs from the width that the
 lanes need, or when the frozen band cannot hold the patch SRAM pairs or would
@@ -1296,24 +1296,24 @@ Lane Clock Tree and Routing, section 9, inserted 18 such buffers on 9 nets.
 10.4 Band and spur
 ------------------
 
-The band is 635.04 um high, from y = 1,190.70 to 1,825.74 um. It must hold a
+The band is 638.82 um high, from y = 1,190.70 to 1,829.52 um. It must hold a
 facing pair of patch SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x
 118.78 um, with a halo of 5 um) at each end with a pin channel of at least 90
 um, and it must hold the top cells at the starting utilization of 55% together
 with the spur. The cells set the height. The derivation is listed below. The
-cell area was measured by the top floorplan stage of commit 0251a36's outline
-setting, once the synthesis buffers had been removed.
+cell area was measured by the top floorplan stage of the make signoff run of
+commit 87ffe6a, once the synthesis buffers had been removed.
 
 ======================================================================= =============
 Item                                                                    Value
 ======================================================================= =============
-Top standard cell area                                                  846,993 um^2
-Placement area at 55%                                                   1,539,987 um^2
+Top standard cell area                                                  848,793 um^2
+Placement area at 55%                                                   1,543,260 um^2
 Less the spur's rows, (119.52 - 2 x 5) x (1,190.70 - 5)                 129,858 um^2
 Plus the rows lost to the patch SRAMs, 4 x (596.48 + 5) x (118.78 + 10) 309,834 um^2
-Band for the cells, over the die width plus a halo at each lane row     634.81 um
+Band for the cells, over the die width plus a halo at each lane row     635.99 um
 Band for the SRAM pairs, 2 x 118.78 + 90 + 4 x 5                        347.56 um
-Band, the larger rounded up to whole rows (168 rows)                    635.04 um
+Band, the larger rounded up to whole rows (169 rows)                    638.82 um
 ======================================================================= =============
 
 The estimate counts each patch SRAM with the halos of its three inner sides. As
@@ -1323,15 +1323,15 @@ placed-lane trial of commit 0251a36's outline).
 
 The outline of the RTL freeze was 2,752.80 x 2,910.60 um, with a band of
 529.20 um for 684,560 um^2 of cells. Row setup's next patch table (section 2.3)
-came after the freeze and took the cells to 846,993 um^2. In the frozen outline
+came after the freeze and took the cells to 848,793 um^2. In the frozen outline
 the top started at 67.8% of the band and spur rows, and its global route ended
 with 39,579 overflow (Run Record: Top Placement, First Pass, section 5), so the
-band follows the derivation again and the die is 105.84 um higher. Its area,
-8,303,656 um^2, is over the 8,012,300 um^2 of the frozen outline.
+band follows the derivation again and the die is 109.62 um higher. Its area,
+8,314,062 um^2, is over the 8,012,300 um^2 of the frozen outline.
 
 One facing pair of patch SRAMs stands at each end of the band. Each SRAM stands
 against a lane row, so that the pair spans the band and its pin channel is the
-band between the two SRAMs, 635.04 - 2 x 118.78 = 397.48 um high. The lower
+band between the two SRAMs, 638.82 - 2 x 118.78 = 401.26 um high. The lower
 SRAM of a pair is mirrored so that both pin edges face the channel, and the
 eastern pair mirrors the western one. The places are listed below, from the top
 floorplan stage built after commit e9d3444.
@@ -1339,9 +1339,9 @@ floorplan stage built after commit e9d3444.
 ============= =========== ==================== ========================
 Patch SRAM    Orientation Lower left (um)      Pin edge
 ============= =========== ==================== ========================
-``g_sram[0]`` R0          (39.84, 1,706.96)    South, y = 1,706.96 um
+``g_sram[0]`` R0          (39.84, 1,710.74)    South, y = 1,710.74 um
 ``g_sram[1]`` MX          (39.84, 1,190.70)    North, y = 1,309.48 um
-``g_sram[2]`` MY          (2,116.48, 1,706.96) South, y = 1,706.96 um
+``g_sram[2]`` MY          (2,116.48, 1,710.74) South, y = 1,710.74 um
 ``g_sram[3]`` R180        (2,116.48, 1,190.70) North, y = 1,309.48 um
 ============= =========== ==================== ========================
 
@@ -1373,7 +1373,7 @@ within 0.5 um of its pin's x.
 Patch SRAMs                     Register rows (y, um)
 =============================== =======================
 ``g_sram[1]``, ``g_sram[3]``    1,315.44 and 1,319.22
-``g_sram[0]``, ``g_sram[2]``    1,693.44 and 1,697.22
+``g_sram[0]``, ``g_sram[2]``    1,697.22 and 1,701.00
 =============================== =======================
 
 Left to the placer, the read data registers were pulled towards row setup. In
@@ -1397,17 +1397,17 @@ yet.
 
 The spur is the only way from the north pins to the band. During global
 placement the north port registers are set in rows and fixed, and a hard
-blockage over the spur less its halos, from (1,321.64, 1,830.74) to (1,431.16,
-3,016.44) um, keeps every other cell out. Each group of registers lies in its
+blockage over the spur less its halos, from (1,321.64, 1,834.52) to (1,431.16,
+3,020.22) um, keeps every other cell out. Each group of registers lies in its
 pins' order from west to east, six registers to a row. The groups are listed
 below, from the top floorplan stage built after commit e9d3444.
 
 ===================== ==================================== ========= ==== =======================
 Group                 Ports                                Registers Rows Rows (y, um)
 ===================== ==================================== ========= ==== =======================
-Tile request outputs  ``tile_req_valid``, ``tile_req_id``, 20        4    2,997.54 to 3,008.88,
+Tile request outputs  ``tile_req_valid``, ``tile_req_id``, 20        4    3,001.32 to 3,012.66,
                       ``tile_req_tile``                                   from the north end down
-Fill inputs           ``fill_valid``, ``fill_id``,         132       22   1,837.08 to 1,916.46,
+Fill inputs           ``fill_valid``, ``fill_id``,         132       22   1,840.86 to 1,920.24,
                       ``fill_data``                                       from the mouth up
 ===================== ==================================== ========= ==== =======================
 
@@ -1460,8 +1460,8 @@ pins are listed below, from the top floorplan stage built after commit e9d3444.
 Interface             Ports                       Edge  Span (um)                Layers         Pins
 ===================== =========================== ===== ======================== ============== ====
 Fill and tile request ``fill_*``, ``tile_req_*``  North x = 1,321.64 to 1,431.16 Metal2, Metal4 153
-Pixel stream          ``pix_*``                   East  y = 1,314.48 to 1,701.96 Metal3, Metal5 123
-Register port         ``reg_*``                   West  y = 1,314.48 to 1,701.96 Metal3, Metal5 85
+Pixel stream          ``pix_*``                   East  y = 1,314.48 to 1,705.74 Metal3, Metal5 123
+Register port         ``reg_*``                   West  y = 1,314.48 to 1,705.74 Metal3, Metal5 85
 Scan                  ``scan_en``, ``test_mode``, South x = 1,361.48 to 1,391.32 Metal2, Metal4 42
                       ``scan_in``, ``scan_out``
 Clock and core reset  ``clk``, ``rst_n``          South x = 20.16 and 22.08      Metal4, Metal2 2
@@ -1490,8 +1490,8 @@ listed below, from the top floorplan database built after commit e9d3444.
 =========== ============== ===================== ===============
 Lane        Pin edge (y)   Pin zone (x, um)      ``clk`` (x, um)
 =========== ============== ===================== ===============
-``u_lane0`` 1,825.74       727.68 to 1,306.56    765.12
-``u_lane1`` 1,825.74       1,446.24 to 2,025.12  1,987.68
+``u_lane0`` 1,829.52       727.68 to 1,306.56    765.12
+``u_lane1`` 1,829.52       1,446.24 to 2,025.12  1,987.68
 ``u_lane2`` 1,190.70       767.52 to 1,346.40    804.96
 ``u_lane3`` 1,190.70       1,406.40 to 1,985.28  1,947.84
 =========== ============== ===================== ===============

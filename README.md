@@ -75,8 +75,8 @@ named.
 | Lane budgets on all four placements | every port | all pass; worst margin 0.056 ns (`u_lane0` `scan_in[0]` minimum, func, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
 | Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.5% of the band and spur rows at floorplan, 59.7% after placement repair, in the grown outline | lane: floorplan, sign-off; top: placed-lane trial of commit 0251a36's outline |
-| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,303,656 um2 (2,752.80 x 3,016.44 um), grown for row setup's next patch table | top floorplan |
-| Aspect ratio | 1:1 to 1.25:1 | 1.10 (2,752.80 x 3,016.44 um) | top floorplan |
+| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,314,062 um2 (2,752.80 x 3,020.22 um), grown for row setup's next patch table | top floorplan |
+| Aspect ratio | 1:1 to 1.25:1 | 1.10 (2,752.80 x 3,020.22 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
 | Static IR drop, both levels added | 3% a rail | VDD 0.38% (lane 0.18 + top 0.20), VSS 0.49% (0.30 + 0.19) | `scripts/ir_sum.py` |
 | Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (220 s) | `scripts/scan_shift.sh` |
@@ -91,17 +91,17 @@ named.
 The RTL is frozen at commit 3b84224. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that the starting
 utilizations give for the frozen RTL, and the top's outline since row setup
-took its next patch table (commit 0251a36), are:
+took its next patch table (commit 87ffe6a), are:
 
 | Level | Die at RTL freeze | Die now |
 |---|---|---|
 | `gcu_lane` | 1,316.64 x 1,190.70 um (1.568 mm2) | the same |
-| `cancale_gcu` | 2,752.80 x 2,910.60 um (8.012 mm2) | 2,752.80 x 3,016.44 um (8.304 mm2) |
+| `cancale_gcu` | 2,752.80 x 2,910.60 um (8.012 mm2) | 2,752.80 x 3,020.22 um (8.314 mm2) |
 
 `die_size` in each level's `config.tcl` holds the outline. The frozen top
 outline held the top's cells at 67.8% with the new row setup, and its global
 route ended with 39,579 overflow (Run Record: Top Placement, First Pass,
-section 5), so the band follows the derivation at 55% again and is 105.84 um
+section 5), so the band follows the derivation at 55% again and is 109.62 um
 higher. Sign-off's die area goal keeps the frozen outline's 8,012,300 um2,
 which the top now misses.
 
@@ -236,14 +236,15 @@ at both levels; those failures have no pending row, since they are to be
 fixed, not carried. Each open item is listed here with its cause.
 
 - Top die area. Row setup's next patch table and jump datapath (commits
-  ffcb222 and 480ba28) took the top's cells from 684,560 to 846,993 um2
+  ffcb222 and 480ba28) took the top's cells from 684,560 to 848,793 um2
   after the synthesis buffers are removed. In the outline of the RTL
   freeze they started at 67.8% of the band and spur rows (73.1% after
   placement repair), and global routing ended with 39,579 overflow in a
   placed-lane trial (25,270 with the Metal2 and Metal3 adjustments at
   0.20). The top now takes the outline that the starting utilization of 55%
-  gives, 2,752.80 x 3,016.44 um, which routed globally with no overflow
-  in the same trial. Its 8,303,656 um2 are 3.6% over sign-off's die area
+  gives, 2,752.80 x 3,020.22 um (one row more than in the placed-lane
+  trial, which routed globally with no overflow at 3,016.44 um). Its
+  8,314,062 um2 are 3.8% over sign-off's die area
   goal of 8,012,300 um2, so the top's goals group fails on it.
 - Clock skew 1.220 ns against 0.6 ns in release 1.3 (1.076 ns in release
   1.1, 1.220 ns in release 1.2). Since release 1.3 the clock is trimmed on
