@@ -1317,9 +1317,9 @@ Band, the larger rounded up to whole rows (169 rows)                    638.82 u
 ======================================================================= =============
 
 The estimate counts each patch SRAM with the halos of its three inner sides. As
-built, the band holds 1,423,476 um^2 of rows and the spur 129,327 um^2, and the
-top starts at 54.5% of the band and spur rows (59.7% after placement repair,
-placed-lane trial of commit 0251a36's outline).
+built, the band holds 1,433,882 um^2 of rows and the spur 129,327 um^2, and the
+top starts at 54.3% of the band and spur rows (59.3% after placement repair,
+make signoff run of commit 87ffe6a).
 
 The outline of the RTL freeze was 2,752.80 x 2,910.60 um, with a band of
 529.20 um for 684,560 um^2 of cells. Row setup's next patch table (section 2.3)

@@ -74,7 +74,7 @@ named.
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.782 ns / 1.220 ns (clk, slow); reg_clk 0.591 ns / 0.010 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | all pass; worst margin 0.056 ns (`u_lane0` `scan_in[0]` minimum, func, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
-| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.5% of the band and spur rows at floorplan, 59.7% after placement repair, in the grown outline | lane: floorplan, sign-off; top: placed-lane trial of commit 0251a36's outline |
+| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.3% of the band and spur rows at floorplan, 59.3% after placement repair, in the grown outline | lane: floorplan, sign-off; top: make signoff run of commit 87ffe6a |
 | Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,314,062 um2 (2,752.80 x 3,020.22 um), grown for row setup's next patch table | top floorplan |
 | Aspect ratio | 1:1 to 1.25:1 | 1.10 (2,752.80 x 3,020.22 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
