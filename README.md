@@ -130,7 +130,7 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit 9cf1651 with an empty HOME took 8 min 55 s. Other targets:
+commit ec28828 with an empty HOME took 12 min 50 s. Other targets:
 
 | Command | Does |
 |---|---|
