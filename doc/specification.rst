@@ -710,10 +710,13 @@ Row setup adds cycles only at START. The lanes see only rows already sent
 starts 20 cycles after START with both offsets 0 and at most about 340 cycles
 after it with both at their largest (section 2.3). That is at most 4.4% of the
 7,680 cycles. A patch row change costs nothing, because the next patch is
-prepared while the rows of the patch before it are sent. The rate therefore
-holds wherever the stripe lies in its patch grid, provided the fill bus
-margin above covers the START cycles, which the edge stripe's 97% leaves
-least room for.
+prepared while the rows of the patch before it are sent, so the rate does not
+depend on where the stripe lies in its patch grid beyond these START cycles.
+The slowest position measured (section 6.4) is the edge stripe, whose first
+tile request comes 191 cycles after START against 53 for the aligned stripe.
+With both offsets at their largest its first row would come about 190 cycles
+later, which by this reckoning gives about 7,660 cycles or 2.005 pixels a
+cycle. That position is not measured.
 
 6.3 Lane rate and two-port banks
 --------------------------------
