@@ -59,6 +59,84 @@ and on the top's unread ``reg_wdata[31:30]``, so no manifest was written.
 ``make flat`` (65 s) gave the flat timing figures above again and failed as
 in the run.
 
+1.8 make signoff of commit 87ffe6a, with row setup's next patch table
+---------------------------------------------------------------------
+
+The lane's stages were run with ``make final views LEVEL=gcu_lane`` from a
+clean clone of commit e30b7fa, with an empty build folder and an empty HOME,
+from 11:41 UTC (2 h 05 min; clock ECO 4,092 s). The clone was then brought
+to the row setup change, and ``make signoff`` of commit 87ffe6a was started
+at 13:53 UTC in the same build folder (8 threads). The lane's inputs are
+the same at both commits, so make found the lane's stages up to date; the
+run therefore did not start from an empty folder and is not a release. A
+first start at commit ec28828 stopped at the top floorplan, whose outline
+setting was one row short with the routed lane views (commit 87ffe6a). The
+run took 2 h 45 min 23 s (largest process 7.3 GB) and exited with status 2.
+Trials and a CI run shared the machine during the top's flow.
+
+==================== ======== ==================================================
+Step                 Time     Result
+==================== ======== ==================================================
+flow_lane                 1 s up to date
+signoff_lane         1,145 s  SIGNOFF PASS gcu_lane: 28 passed
+flow_top             7,461 s  top to GDS; route 1,400 s, clock ECO 2,864 s,
+                              ECO 2,635 s
+signoff_top          1,863 s  SIGNOFF FAIL cancale_gcu: 27 passed; failed:
+                              slack, goals
+flat_timing             85 s  FAIL: setup -0.281 ns fails, hold +0.097 ns and
+                              the lane budgets pass (worst 0.098 ns); clk
+                              insertion 3.612 ns passes, skew 0.754 ns fails
+scan_shift             397 s  PASS: 20 chains, 30,716 scan flip-flops
+ir_drop                  1 s  PASS: VDD 0.43% (lane 0.16 + top 0.28), VSS
+                              0.42% (0.21 + 0.20), limit 3%
+four_state               3 s  PASS
+fill_latency            35 s  PASS
+scale_clamp              0 s  PASS
+floorplan_lane          30 s  PASS
+floorplan_top           46 s  PASS: band and spur 59.3% after placement
+==================== ======== ==================================================
+
+The lane's figures equal those of its trial of commit d3bb7c5: setup
++0.176 ns, hold +0.099 ns, 37,561 cells, 716,035 um^2, 42.39 mW (the power
+comes from the workload run, which now measures six stripes), mutants 29 of
+30, DRC and LVS clean.
+
+The top placed at 59.3% of the band and spur in the outline of 2,752.80 x
+3,020.22 um, with +0.029 ns setup on ideal clocks. Global routing ended with
+no overflow and detailed routing with no violation. The clock ECO stage
+brought the pixel branch to 2.981 to 3.050 ns, the tile request branch to
+2.830 to 2.857 ns and the registers to 3.306 to 3.603 ns, at -0.827 ns
+setup. The ECO stage's first round gave -0.261 ns and its second -0.281 ns,
+where the estimate after its repair had read +0.076 ns::
+
+    u_row_setup.jump_acc[0][3]$_SDFF_PN0_/D -0.2807
+    u_row_setup.seed_data[255]$_DFFE_PP_/D -0.1122
+    u_row_setup.d1[1][36]$_DFFE_PP_/D -0.0362
+
+The worst path runs from the jump direction register through the line
+selectors and the first sum's adders, and ends in a chain of 21
+``sg13g2_buf_2`` in series (``rebuffer24501`` to ``rebuffer24521``, 2.5 ns)
+ahead of the accumulator's D pin. Which repair step built that chain, and
+why, was not read. Sign-off read the same three endpoints (setup -0.28052
+ns, 0.4289 ns in all) and nothing else in the slack group; the tile request
+and pixel outputs passed (``tile_req_valid`` +0.018 ns on the ECO stage's
+extraction), as did the port
+skew (0.374 ns) and the clock slew (134.7 ps). The goals group fails on the
+die area, 8,314,062 um^2 against the frozen outline's 8,012,300 um^2. DRC
+(1,854 s), LVS, antenna, routing, placement, equivalence, gate-level
+simulation (22 of 22), mutants (27 of 30), IR and the levels check passed.
+The top's figures are 62,866 cells (46,567 logic), 1,058,630 um^2 and
+238.85 mW. ``runs/signoff.csv`` holds this run's figures of both levels.
+
+Flat timing gave setup -0.281 ns, on the same endpoints, and hold +0.097 ns.
+The skew is 0.754 ns, from 2.551 ns to a lane tile queue register
+(``u_lane2``) at 3.612 ns; it was 0.834 ns in the run of commit d5327c7 and
+0.646 ns in the top trial with the tile request branch at 2.95 ns.
+
+Not run on this run's databases: ``make handoff``, ``make flat`` and
+``signoff run --release``, since neither level's pair of verdicts makes a
+release.
+
 1.7 Release 1.4 attempt: one make signoff of commit d5327c7
 -----------------------------------------------------------
 

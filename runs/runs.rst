@@ -130,6 +130,15 @@ top trial 29b9664       cancale_gcu  place        +0.035    0.000      -0.506   
 top trial 29b9664       cancale_gcu  global route -33.059   -2380.223  -3.172     39,579    -      not recorded
 top trial 0251a36       cancale_gcu  place        +0.004    0.000      -0.458     -         -      not recorded
 top trial 0251a36       cancale_gcu  global route not read  not read   -0.134     0         -      not recorded
+lane 87ffe6a make sign. gcu_lane     clock ECO    -0.760    -18.275    -0.129     -         -      not recorded
+lane 87ffe6a make sign. gcu_lane     route        +0.176    0.000      +0.099     0         0      716,035
+lane sign-off 87ffe6a   gcu_lane     sign-off     +0.176    0.000      +0.099     0         0      716,035
+top 87ffe6a make sign.  cancale_gcu  place        +0.029    0.000      -0.471     -         -      927,387
+top 87ffe6a make sign.  cancale_gcu  clock tree   -0.152    -2.030     +0.036     -         -      not recorded
+top 87ffe6a make sign.  cancale_gcu  global route -0.901    -82.472    -0.040     0         -      not recorded
+top 87ffe6a make sign.  cancale_gcu  clock ECO    -0.827    -100.036   +0.042     -         -      not recorded
+top 87ffe6a make sign.  cancale_gcu  route        -0.281    -0.429     +0.097     0         0      1,058,630
+top sign-off 87ffe6a    cancale_gcu  sign-off     -0.281    -0.429     +0.097     0         0      1,058,630
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -154,4 +163,5 @@ the 8e94574 ECO row ran on the clock ECO database of the 3e4a0e0 trial. The
 running after about 85 minutes when this record was written, and the stop of
 the session ended it. The 29b9664 and 0251a36 rows are placed-lane trials of row setup's next
 patch table in the frozen and in the derived outline (top_place.rst,
-section 5); their global route stopped before detailed routing.
+section 5); their global route stopped before detailed routing. The 87ffe6a rows come from the make signoff run of that commit
+(make_signoff.rst, section 1.8).

@@ -10,81 +10,63 @@ placed four times.
 
 <img src="runs/cancale_gcu_gds.png" width="320" alt="cancale_gcu, the assembled block from its GDS, with the four lanes merged">
 
-The picture is the assembled block, drawn from the top's GDS of release 1.3
-with the four lane layouts merged in place (`scripts/gds_picture.py`).
+The picture is the assembled block, drawn from the top's GDS of the make
+signoff run of commit 87ffe6a with the four lane layouts merged in place
+(`scripts/gds_picture.py`).
 
-Both levels are signed off by the sign-off command; one project check, the
-clock skew, fails. Release 1.3 is commit 74276c1, built by one `make signoff`
-from a clean checkout with an empty build folder and an empty HOME, end to
-end in 2 h 28 min (Run Record: make signoff, section 1.6). Its verdicts are
-**SIGNOFF PASS** at `gcu_lane` (28 passed) and **SIGNOFF PASS** at
-`cancale_gcu` (29 passed). `signoff run --release` on each level, with its
-own output folder, gave SIGNOFF PASS too (lane 29 passed, top 30 passed).
-Setup and hold pass at both levels and in flat timing. Of the project's
-checks, the clock skew fails (1.220 ns against 0.6 ns; see Open items).
-Flat timing's setup and hold, clock insertion, the lane budgets, scan
-shift, summed IR, four-state, fill latency, the scale clamp proof and both
-floorplan checks pass. `make handoff` passed all its read-back checks on
-these databases and `make flat` repeats the flat timing figures. Releases
-1.0, 1.1 and 1.2 were commits 27f2e64, 79c34ff and 4e92ca9 (sections 1.1,
-1.3 and 1.5 of that record). Release 1.2's top failed on one net over the
-antenna rule, which the ECO stage now buffers (Run Record: Top Clock Tree
-and Routing, section 10.9).
+Row setup changed after release 1.3 (RTL changes, below): it prepares the
+next patch in a table of its own and reaches the X and Y offsets by binomial
+jumps, so the pixel rate holds at every position in the patch grid that the
+bench measures (lowest 2.0562 pixels a cycle, the edge stripe). The top
+outline grew by 109.62 um to 2,752.80 x 3,020.22 um to hold the larger row
+setup at the starting utilization of 55%; in the outline of the RTL freeze
+its global route ended with 39,579 overflow. Sign-off's die area goal, set
+for the frozen outline, now fails.
 
-The flow has changed since release 1.3: the clock is trimmed on the routed
-database by a stage of its own (`clock_eco`, between `route` and `eco`),
-the lane's clock gates are also split by extent, and the top's tree stage
-sets the north port chains in columns. One `make signoff` of commit
-d5327c7, the first with these changes, failed at both levels (Run Record:
-make signoff, section 1.7): delay cells of the clock ECO stage overlapped
-tree drivers that a later round sized back up, and setup missed on clock
-gate enables after the trim (lane -0.048 ns, top -0.250 ns). Flat timing
-of that run gave a skew of 0.834 ns (1.220 ns in release 1.3) on those
-layouts. The overlap is fixed since (commit 3e4a0e0, Run Record: Lane
-Clock Tree and Routing, section 15). Since then the ECO stage repeats its
-repair on the new extraction while a miss remains and keeps the trimmed
-clock (it sizes no sequential cell and reroutes a clock net only at a
-changed cell), and the top's tree stage leaves no flip-flop off a leaf.
-In the lane trial of commit d3bb7c5 sign-off passed every group but the
-record (setup +0.176 ns, hold +0.099 ns; the record group compares with
-release 1.3's figures, which a make signoff run records anew). In the top
-trial of that stage, sign-off failed only on output setup (`pix_data`
--0.109 ns, `tile_req_valid` -0.085 ns) and on LVS's check inside the
-lane, which the trial could not give (the lane of that trial was not
-signed off in its folder). The port skew and clock slew checks, which
-failed in the d5327c7 run, passed; its DRC had not finished when the
-session stopped. The
-port branches are now planned at 2.85 and 3.00 ns (Run
-Record: Top Clock Tree and Routing, section 10.13). No make signoff run
-has used these changes yet. The figures below are release 1.3's.
+One `make signoff` of commit 87ffe6a ran at 8 threads (Run Record: make
+signoff, section 1.8). Its build folder already held the lane's stages,
+run from the same inputs at commit e30b7fa, which make found up to date, so
+the run did not start from an empty folder and is not a release. Its
+verdicts are **SIGNOFF PASS** at `gcu_lane` (28 passed) and **SIGNOFF FAIL**
+at `cancale_gcu`: setup misses by 0.281 ns on three row setup endpoints
+after the ECO stage's second round, and the die area goal fails. The figures
+below name this run where they come from it; the rest are release 1.3's.
+
+Release 1.3 is commit 74276c1, of the RTL before row setup's change, built
+by one `make signoff` from a clean checkout with an empty build folder and
+an empty HOME in 2 h 28 min (section 1.6 of that record): **SIGNOFF PASS**
+at `gcu_lane` (28 passed) and at `cancale_gcu` (29 passed), and again
+under `signoff run --release`; the clock skew (1.220 ns against 0.6 ns) was
+its one failing project check. Releases 1.0, 1.1 and 1.2 were commits
+27f2e64, 79c34ff and 4e92ca9 (sections 1.1, 1.3 and 1.5).
 
 ## Targets and results
 
 The table below gives each target of the requirements against the figure of
-release 1.3 (Run Record: make signoff, section 1.6), unless another run is
-named.
+the make signoff run of commit 87ffe6a (Run Record: make signoff, section
+1.8), unless another run is named. That run is not a release.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0562 (edge stripe, 7,470 cycles), the lowest of six positions in the patch grid; the 256 x 135 and 512 x 135 patch positions 2.0995 to 2.1283, the aligned stripe 2.1649 | bench `test=workload` at commit 480ba28 (sign-off's bench group, `--out` of its own) |
-| Core clock, slow corner, lane | 7.14 ns | setup +0.168 ns | sign-off |
-| Core clock, fast corner, lane | hold met | hold +0.074 ns | sign-off |
-| Core clock, top | 7.14 ns | setup +0.062 ns, hold +0.099 ns | sign-off |
-| Flat timing with extracted parasitics | every target | setup +0.062 ns (func, slow), hold +0.096 ns (func, fast); shift passes | `scripts/flat_timing.sh` |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.782 ns / 1.220 ns (clk, slow); reg_clk 0.591 ns / 0.010 ns | `scripts/flat_timing.sh` |
-| Lane budgets on all four placements | every port | all pass; worst margin 0.056 ns (`u_lane0` `scan_in[0]` minimum, func, fast) | `scripts/flat_timing.sh` |
+| Core clock, slow corner, lane | 7.14 ns | setup +0.176 ns | sign-off |
+| Core clock, fast corner, lane | hold met | hold +0.099 ns | sign-off |
+| Core clock, top | 7.14 ns | **missed**: setup -0.281 ns on three row setup endpoints (0.429 ns in all); hold +0.097 ns | sign-off |
+| Flat timing with extracted parasitics | every target | **missed**: setup -0.281 ns (func, slow, the same endpoints); hold +0.097 ns (func, fast) | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.612 ns / **0.754 ns** (clk, slow; skew missed); reg_clk 0.672 ns / 0.017 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | all pass; worst margin 0.098 ns (`u_lane2` `seed_data[38]` minimum, shift, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
 | Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.3% of the band and spur rows at floorplan, 59.3% after placement repair, in the grown outline | lane: floorplan, sign-off; top: make signoff run of commit 87ffe6a |
 | Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,314,062 um2 (2,752.80 x 3,020.22 um), grown for row setup's next patch table | top floorplan |
 | Aspect ratio | 1:1 to 1.25:1 | 1.10 (2,752.80 x 3,020.22 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.38% (lane 0.18 + top 0.20), VSS 0.49% (0.30 + 0.19) | `scripts/ir_sum.py` |
-| Scan shift through every chain | every chain | 20 chains, 29,410 flops, all delivered (220 s) | `scripts/scan_shift.sh` |
+| Static IR drop, both levels added | 3% a rail | VDD 0.43% (lane 0.16 + top 0.28), VSS 0.42% (0.21 + 0.20) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 30,716 flops, all delivered (397 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | DRC, LVS and antennas | clean | clean at both levels | sign-off |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 | sign-off |
-| Lane cells and area | reported | 37,207 cells, 732,684 um2, 52.39 mW | sign-off |
-| Top cells and area | reported | 49,264 cells, 877,348 um2, 286.77 mW | sign-off |
+| Lane cells and area | reported | 37,561 cells, 716,035 um2, 42.39 mW | sign-off |
+| Top cells and area | reported | 62,866 cells, 1,058,630 um2, 238.85 mW | sign-off |
 
 ## RTL freeze and outline
 
@@ -228,13 +210,22 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 
 ## Open items
 
-In release 1.3 the sign-off command judges no open item at either level.
-The one row of `signoff/pending` is the project's own: the clock skew that
-`scripts/flat_timing.sh` judges, with release 1.3's figures (Run Record:
-make signoff, section 1.6). The make signoff run of d5327c7 failed sign-off
-at both levels; those failures have no pending row, since they are to be
-fixed, not carried. Each open item is listed here with its cause.
+In the make signoff run of commit 87ffe6a the lane is signed off and the
+top fails on setup and on the die area goal. Neither failure has a pending
+row: the setup miss is to be fixed, and the die area goal states the frozen
+outline correctly. The one row of `signoff/pending` is the project's own,
+the clock skew that `scripts/flat_timing.sh` judges. Each open item is
+listed here with its cause.
 
+- Top setup after the ECO stage: -0.281 ns on `u_row_setup.jump_acc[0][3]`,
+  -0.112 ns on `seed_data[255]` and -0.036 ns on `d1[1][36]` (make signoff
+  run of 87ffe6a, Run Record: make signoff, section 1.8). The ECO stage's
+  rounds gave -0.261 and then -0.281 ns, where the estimate after the
+  second repair read +0.076 ns. The worst path ends in a chain of 21
+  `sg13g2_buf_2` in series (2.5 ns) ahead of the accumulator's D pin;
+  which repair step built it has not been read. The ECO stage keeps its
+  last round, not its best, and the top runs two rounds (a third lost
+  0.033 and 0.237 ns in two earlier top trials).
 - Top die area. Row setup's next patch table and jump datapath (commits
   ffcb222 and 480ba28) took the top's cells from 684,560 to 848,793 um2
   after the synthesis buffers are removed. In the outline of the RTL
@@ -242,59 +233,31 @@ fixed, not carried. Each open item is listed here with its cause.
   placement repair), and global routing ended with 39,579 overflow in a
   placed-lane trial (25,270 with the Metal2 and Metal3 adjustments at
   0.20). The top now takes the outline that the starting utilization of 55%
-  gives, 2,752.80 x 3,020.22 um (one row more than in the placed-lane
-  trial, which routed globally with no overflow at 3,016.44 um). Its
-  8,314,062 um2 are 3.8% over sign-off's die area
-  goal of 8,012,300 um2, so the top's goals group fails on it.
-- Clock skew 1.220 ns against 0.6 ns in release 1.3 (1.076 ns in release
-  1.1, 1.220 ns in release 1.2). Since release 1.3 the clock is trimmed on
-  the routed database by a stage of its own (`clock_eco`), and the lane's
-  gates are split past 400 um. The make signoff run of commit d5327c7
-  measured 0.834 ns from `u_merge.pix_data[117]` (2.645 ns), which hung on
-  a leaf with two patch SRAM taps and was never trimmed. With that fixed,
-  flat timing of the top trial after commit 8e94574 read 0.646 ns, from
-  the tile request registers (2.836 ns) to a lane tile queue register
-  (3.482 ns); the lane's registers spread 0.203 ns in the lane trial of
-  commit d3bb7c5, against the specification's 0.15 ns. The tile request
-  registers are now planned 0.1 ns earlier for their outputs (below),
-  which widens the window by about as much: the skew window and the tile
-  request outputs cannot both be met with those port paths as routed
-  (Cancale-GCU Specification, section 7.3).
-- Output setup at the top. With the tile request branch at 2.95 ns and the
-  pixel stream branch at 3.14 ns, sign-off read `tile_req_valid` at
-  -0.085 ns and `pix_data` at up to -0.109 ns (9 endpoints) in the top
-  trial: the registers' clock to output and the port buffers take 0.83 and
-  0.97 ns, where the specification's derivation assumes 0.60 ns. The
-  branches are now planned at 2.85 and 3.00 ns (commits 97de7a2 and
-  d167d0c). A second top trial with the pixel branch at 3.00 ns passed
-  every pixel output from its first round (+0.105 ns after the second),
-  with `tile_req_valid` at -0.053 ns after round 2 and the branch still at
-  2.95 ns; no run has yet used both plans. The ECO stage keeps its last
-  round, not its best: in the two top trials the third round lost 0.033
-  and 0.237 ns, so the top now runs two rounds.
-- In that second top trial the ECO stage stopped on its own placement
-  check: an antenna buffer that the free position search placed in round 1
-  overlaps a clock tree buffer by one site. Why the search did not see
-  that cell has not been read.
-- The top DRC of the first top trial had not finished after about 85
-  minutes (KLayout at 12 GB), and the session's stop ended it; that trial's
-  sign-off has no DRC figure.
-- Setup after the clock trim (lane -0.048 ns and top -0.250 ns in the make
-  signoff run of d5327c7) came from the ECO round's reroute lengthening
-  nets that repair left alone; a second round on the new extraction
-  repairs it (lane trial: -0.095 ns after round 1, +0.176 ns after round
-  2; Run Record: Lane Clock Tree and Routing, section 16).
-- The top DRC of the make signoff run of d5327c7 was killed in rule GFil.d
-  at 10.5 GB after 7,748 s, on a layout with 127 shorts; release 1.3's
-  whole top sign-off took 1,618 s.
-- Global routing of the top ended with overflow in releases 1.1 to 1.3 (74
-  over 73 gcells in release 1.3), all in the spur's northmost 95 um. Its
-  cause was the hold repair's delay cells on the fill inputs, packed under
-  the pins in no order; the tree stage now sets them in columns. The top
-  trial and the make signoff run of d5327c7 ended global routing with no
-  overflow and detailed routing with no violation (Run Record: Top Clock
-  Tree and Routing, sections 10.10 and 10.12). No passing release has
-  used it yet.
+  gives, 2,752.80 x 3,020.22 um, which routed with no overflow and no
+  detailed routing violation. Its 8,314,062 um2 are 3.8% over sign-off's
+  die area goal of 8,012,300 um2, so the top's goals group fails on it.
+- Clock skew 0.754 ns against 0.6 ns in the make signoff run of 87ffe6a
+  (1.220 ns in release 1.3, 0.834 ns in the make signoff run of d5327c7,
+  0.646 ns in a top trial with the tile request branch at 2.95 ns). The
+  latest sink is a lane tile queue register at 3.612 ns, and the earliest
+  top sinks are the tile request registers, which are planned at 2.85 ns
+  so that their outputs meet setup (`tile_req_valid` passed in that run).
+  The lane's registers spread 0.203 ns after the clock trim, against the
+  specification's 0.15 ns. The skew window and the tile request outputs
+  cannot both be met with those port paths as routed (Cancale-GCU
+  Specification, section 7.3).
+- In a top trial (commit d167d0c) the ECO stage stopped on its own
+  placement check: an antenna buffer that the free position search placed
+  in round 1 overlapped a clock tree buffer by one site. The search skips
+  cells that lie wholly outside its 40 um window, while a candidate site
+  near the window's edge can reach past it; that reading has not been
+  tried on a database, and the make signoff run of 87ffe6a did not meet
+  the case.
+- Top DRC time. The make signoff run of d5327c7 killed KLayout in rule
+  GFil.d at 10.5 GB after 7,748 s, on a layout with 127 shorts, and a top
+  trial's DRC ran past 85 minutes. In the run of 87ffe6a the top's DRC
+  passed in 1,854 s, with other jobs on the machine. The cause of the
+  long runs has not been read.
 - The four-state simulation runs the RTL through the idle block, one register
   read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
   with no unknown output. In that stripe the tile cache's assertion that no
