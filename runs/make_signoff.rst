@@ -116,8 +116,10 @@ where the estimate after its repair had read +0.076 ns::
 The worst path runs from the jump direction register through the line
 selectors and the first sum's adders, and ends in a chain of 21
 ``sg13g2_buf_2`` in series (``rebuffer24501`` to ``rebuffer24521``, 2.5 ns)
-ahead of the accumulator's D pin. Which repair step built that chain, and
-why, was not read. Sign-off read the same three endpoints (setup -0.28052
+ahead of the accumulator's D pin. The second round's setup repair inserted
+41 buffers, these among them (the hold repair's cells are named ``hold``);
+why it built a chain that its placement-based estimate read as passing was
+not read. Sign-off read the same three endpoints (setup -0.28052
 ns, 0.4289 ns in all) and nothing else in the slack group; the tile request
 and pixel outputs passed (``tile_req_valid`` +0.018 ns on the ECO stage's
 extraction), as did the port

@@ -222,8 +222,10 @@ listed here with its cause.
   run of 87ffe6a, Run Record: make signoff, section 1.8). The ECO stage's
   rounds gave -0.261 and then -0.281 ns, where the estimate after the
   second repair read +0.076 ns. The worst path ends in a chain of 21
-  `sg13g2_buf_2` in series (2.5 ns) ahead of the accumulator's D pin;
-  which repair step built it has not been read. The ECO stage keeps its
+  `sg13g2_buf_2` in series (2.5 ns) ahead of the accumulator's D pin, from
+  the second round's setup repair (41 buffers inserted, named
+  `rebuffer`); why that repair built a chain its estimate read as passing
+  has not been read. The ECO stage keeps its
   last round, not its best, and the top runs two rounds (a third lost
   0.033 and 0.237 ns in two earlier top trials).
 - Top die area. Row setup's next patch table and jump datapath (commits
