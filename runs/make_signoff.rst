@@ -72,7 +72,8 @@ run therefore did not start from an empty folder and is not a release. A
 first start at commit ec28828 stopped at the top floorplan, whose outline
 setting was one row short with the routed lane views (commit 87ffe6a). The
 run took 2 h 45 min 23 s (largest process 7.3 GB) and exited with status 2.
-Trials and a CI run shared the machine during the top's flow.
+A CI run and the drawing of the layout picture shared the machine during
+the top's sign-off.
 
 ==================== ======== ==================================================
 Step                 Time     Result
