@@ -127,6 +127,54 @@ def newton_fields(poly, x_origin, y_origin):
     return fields
 
 
+def binomial(x, k):
+    """C(x, k) for a rational x."""
+    value = Fraction(1)
+    for n in range(k):
+        value = value * (x - n) / (n + 1)
+    return value
+
+
+def centred_fields(poly, x_origin, y_origin, x_centre, y_centre):
+    """Integer F_ij for a patch whose stripe part lies far from its origin.
+
+    Plain rounding of each term at the origin leaves an error of up to half a
+    field LSB times C(x, i) C(y, j), which far from the origin reaches many
+    texels. Here the terms are rounded from the highest order down, and each
+    one takes up the rounding of the higher terms at the centre (x_centre,
+    y_centre, local to the patch), so the fitted polynomial keeps the map's
+    forward differences there except for its own rounding. F_00 wraps to 24
+    bits, which moves A_00 by a multiple of 2^40. Row setup carries that only
+    into bits 40 to 43, which no seed takes (Cancale-GCU Specification,
+    sections 2.3 and 4.4).
+    """
+    centre_x = x_origin + Fraction(x_centre)
+    centre_y = y_origin + Fraction(y_centre)
+    values = [[poly.exact(centre_x + a, centre_y + b) for b in range(4)] for a in range(4)]
+    terms = {}
+    fields = [[0] * 4 for _ in range(4)]
+    order = sorted(((i, j) for i in range(4) for j in range(4)), key=lambda key: -sum(key))
+    for i, j in order:
+        target = Fraction(0)
+        for a in range(i + 1):
+            for b in range(j + 1):
+                sign = -1 if (i - a + j - b) & 1 else 1
+                target += sign * math.comb(i, a) * math.comb(j, b) * values[a][b]
+        target *= 2 ** 28
+        for (a, b), term in terms.items():
+            if a >= i and b >= j:
+                target -= term * binomial(Fraction(x_centre), a - i) * binomial(Fraction(y_centre), b - j)
+        shift = gm.term_shift(i, j)
+        value = math.floor(target / 2 ** shift + Fraction(1, 2))
+        terms[i, j] = value << shift
+        if (i, j) == (0, 0):
+            value = gm.wrap(value, gm.FIELD_BITS)
+        elif not -(1 << 23) <= value < (1 << 23):
+            raise ValueError(f"F{i}{j} = {value} does not fit 24 bits")
+        fields[i][j] = value
+    return fields
+
+
 def newton_value(fields, x, y):
     """Exact patch polynomial in 2^-28 texel at local column x, row y."""
     total = 0
@@ -156,10 +204,13 @@ class Case:
     border:    int = BORDER
     note:      str = ""
     target:    bool = False
+    grid_x:    int = 0
+    grid_y:    int = 0
+    centred:   bool = False
 
     def origin(self):
-        return (self.patch_col * self.patch_w + 32 * self.x_offset,
-                self.patch_row * self.patch_h + self.y_offset)
+        return (self.grid_x + self.patch_col * self.patch_w + 32 * self.x_offset,
+                self.grid_y + self.patch_row * self.patch_h + self.y_offset)
 
     def settings(self):
         return gm.Settings(self.frame_w, self.frame_h, self.border, self.patch_h,
@@ -174,12 +225,21 @@ class Case:
 def case_patches(case):
     patches = {}
     for row in case.patch_rows():
-        x_origin = case.patch_col * case.patch_w
-        y_origin = row * case.patch_h
-        patches[8 * row + case.patch_col] = (
-            (x_origin, y_origin),
-            newton_fields(case.warp.u, x_origin, y_origin),
-            newton_fields(case.warp.v, x_origin, y_origin))
+        x_origin = case.grid_x + case.patch_col * case.patch_w
+        y_origin = case.grid_y + row * case.patch_h
+        if case.centred:
+            # Centre of the stripe's part of this patch
+            first = max(case.y_offset - (row - case.patch_row) * case.patch_h, 0)
+            last = min(case.y_offset + case.stripe_h - 1 - (row - case.patch_row) * case.patch_h,
+                       case.patch_h - 1)
+            x_centre = 32 * case.x_offset + Fraction(31, 2)
+            y_centre = Fraction(first + last, 2)
+            u_fields = centred_fields(case.warp.u, x_origin, y_origin, x_centre, y_centre)
+            v_fields = centred_fields(case.warp.v, x_origin, y_origin, x_centre, y_centre)
+        else:
+            u_fields = newton_fields(case.warp.u, x_origin, y_origin)
+            v_fields = newton_fields(case.warp.v, x_origin, y_origin)
+        patches[8 * row + case.patch_col] = ((x_origin, y_origin), u_fields, v_fields)
     return patches
 
 
@@ -205,6 +265,11 @@ def register_writes(case, patches):
     return writes
 
 
+def wrapped_error(value):
+    """Error in texels modulo the 2^12 texels that seeds and lanes wrap at."""
+    return abs((value + 2048) % 4096 - 2048)
+
+
 def fit_errors(case, patches, result):
     """Largest |fitted - warp| in texels: exact patch polynomial, lane coordinate."""
     x_base, y_base = case.origin()
@@ -221,8 +286,8 @@ def fit_errors(case, patches, result):
                     ((case.warp.u, u_fields, pixel.u), (case.warp.v, v_fields, pixel.v))):
                 ideal = poly.approx(x, y)
                 fitted = newton_value(fields, x - x_origin, y - y_origin) / 2 ** 28
-                patch_errors[axis] = max(patch_errors[axis], abs(fitted - ideal))
-                lane_errors[axis] = max(lane_errors[axis], abs(lane_value / 2 ** 20 - ideal))
+                patch_errors[axis] = max(patch_errors[axis], wrapped_error(fitted - ideal))
+                lane_errors[axis] = max(lane_errors[axis], wrapped_error(lane_value / 2 ** 20 - ideal))
     return patch_errors, lane_errors
 
 
@@ -294,6 +359,17 @@ def grid_case(name, patch_w, patch_h, patch_col, patch_row, x_offset, y_offset, 
                 x_offset, y_offset, 480, "ramp", note=note, target=True)
 
 
+def edge_case(name, patch_w, patch_h, patch_col, patch_row, x_offset, y_offset, note,
+              grid_x=0, grid_y=0):
+    # The edge stripe's map from the stripe's first row, with the patch grid's
+    # corner at (grid_x, grid_y) in the frame and each patch fitted about the
+    # stripe's part of it
+    first_row = grid_y + patch_row * patch_h + y_offset
+    return Case(name, keystone_warp(first_row), patch_w, patch_h, patch_col, patch_row,
+                x_offset, y_offset, 480, "ramp", note=note, target=True,
+                grid_x=grid_x, grid_y=grid_y, centred=True)
+
+
 def build_cases():
     keystone = keystone_warp()
     cases = [
@@ -305,6 +381,12 @@ def build_cases():
         grid_case("grid135_y75", 256, 135, 5, 3, 5, 75, "workload stripe at Y_OFFSET 75"),
         grid_case("grid135_y120", 256, 135, 5, 3, 5, 120, "workload stripe at Y_OFFSET 120"),
         grid_case("grid135_wide", 512, 135, 2, 0, 13, 0, "workload stripe, 512 x 135 patches"),
+        edge_case("edge_far", 2048, 2047, 0, 0, 63, 1567, "edge stripe at both offsets near their largest",
+                  grid_x=-128, grid_y=-1567),
+        edge_case("edge_far_last", 2048, 2047, 0, 0, 63, 2046, "edge stripe from a patch's last row",
+                  grid_x=-128, grid_y=-2046),
+        edge_case("edge_grid135", 480, 135, 3, 0, 14, 134, "edge stripe from a patch's last row, 480 x 135"),
+        edge_case("edge_grid135_y120", 480, 135, 3, 3, 14, 120, "edge stripe at Y_OFFSET 120, 480 x 135"),
         Case("frame_edges", keystone, 480, 480, 1, 1, 5, 316, 32, "ramp",
              note="keystone stripe across source column 0 and row 1080"),
         Case("short_a", affine_warp(96, 24, Fraction("150.34375"), Fraction("81.84375"), 1, 0,
@@ -427,13 +509,13 @@ def main():
     cases += [rounding_case("rounding_white", "white", scale),
               rounding_case("rounding_black", "black", scale)]
 
-    print(f"{'case':<16} {'pixels':>7} {'tiles':>6} {'beats':>6} {'quads/px':>8} "
+    print(f"{'case':<18} {'pixels':>7} {'tiles':>6} {'beats':>6} {'quads/px':>8} "
           f"{'outside':>7} {'fill occ.':>9} {'fit u':>8} {'fit v':>8} {'requests':>9}  geometry")
     for case in cases:
         patches, writes, result, summary = run_case(case)
         write_case(case, writes, result, summary)
         patch_errors, lane_errors = fit_errors(case, patches, result)
-        print(f"{case.name:<16} {summary['pixels']:>7} {summary['tiles']:>6} "
+        print(f"{case.name:<18} {summary['pixels']:>7} {summary['tiles']:>6} "
               f"{summary['beats']:>6} {summary['quads_per_pixel']:>8} "
               f"{summary['outside_pixels']:>7} {summary['fill_occupancy']:>9} "
               f"{max(patch_errors[0], lane_errors[0]):>8.5f} "

@@ -225,15 +225,19 @@ class RowSetupTests(unittest.TestCase):
         self.assertEqual([entry for entry in mismatches if entry[-1] == "sy"], [])
 
     def test_workload_patch_matches_direct_evaluation(self):
-        case = {case.name: case for case in gen_cases.build_cases()}["edge"]
-        store = gm.PatchStore()
-        for address, data in gen_cases.register_writes(case, gen_cases.case_patches(case)):
-            if address >= gm.REG_PATCH_BASE:
-                offset = address - gm.REG_PATCH_BASE
-                store.write_field(offset >> 10, (offset >> 2) & 0xFF, offset & 3, data)
-        settings = case.settings()
-        settings.stripe_h = 40
-        self.assertEqual(seed_mismatches(settings, store), [])
+        # edge_far_last adds the largest jumps, a wrapped F_00 and a patch row change
+        cases = {case.name: case for case in gen_cases.build_cases()}
+        for name in ("edge", "edge_far_last"):
+            with self.subTest(case=name):
+                case = cases[name]
+                store = gm.PatchStore()
+                for address, data in gen_cases.register_writes(case, gen_cases.case_patches(case)):
+                    if address >= gm.REG_PATCH_BASE:
+                        offset = address - gm.REG_PATCH_BASE
+                        store.write_field(offset >> 10, (offset >> 2) & 0xFF, offset & 3, data)
+                settings = case.settings()
+                settings.stripe_h = 40
+                self.assertEqual(seed_mismatches(settings, store), [])
 
     def test_seed_message_layout(self):
         seed = gm.LaneSeed(u=(0x123456789AB, -(1 << 8), 5 << 8, 0),
@@ -303,18 +307,40 @@ class CaseFileTests(unittest.TestCase):
 
     def test_grid_positions_share_the_workload_map(self):
         # Each grid position is fitted on its own patch grid, so its lane
-        # coordinates differ from the aligned stripe's only by fit rounding
+        # coordinates differ from the aligned stripe's only by fit rounding.
+        # The edge case's own patch is fitted at its origin, 448 columns left
+        # of the stripe, and lies up to 0.041 texel off the map there, so the
+        # edge positions are held to 1/16 texel of it.
         cases = {case.name: case for case in gen_cases.build_cases()}
-        _, _, aligned, _ = gen_cases.run_case(cases["workload"])
-        reference = {(pixel.row, pixel.column): (pixel.u, pixel.v) for pixel in aligned.pixels}
-        tolerance = 1 << 15                     # 1/32 texel in Q12.20
-        for name in ("grid135", "grid135_y75", "grid135_y120", "grid135_wide"):
-            with self.subTest(case=name):
-                _, _, result, _ = gen_cases.run_case(cases[name])
-                worst = max(max(abs(pixel.u - reference[pixel.row, pixel.column][0]),
-                                abs(pixel.v - reference[pixel.row, pixel.column][1]))
+        groups = (
+            ("workload", 1 << 15, ("grid135", "grid135_y75", "grid135_y120", "grid135_wide")),
+            ("edge", 1 << 16, ("edge_far", "edge_far_last", "edge_grid135", "edge_grid135_y120")))
+        for reference_name, tolerance, names in groups:
+            _, _, aligned, _ = gen_cases.run_case(cases[reference_name])
+            reference = {(pixel.row, pixel.column): (pixel.u, pixel.v) for pixel in aligned.pixels}
+            for name in names:
+                with self.subTest(case=name, reference=reference_name):
+                    _, _, result, _ = gen_cases.run_case(cases[name])
+                    worst = max(max(abs(pixel.u - reference[pixel.row, pixel.column][0]),
+                                    abs(pixel.v - reference[pixel.row, pixel.column][1]))
+                                for pixel in result.pixels)
+                    self.assertLessEqual(worst, tolerance)
+
+    def test_centred_fits_follow_the_map(self):
+        # Patches fitted about the stripe's part of them, far from the origin
+        # and with F_00 wrapped, keep the lanes within 1/64 texel of the map
+        cases = [case for case in gen_cases.build_cases() if case.centred]
+        self.assertTrue(cases, "no case uses the centred fit")
+        for case in cases:
+            with self.subTest(case=case.name):
+                _, _, result, _ = gen_cases.run_case(case)
+                x_base, y_base = case.origin()
+                worst = max(max(abs(pixel.u / 2 ** 20 - case.warp.u.approx(x_base + pixel.column,
+                                                                           y_base + pixel.row)),
+                                abs(pixel.v / 2 ** 20 - case.warp.v.approx(x_base + pixel.column,
+                                                                           y_base + pixel.row)))
                             for pixel in result.pixels)
-                self.assertLessEqual(worst, tolerance)
+                self.assertLessEqual(worst, 1 / 64)
 
     def test_unit_step_reproduces_texture(self):
         # u = X + 1/2, v = Y + 1/2 puts every box exactly on one texel

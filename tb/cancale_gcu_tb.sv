@@ -214,10 +214,47 @@ module cancale_gcu_tb;
     req_sampled <= reg_req;
   end
 
+  // Register side capture of a request (the first reg_clk edge that sees
+  // reg_req high) and the first clk edge after it, where the core's
+  // synchronizer takes the request flag in
+  logic   req_captured  = 1'b0;
+  int     capture_count = 0;
+  int     capture_seen  = 0;
+  longint capture_edge  = 0;
+
+  always @(posedge reg_clk) begin
+    if (reg_req && !req_captured)
+      capture_count <= capture_count + 1;
+    req_captured <= reg_req;
+  end
+
+  always @(posedge clk) begin
+    if (capture_count != capture_seen) begin
+      capture_edge <= cycle;
+      capture_seen <= capture_count;
+    end
+  end
+
+  // Latest clk edge and period, to place a START at a chosen clk phase
+  realtime clk_edge_time   = 0.0;
+  realtime clk_edge_period = 0.0;
+
+  always @(posedge clk) begin
+    if (clk_edge_time > 0.0)
+      clk_edge_period = $realtime - clk_edge_time;
+    clk_edge_time = $realtime;
+  end
+
+  // Cycle count that the first clk edge after time t records
+  function automatic longint edge_after(realtime t);
+    return cycle + longint'($floor((t - clk_edge_time) / clk_edge_period));
+  endfunction
+
   // --------------------------------------------------------------------------
   // Case files
   // --------------------------------------------------------------------------
   string       case_name       = "";
+  string       stripe_label    = "";
   int          case_frame_w    = 0;
   int          case_frame_h    = 0;
   int          case_stripe_h   = 0;
@@ -325,9 +362,10 @@ module cancale_gcu_tb;
 
   task automatic load_case(string name);
     string folder;
-    folder    = {"tests/cases/", name, "/"};
-    case_name = name;
-    phase     = {"load ", name};
+    folder       = {"tests/cases/", name, "/"};
+    case_name    = name;
+    stripe_label = name;
+    phase        = {"load ", name};
     read_info({folder, "info.txt"});
     read_regs({folder, "regs.hex"});
     case_pixel_beats = u_sink.load({folder, "pixels.hex"}, name);
@@ -490,15 +528,57 @@ module cancale_gcu_tb;
     return longint'(stripe_slowdown) * (10000 + 6 * case_beats + 12 * case_pixel_beats) + setup_allowance();
   endfunction
 
-  task automatic start_stripe();
-    phase = {"stripe ", case_name};
+  task automatic prepare_stripe();
+    phase = {"stripe ", stripe_label};
     u_memory.configure(case_frame_w, case_frame_h, case_texture);
     u_memory.begin_stripe();
     u_sink.arm(case_pixel_beats);
     allow(stripe_allowance());
     progress_limit = 5000 + setup_allowance();
+  endtask
+
+  task automatic start_stripe();
+    prepare_stripe();
     u_host.reg_write(ADDR_CONTROL, 32'd1);
     stripe_start = request_edge;
+  endtask
+
+  // START raised at the reg_clk edge whose request_edge has the given phase
+  // of the cycle count modulo 8 and whose capture edge follows lag clk edges
+  // later. A negative lag takes the first one found. With the same lag at
+  // every start, the core's synchronizer sees the starts at the same phases
+  // as request_edge.
+  task automatic start_stripe_at_phase(int target, inout int lag);
+    realtime reg_period;
+    longint  request;
+    longint  capture;
+    int      waited;
+
+    phase      = {"START placement ", stripe_label};
+    reg_period = 2.0 * REG_HALF_PERIOD;
+    waited     = 0;
+    forever begin
+      // The host raises the request just after the next reg_clk edge, and
+      // the register side captures it at the edge after that
+      @(posedge reg_clk);
+      request = edge_after($realtime + reg_period + u_host.DRIVE_DELAY);
+      capture = edge_after($realtime + 2.0 * reg_period);
+      if (request % 8 == longint'(target) && lag < 0)
+        lag = int'(capture - request);
+      if (request % 8 == longint'(target) && capture - request == longint'(lag))
+        break;
+      waited++;
+      if (waited > 400)
+        fail($sformatf("no reg_clk edge in 400 gives phase %0d with a capture lag of %0d clk edges", target, lag));
+    end
+    prepare_stripe();
+    u_host.reg_write(ADDR_CONTROL, 32'd1);
+    stripe_start = request_edge;
+    if (request_edge != request || capture_edge != capture)
+      fail($sformatf("START request edge %0d and capture edge %0d, placed at %0d and %0d",
+                     request_edge, capture_edge, request, capture));
+    $display("%s: START request edge %0d (phase %0d of 8), capture edge %0d (phase %0d of 8), %0d reg_clk cycles waited",
+             stripe_label, request_edge, request_edge % 8, capture_edge, capture_edge % 8, waited);
   endtask
 
   task automatic wait_stream();
@@ -539,7 +619,7 @@ module cancale_gcu_tb;
                      case_tiles));
 
     $display("stripe %s: %0d beats exact, %0d cycles, %0d requests (%0d distinct, %0d fetched again) against %0d model tiles, %0d fill beats against %0d",
-             case_name, case_pixel_beats, u_sink.last_beat - stripe_start + 1, u_memory.requests,
+             stripe_label, case_pixel_beats, u_sink.last_beat - stripe_start + 1, u_memory.requests,
              u_memory.distinct_tiles, u_memory.refetches, case_tiles, u_memory.good_beats, case_beats);
   endtask
 
@@ -681,48 +761,84 @@ module cancale_gcu_tb;
   localparam string WORKLOAD_CASES [6] =
     '{"workload", "grid135", "grid135_y75", "grid135_y120", "grid135_wide", "edge"};
 
-  // A rate miss fails the run only after every position has been measured,
-  // so that each figure is printed. The run's figure is the lowest rate.
-  task automatic run_workload();
+  // Edge stripe positions started once, after the edge stripe's phases
+  localparam string EDGE_CASES [3] = '{"edge_far", "edge_far_last", "edge_grid135"};
+
+  // Phases of the cycle count at which a stripe is started. The arbiter's
+  // slot ages step every 8 cycles, and the stripe's last rows refetch tiles
+  // at some phases only, at some positions more than at others.
+  localparam int START_PHASES = 8;
+
+  // Lowest rate of the workload run and the stripes below the target
+  real    figure_lowest  = 0.0;
+  longint figure_slowest = 0;
+  int     figure_stripes = 0;
+  string  figure_misses  = "";
+
+  // Window from the START request to the last beat
+  task automatic measure_stripe();
     longint cycles;
-    longint slowest;
     int     busy;
     real    rate;
-    real    lowest;
-    string  misses;
 
-    lowest  = 0.0;
-    slowest = 0;
-    misses  = "";
+    wait_stream();
+    cycles = u_sink.last_beat - stripe_start + 1;
+    busy   = u_memory.busy_cycles;
+    rate   = real'(32 * case_stripe_h) / real'(cycles);
+    $display("%s: %0d pixels in %0d cycles from the START request to the last beat, %.4f pixels a cycle",
+             stripe_label, 32 * case_stripe_h, cycles, rate);
+    $display("%s: first tile request %0d cycles after the START request, fill bus occupancy %.3f (%0d busy cycles in %0d)",
+             stripe_label, u_memory.first_request - stripe_start, real'(busy) / real'(cycles), busy, cycles);
+    finish_stripe();
+
+    if (figure_stripes == 0 || rate < figure_lowest) begin
+      figure_lowest  = rate;
+      figure_slowest = cycles;
+    end
+    figure_stripes++;
+    if (rate < TARGET_PIXELS_PER_CYCLE)
+      figure_misses = {figure_misses, (figure_misses == "") ? " " : ", ",
+                       $sformatf("%s (%.4f)", stripe_label, rate)};
+  endtask
+
+  // One case started at each phase, with one capture lag for the whole run
+  task automatic sweep_phases(string name, inout int lag);
+    for (int k = 0; k < START_PHASES; k++) begin
+      load_case(name);
+      stripe_label = $sformatf("%s phase %0d", name, k);
+      program_case();
+      start_stripe_at_phase(k, lag);
+      measure_stripe();
+    end
+  endtask
+
+  // A rate miss fails the run only after every stripe has been measured,
+  // so that each figure is printed. The run's figure is the lowest rate.
+  task automatic run_workload();
+    int lag;
+
     foreach (WORKLOAD_CASES[i]) begin
       load_case(WORKLOAD_CASES[i]);
       program_case();
       start_stripe();
-      wait_stream();
-
-      // Window from the START request to the last beat
-      cycles = u_sink.last_beat - stripe_start + 1;
-      busy   = u_memory.busy_cycles;
-      rate   = real'(32 * case_stripe_h) / real'(cycles);
-      $display("%s: %0d pixels in %0d cycles from the START request to the last beat, %.4f pixels a cycle",
-               case_name, 32 * case_stripe_h, cycles, rate);
-      $display("%s: first tile request %0d cycles after the START request, fill bus occupancy %.3f (%0d busy cycles in %0d)",
-               case_name, u_memory.first_request - stripe_start, real'(busy) / real'(cycles), busy, cycles);
-      finish_stripe();
-
-      if (i == 0 || rate < lowest) begin
-        lowest  = rate;
-        slowest = cycles;
-      end
-      if (rate < TARGET_PIXELS_PER_CYCLE)
-        misses = {misses, $sformatf(" %s %.4f", case_name, rate)};
+      measure_stripe();
     end
 
+    lag = -1;
+    sweep_phases("edge", lag);
+    foreach (EDGE_CASES[i]) begin
+      load_case(EDGE_CASES[i]);
+      program_case();
+      start_stripe();
+      measure_stripe();
+    end
+    sweep_phases("edge_grid135_y120", lag);
+
     phase = "workload positions";
-    $display("FIGURE cycles %0d", slowest);
-    $display("FIGURE pixels_per_cycle %.4f", lowest);
-    if (misses != "")
-      fail($sformatf("pixels a cycle below the target of %.1f:%s", TARGET_PIXELS_PER_CYCLE, misses));
+    $display("FIGURE cycles %0d", figure_slowest);
+    $display("FIGURE pixels_per_cycle %.4f", figure_lowest);
+    if (figure_misses != "")
+      fail($sformatf("pixels a cycle below the target of %.1f:%s", TARGET_PIXELS_PER_CYCLE, figure_misses));
   endtask
 
   task automatic run_resets();
