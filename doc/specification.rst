@@ -144,16 +144,23 @@ section 4.3 reaches step by step::
     w[t] += C(n,1) w[t+1] + C(n,2) w[t+2] + C(n,3) w[t+3]   for t = 0..2
 
 along i with n = 32 X_OFFSET, or along j with n = Y_OFFSET, mod 2^40. The
-three sums of a line are formed one coefficient bit a cycle, MSB first, for u
-and v together, and the four lines of a coordinate follow one another. The
-coefficients C(n,k) are formed by shift-and-add from START, for the X span and
-then the Y span. At a patch's last row the table takes the place of the row
-step in the rings (8 cycles). A patch row change therefore costs no cycle when
-the next patch is ready, which it is unless the patch before it has fewer rows
-than the preparation takes cycles (about 10 cycles a row).
+three sums of a line are formed two coefficient bits a cycle, MSB first, for
+u and v together. They are kept in carry-save form, and one more cycle adds
+them to the line's own words. The four lines of a coordinate follow one
+another. The coefficients C(n,k) are formed by shift-and-add from START, for
+the X span and then the Y span.
+
+A patch's last row is sent without waiting for the next patch. The table
+takes the place of the row step in the rings (8 cycles) as soon as the next
+patch is ready. A patch row change therefore costs no cycle when the next
+patch is ready. Otherwise the rows after the change wait for it, which
+happens only when a patch sends fewer rows (10 cycles each) than the next
+patch's load and X jump take cycles, at most 102. At START this is the case
+when the stripe begins on the last rows of its first patch.
 
 The cycle counts below are not part of the bit-exact contract. K is the bit
-length of the largest of C(n,1), C(n,2) and C(n,3), which is at most 31.
+length of the largest of C(n,1), C(n,2) and C(n,3), which is at most 31, and
+a jump takes P = ceil(K / 2) cycles a line for the sums, at most 16.
 
 =============================== ===========================
 Operation                       Cycles
@@ -161,15 +168,15 @@ Operation                       Cycles
 Row, seeds of all four lanes    10
 Patch load into the table       10
 Coefficients from START         28 (X span), 56 (both)
-X jump                          4 K + 24, n = 32 X_OFFSET
-Y jump at START                 4 K + 24, n = Y_OFFSET
+X jump                          4 P + 28, n = 32 X_OFFSET
+Y jump at START                 4 P + 28, n = Y_OFFSET
 Table into the rings            8
 Patch row change                0 with the next patch ready
 =============================== ===========================
 
 From START the first row starts after the load, the X jump (not before the
 X coefficients), the Y jump (not before the Y coefficients) and the move into
-the rings: 20 cycles with both offsets 0, and at most about 340.
+the rings: 20 cycles with both offsets 0, and at most about 225.
 
 ``gcu_miss_arbiter`` is split between the north spur and the band. The spur
 holds the fill input register at its mouth and the tile request output

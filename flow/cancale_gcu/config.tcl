@@ -33,10 +33,11 @@ set abc_period_ps  7140
 # {width height} freezes the outline. The outline of the RTL freeze,
 # 2,752.80 x 2,910.60 um, held the top at 67.8% once row setup took its next
 # patch table, and its global route ended with 39,579 overflow (placed-lane
-# trial of commit 29b9664); this one is the derivation at 0.55, which routed
-# with none (one row more with the routed lane views).
+# trial of commit 29b9664); this one is the derivation at 0.55 with the
+# routed lane views. It grew from 3,020.22 um when row setup's jumps went to
+# two coefficient bits a cycle.
 set core_utilization 0.55
-set die_size         {2752.80 3020.22}
+set die_size         {2752.80 3050.46}
 set macro_halo       5.0
 
 # North port registers, held in the spur during global placement

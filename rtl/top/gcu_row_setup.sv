@@ -48,6 +48,7 @@ module gcu_row_setup
     SETUP_IDLE,
     SETUP_FIRST,
     SETUP_SWAP,
+    SETUP_PEND,
     SETUP_WAIT,
     SETUP_ROW,
     SETUP_DRAIN
@@ -62,9 +63,10 @@ module gcu_row_setup
     NEXT_READY
   } next_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     JUMP_CLEAR,
     JUMP_BITS,
+    JUMP_SUM,
     JUMP_WRITE,
     JUMP_MOVE
   } jump_phase_t;
@@ -110,12 +112,14 @@ module gcu_row_setup
   logic                    jump_run;
   logic                    jump_y;
   logic [1:0]              jump_line;
-  logic [4:0]              jump_bit;
+  logic [3:0]              jump_pair;
+  logic [3:0]              jump_pair_next;
   logic [3:0]              jump_turns;
-  logic [2:0]              jump_digit;
+  logic [5:0]              jump_digit;
+  logic [5:0]              digit_next;
   logic                    clk_jump;
-  logic [W-1:0]            jump_acc [2][3];
-  logic [W-1:0]            jump_next [2][3];
+  logic [W-1:0]            jump_sum [2][3];
+  logic [W-1:0]            jump_carry [2][3];
   logic [W-1:0]            jump_result [2][3];
 
   // Binomial coefficients C(n,1..3) and their lengths for the X and Y spans
@@ -164,13 +168,13 @@ module gcu_row_setup
   // --------------------------------------------------------------------------
   // Row sequencer
   // --------------------------------------------------------------------------
-  // A patch's last row waits for the next patch, which then takes the place
-  // of the row step in the rings (SETUP_SWAP, 8 cycles).
+  // A patch's last row goes out without waiting for the next patch. The
+  // rings then wait in SETUP_PEND until the next patch is ready, and the
+  // table takes the place of the row step (SETUP_SWAP, 8 cycles).
   assign pass_end   = (count == 3'd7);
   assign seed_ready = ~seed_active | (seed_step == 4'd10);
   assign swap_due   = patch_end & ~last_row;
-  assign row_go     = (state == SETUP_WAIT) & (rows_left != '0) & seed_ready & advance
-                    & (~swap_due | next_ready);
+  assign row_go     = (state == SETUP_WAIT) & (rows_left != '0) & seed_ready & advance;
   assign swap_end   = (state == SETUP_SWAP) & pass_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,13 +213,19 @@ module gcu_row_setup
             if (last_row) begin
               state <= SETUP_DRAIN;
             end else if (patch_end) begin
-              state        <= SETUP_SWAP;
+              state        <= next_ready ? SETUP_SWAP : SETUP_PEND;
               row_in_patch <= '0;
             end else begin
               state        <= SETUP_ROW;
               count        <= 3'd1;
               row_in_patch <= row_in_patch + 1'b1;
             end
+          end
+        end
+        SETUP_PEND: begin
+          count <= '0;
+          if (next_ready) begin
+            state <= SETUP_SWAP;
           end
         end
         SETUP_SWAP,
@@ -308,7 +318,7 @@ module gcu_row_setup
       jump_phase  <= JUMP_CLEAR;
       jump_y      <= 1'b0;
       jump_line   <= '0;
-      jump_bit    <= '0;
+      jump_pair   <= '0;
       jump_turns  <= '0;
     end else begin
       case (next_state)
@@ -342,13 +352,16 @@ module gcu_row_setup
             case (jump_phase)
               JUMP_CLEAR: begin
                 jump_phase <= JUMP_BITS;
-                jump_bit   <= choose_bits[jump_y] - 1'b1;
+                jump_pair  <= jump_pair_next;
               end
               JUMP_BITS: begin
-                jump_bit <= jump_bit - 1'b1;
-                if (jump_bit == '0) begin
-                  jump_phase <= JUMP_WRITE;
+                jump_pair <= jump_pair_next;
+                if (jump_pair == '0) begin
+                  jump_phase <= JUMP_SUM;
                 end
+              end
+              JUMP_SUM: begin
+                jump_phase <= JUMP_WRITE;
               end
               JUMP_WRITE: begin
                 // Next line: 4 positions along j, 1 along i, and 13 after
@@ -490,10 +503,25 @@ module gcu_row_setup
   // n X shifts of 32 columns, or n row steps, in one pass: along each line
   // w[t] += C(n,1) w[t+1] + C(n,2) w[t+2] + C(n,3) w[t+3], with n = 32 X_OFFSET
   // along i or n = Y_OFFSET along j, mod 2^40 as the repeated steps. The
-  // three sums of a line are formed MSB first, one bit of the coefficients a
-  // cycle, for u and v together. A line lies at positions 0, 4, 8 and 12
-  // along i and at 0 to 3 along j.
-  assign jump_digit = {choose[jump_y][2][jump_bit], choose[jump_y][1][jump_bit], choose[jump_y][0][jump_bit]};
+  // three sums of a line are formed MSB first, two bits of the coefficients
+  // a cycle, for u and v together, and kept in carry-save form until
+  // JUMP_SUM adds them to the line's own word. A line lies at positions 0,
+  // 4, 8 and 12 along i and at 0 to 3 along j.
+  function automatic logic [1:0] coefficient_pair(input logic [CHOOSE_BITS-1:0] value,
+                                                  input logic [3:0] pair);
+    logic [CHOOSE_BITS:0] padded;
+    padded = {1'b0, value};
+    return padded[2*pair +: 2];
+  endfunction
+
+  assign jump_pair_next = (jump_phase == JUMP_CLEAR) ? 4'((choose_bits[jump_y] - 5'd1) >> 1)
+                                                     : (jump_pair - 4'd1);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      digit_next[2*k +: 2] = coefficient_pair(choose[jump_y][k], jump_pair_next);
+    end
+  end
 
   gcu_clock_gate u_gate_jump (
     .clk       (clk),
@@ -502,33 +530,92 @@ module gcu_row_setup
     .gated_clk (clk_jump)
   );
 
+  always_ff @(posedge clk_jump) begin
+    jump_digit <= digit_next;
+  end
+
+  // 3:2 compressor, carries dropped at bit W as in the mod 2^40 sum
+  function automatic logic [2*W-1:0] compress(input logic [W-1:0] a, input logic [W-1:0] b,
+                                              input logic [W-1:0] c);
+    return {a ^ b ^ c, ((a & b) | (a & c) | (b & c)) << 1};
+  endfunction
+
+  function automatic logic [W-1:0] multiple(input logic digit, input logic [W-1:0] value);
+    return digit ? value : '0;
+  endfunction
+
   for (genvar c = 0; c < 2; c++) begin : g_jump
     logic [W-1:0] line [4];
+    logic [W-1:0] term [3][6];
+    logic [W-1:0] next_sum [3];
+    logic [W-1:0] next_carry [3];
 
     assign line[0] = table_word[c][0];
     for (genvar a = 1; a < 4; a++) begin : g_line
       assign line[a] = jump_y ? table_word[c][a] : table_word[c][4*a];
     end
 
-    assign jump_next[c][0] = (jump_acc[c][0] << 1)
-                           + (jump_digit[0] ? line[1] : '0)
-                           + (jump_digit[1] ? line[2] : '0)
-                           + (jump_digit[2] ? line[3] : '0);
-    assign jump_next[c][1] = (jump_acc[c][1] << 1)
-                           + (jump_digit[0] ? line[2] : '0)
-                           + (jump_digit[1] ? line[3] : '0);
-    assign jump_next[c][2] = (jump_acc[c][2] << 1)
-                           + (jump_digit[0] ? line[3] : '0);
+    // Partial products, pair k of C(n, k + 1) times line target + k + 1
+    always_comb begin
+      for (int target = 0; target < 3; target++) begin
+        for (int k = 0; k < 3; k++) begin
+          term[target][2*k]     = '0;
+          term[target][2*k + 1] = '0;
+          if (target + k < 3) begin
+            term[target][2*k]     = multiple(jump_digit[2*k], line[target + k + 1]);
+            term[target][2*k + 1] = multiple(jump_digit[2*k + 1], line[target + k + 1] << 1);
+          end
+        end
+      end
+    end
+
+    // Compressor trees: eight, six and four rows to two
+    always_comb begin
+      logic [2*W-1:0] level [6];
+
+      level[0] = compress(jump_sum[c][0] << 2, jump_carry[c][0] << 2, term[0][0]);
+      level[1] = compress(term[0][1], term[0][2], term[0][3]);
+      level[2] = compress(level[0][2*W-1:W], level[0][W-1:0], level[1][2*W-1:W]);
+      level[3] = compress(level[1][W-1:0], term[0][4], term[0][5]);
+      level[4] = compress(level[2][2*W-1:W], level[2][W-1:0], level[3][2*W-1:W]);
+      level[5] = compress(level[4][2*W-1:W], level[4][W-1:0], level[3][W-1:0]);
+      next_sum[0]   = level[5][2*W-1:W];
+      next_carry[0] = level[5][W-1:0];
+
+      level[0] = compress(jump_sum[c][1] << 2, jump_carry[c][1] << 2, term[1][0]);
+      level[1] = compress(term[1][1], term[1][2], term[1][3]);
+      level[2] = compress(level[0][2*W-1:W], level[0][W-1:0], level[1][2*W-1:W]);
+      level[3] = compress(level[2][2*W-1:W], level[2][W-1:0], level[1][W-1:0]);
+      next_sum[1]   = level[3][2*W-1:W];
+      next_carry[1] = level[3][W-1:0];
+
+      level[0] = compress(jump_sum[c][2] << 2, jump_carry[c][2] << 2, term[2][0]);
+      level[1] = compress(level[0][2*W-1:W], level[0][W-1:0], term[2][1]);
+      next_sum[2]   = level[1][2*W-1:W];
+      next_carry[2] = level[1][W-1:0];
+    end
 
     for (genvar k = 0; k < 3; k++) begin : g_target
-      assign jump_result[c][k] = line[k] + jump_acc[c][k];
+      logic [2*W-1:0] total;
+
+      assign total             = compress(line[k], jump_sum[c][k], jump_carry[c][k]);
+      assign jump_result[c][k] = jump_sum[c][k];
 
       always_ff @(posedge clk_jump) begin
-        if (jump_phase == JUMP_BITS) begin
-          jump_acc[c][k] <= jump_next[c][k];
-        end else begin
-          jump_acc[c][k] <= '0;
-        end
+        case (jump_phase)
+          JUMP_BITS: begin
+            jump_sum[c][k]   <= next_sum[k];
+            jump_carry[c][k] <= next_carry[k];
+          end
+          JUMP_SUM: begin
+            jump_sum[c][k]   <= total[W +: W] + total[W-1:0];
+            jump_carry[c][k] <= '0;
+          end
+          default: begin
+            jump_sum[c][k]   <= '0;
+            jump_carry[c][k] <= '0;
+          end
+        endcase
       end
     end
   end
