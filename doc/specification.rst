@@ -584,9 +584,14 @@ A demand miss of the head lane may take any FREE slot. Another demand miss may
 take a FREE slot only while more than ``RESERVE_SLOTS`` slots are FREE or
 evictable, where evictable means VALID and pinned by no lane. A hint queue
 entry may take a FREE slot only while more than ``RESERVE_SLOTS`` slots are
-FREE or released. A released slot is evictable and has been pinned since it
-was taken, so prefetched tiles that no pixel has read yet never make room for
-more hints. Taking a slot also needs room in the request FIFO. A miss that
+FREE or settled. A released slot is evictable and has been pinned since it
+was taken, and it is settled once its age (section 5.4) reaches 12, that is
+96 cycles after its last pin. While the fill path is short of work, with no
+request waiting and at most two outstanding, every released slot counts as
+settled. Prefetched tiles that no pixel has read yet therefore never make
+room for more hints, and neither does a tile that one lane has just read
+while a lane behind it may still need it, unless the fill bus would
+otherwise run dry. Taking a slot also needs room in the request FIFO. A miss that
 takes slot s sets it to ALLOC, sends PEND(s, t) and pushes {s, t} into the
 request FIFO.
 
@@ -606,8 +611,12 @@ and no eviction is in progress, it evicts a victim chosen as follows:
    pinned since it was taken, but only while a demand miss that may take a
    slot waits for a FREE one.
 
-The age of a slot is the time since it was last filled or last pinned by any
-lane, in steps of eight cycles, and ties go to the lowest slot. The victim is
+A released slot is evicted at once only when it is settled or while the
+fill path is short of work (section 5.3). Otherwise it waits, like a slot of
+rule 2, for a demand miss that may take a slot and finds none FREE. The age
+of a slot is the time since it was last filled or last pinned by any lane,
+in steps of eight cycles counted from START, and ties go to the lowest slot.
+The victim is
 chosen over two cycles and checked again when the eviction starts. The slot
 becomes EVICTING, UNMAP is sent, and the arbiter waits ``EVICT_WAIT`` cycles.
 If no lane's ``miss_busy`` then shows the slot, it becomes FREE. Otherwise MAP

@@ -51,6 +51,13 @@ module gcu_miss_arbiter
   localparam int AGE_BITS      = 5;
   localparam int AGE_STEP_BITS = 3;
 
+  // A released slot younger than SETTLE_AGE may still be read by a lane
+  // that lags the one that released it. It makes room for a hint only while
+  // the fill path is short of work, with no request waiting and at most
+  // HUNGRY_ISSUED outstanding.
+  localparam int SETTLE_AGE    = 12;
+  localparam int HUNGRY_ISSUED = 2;
+
   // Lane hints waiting for a slot
   localparam int HINT_DEPTH    = 8;
 
@@ -96,6 +103,9 @@ module gcu_miss_arbiter
   logic [SLOTS-1:0]        free_slots;
   logic [SLOTS-1:0]        evictable;
   logic [SLOTS-1:0]        released;
+  logic [SLOTS-1:0]        settled;
+  logic [SLOTS-1:0]        spare_for_hint;
+  logic                    fill_hungry;
   logic [SLOTS-1:0]        evicting_slots;
   logic [SLOTS-1:0]        occupied;
 
@@ -189,7 +199,6 @@ module gcu_miss_arbiter
   logic [KEY_BITS-1:0]     group_key  [GROUPS];
   logic                    victim_valid;
   logic [SLOT_BITS-1:0]    victim_slot;
-  logic                    victim_used;
   logic [AGE_STEP_BITS-1:0] age_divider;
   logic                    age_step;
 
@@ -270,6 +279,8 @@ module gcu_miss_arbiter
       occupied[s]       = ~free_slots[s];
       evictable[s]      = (slot_state[s] == SLOT_VALID) & ~busy_any[s];
       released[s]       = evictable[s] & slot_used[s];
+      settled[s]        = released[s] & (slot_age[s] >= AGE_BITS'(SETTLE_AGE));
+      spare_for_hint[s] = free_slots[s] | settled[s] | (released[s] & fill_hungry);
     end
   end
 
@@ -281,7 +292,7 @@ module gcu_miss_arbiter
     free_lowest  = '0;
     for (int s = 0; s < SLOTS; s++) begin
       demand_spare = demand_spare + (SLOT_BITS + 1)'(free_slots[s] | evictable[s]);
-      hint_spare   = hint_spare + (SLOT_BITS + 1)'(free_slots[s] | released[s]);
+      hint_spare   = hint_spare + (SLOT_BITS + 1)'(spare_for_hint[s]);
     end
     for (int s = SLOTS - 1; s >= 0; s--) begin
       if (free_slots[s]) begin
@@ -599,7 +610,6 @@ module gcu_miss_arbiter
     if (!rst_n) begin
       victim_valid <= 1'b0;
       victim_slot  <= '0;
-      victim_used  <= 1'b0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (older(group_valid[2*p], group_key[2*p], group_valid[2*p+1], group_key[2*p+1])) begin
@@ -615,19 +625,19 @@ module gcu_miss_arbiter
       if (older(valid_pair[0], key_pair[0], valid_pair[1], key_pair[1])) begin
         victim_valid <= valid_pair[0];
         victim_slot  <= slot_pair[0];
-        victim_used  <= key_pair[0][KEY_BITS-1];
       end else begin
         victim_valid <= valid_pair[1];
         victim_slot  <= slot_pair[1];
-        victim_used  <= key_pair[1][KEY_BITS-1];
       end
     end
   end
 
-  // One slot is kept FREE ahead of the misses. A slot never pinned since its
-  // fill is evicted only for a demand that waits for a FREE slot.
+  // One slot is kept FREE ahead of the misses. A slot that is not yet
+  // settled, or never pinned since its fill, is evicted only for a demand
+  // that waits for a FREE slot.
   assign evict_start = ~evicting & ~|free_slots & victim_valid & evictable[victim_slot]
-                     & (victim_used | demand_starved) & ~start;
+                     & (settled[victim_slot] | (released[victim_slot] & fill_hungry) | demand_starved)
+                     & ~start;
   assign decision    = evicting & (evict_timer == '0);
   assign evict_keep  = decision & busy_any[evict_slot];
   assign age_step    = &age_divider;
@@ -639,7 +649,7 @@ module gcu_miss_arbiter
       evict_timer <= '0;
       age_divider <= '0;
     end else begin
-      age_divider <= age_divider + 1'b1;
+      age_divider <= start ? '0 : age_divider + 1'b1;
       if (evict_start) begin
         evicting    <= 1'b1;
         evict_slot  <= victim_slot;
@@ -753,6 +763,8 @@ module gcu_miss_arbiter
   // tile_req_ready reaches only the valid and accept flops, so a new request
   // is loaded one cycle after the previous one is taken
   assign issue = ~tile_req_valid & ~request_empty & (issued < ISSUED_BITS'(MAX_REQUESTS));
+
+  assign fill_hungry = request_empty & (issued <= ISSUED_BITS'(HUNGRY_ISSUED));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
