@@ -327,7 +327,8 @@ cases through it. The faults found are listed below with their fix.
      - high
      - Released slots are evicted first, never-pinned slots only when a
        demand miss waits, and hints wait in a queue and take a slot only
-       while more than the reserve is FREE or released (section 5.4).
+       while more than the reserve is FREE or settled (sections 5.3 and
+       5.4).
        Measured: 120 refetches on the workload before, none after.
      - ``test=workload``
    * - V4

@@ -6,7 +6,7 @@ Cancale-GCU Integration Notes
 =======
 
 ``cancale_gcu`` is placed in a chip as one hard macro of 2,752.80 x
-3,020.22 um (8.314 mm2) in IHP SG13G2. It contains four placements of the
+3,050.46 um (8.397 mm2) in IHP SG13G2. It contains four placements of the
 hardened lane ``gcu_lane`` and four patch SRAMs. The chip sees its outline,
 its 405 signal pins on the four edges and its VDD and VSS straps on
 TopMetal2. It has two clocks, ``clk`` at 7.14 ns and ``reg_clk`` at 40 ns,
@@ -38,13 +38,13 @@ listed below.
 ================ ========= ==================== ==================== ====================================
 Region           Placement Lower left           Upper right          Contents
 ================ ========= ==================== ==================== ====================================
-``u_lane0`` NW   MX        (0.00, 1,829.52)     (1,316.64, 3,020.22) Lane, pin edge south
-``u_lane1`` NE   R180      (1,436.16, 1,829.52) (2,752.80, 3,020.22) Lane, pin edge south
+``u_lane0`` NW   MX        (0.00, 1,859.76)     (1,316.64, 3,050.46) Lane, pin edge south
+``u_lane1`` NE   R180      (1,436.16, 1,859.76) (2,752.80, 3,050.46) Lane, pin edge south
 ``u_lane2`` SW   R0        (39.84, 0.00)        (1,356.48, 1,190.70) Lane, pin edge north
 ``u_lane3`` SE   MY        (1,396.32, 0.00)     (2,712.96, 1,190.70) Lane, pin edge north
-Band             top       (0.00, 1,190.70)     (2,752.80, 1,829.52) Register port, patch SRAMs, row
+Band             top       (0.00, 1,190.70)     (2,752.80, 1,859.76) Register port, patch SRAMs, row
                                                                      setup, miss arbiter, merge
-North spur       top       (1,316.64, 1,829.52) (1,436.16, 3,020.22) Fill and tile request registers
+North spur       top       (1,316.64, 1,859.76) (1,436.16, 3,050.46) Fill and tile request registers
 West channel     top       (0.00, 0.00)         (39.84, 1,190.70)    Clock trunk
 Middle channel   top       (1,356.48, 0.00)     (1,396.32, 1,190.70) Scan wiring
 East channel     top       (2,712.96, 0.00)     (2,752.80, 1,190.70) Routing only
@@ -52,7 +52,7 @@ East channel     top       (2,712.96, 0.00)     (2,752.80, 1,190.70) Routing onl
 
 The four patch SRAMs (596.48 x 118.78 um) stand in the band in two facing
 pairs, SRAMs 0 and 1 at x = 39.84 um and SRAMs 2 and 3 at x = 2,116.48 um.
-The upper SRAM of each pair spans y = 1,710.74 to 1,829.52 um and the lower
+The upper SRAM of each pair spans y = 1,740.98 to 1,859.76 um and the lower
 one y = 1,190.70 to 1,309.48 um. The band between the two SRAMs of a pair is
 the pin channel of the register port (west) and of the pixel stream (east).
 

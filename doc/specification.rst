@@ -723,16 +723,19 @@ four.
 
 Row setup adds cycles only at START. The lanes see only rows already sent
 (section 5.6), so the first tile request waits for the first row, which
-starts 20 cycles after START with both offsets 0 and at most about 340 cycles
-after it with both at their largest (section 2.3). That is at most 4.4% of the
-7,680 cycles. A patch row change costs nothing, because the next patch is
-prepared while the rows of the patch before it are sent, so the rate does not
-depend on where the stripe lies in its patch grid beyond these START cycles.
-The slowest position measured (section 6.4) is the edge stripe, whose first
-tile request comes 191 cycles after START against 53 for the aligned stripe.
-With both offsets at their largest its first row would come about 190 cycles
-later, which by this reckoning gives about 7,660 cycles or 2.005 pixels a
-cycle. That position is not measured.
+starts 20 cycles after START with both offsets 0 and at most about 225 cycles
+after it with both at their largest (section 2.3). When the stripe starts on
+the last rows of its first patch, the rows after them also wait for the
+second patch's load and X jump, at most 102 cycles more. Later patch row
+changes cost nothing, because the next patch is prepared while the rows of
+the patch before it are sent. Together these are at most about 4.3% of the
+7,680 cycles. The slowest position measured (section 6.4) has both offsets
+near their largest and starts on its first patch's last row. Its first tile
+request comes 255 cycles after START, against 147 for the edge stripe at
+its first position and 53 for the aligned stripe.
+
+Slot ages count from START, so a stripe's cycles do not depend on the cycle
+at which START arrives.
 
 6.3 Lane rate and two-port banks
 --------------------------------
@@ -765,7 +768,12 @@ Edge     1888         928 to 959         1.353 to 1.398
 
 Each stripe is 32 x 480 pixels. It is measured at the positions below in the
 8 x 8 patch grid, with the patches fitted to the same map at each position.
-The first row is the stripe's first row in the frame.
+Where the stripe lies far from a patch's origin, the terms are rounded from
+the highest order down, each taking up the rounding of the higher ones at the
+centre of the stripe's part of that patch. The first row is the stripe's first
+row in the frame. The two positions at X_OFFSET 63 have their patch grid's
+corner 128 columns left of the frame, so the stripe's first column is 1888
+there too.
 
 ======== ======= =========== ========= ======== ========= ======== =========
 Stripe   PATCH_H Patch width PATCH_ROW Y_OFFSET PATCH_COL X_OFFSET First row
@@ -776,14 +784,20 @@ Workload 135     256         3         75       5         5        480
 Workload 135     256         3         120      5         5        525
 Workload 135     512         0         0        2         13       0
 Edge     480     480         0         0        3         14       0
+Edge     2047    2048        0         1567     0         63       0
+Edge     2047    2048        0         2046     0         63       0
+Edge     135     480         0         134      3         14       134
+Edge     135     480         3         120      3         14       525
 ======== ======= =========== ========= ======== ========= ======== =========
 
 The bench memory answers each accepted request with 16 back-to-back beats
 starting 20 cycles after acceptance and holds up to four requests. Each
 position is timed from START to the last beat. The target of at least 2.0
-pixels a cycle, fills included, applies at every position, the edge stripe
-included. The workload run prints the cycles, rate, first tile request and
-fill bus occupancy of each position, and the lowest rate as
+pixels a cycle, fills included, applies at every position and at every START
+time, the edge stripe included. The edge stripe at its first position and at
+PATCH_ROW 3 with 480 x 135 patches is also started at eight successive
+``clk`` phases. The workload run prints the cycles, rate, first tile request
+and fill bus occupancy of each stripe, and the lowest rate as
 ``FIGURE pixels_per_cycle X``.
 
 7 Clocks and timing
@@ -1162,13 +1176,13 @@ database built after commit e9d3444.
 ================ ========= ==================== =================== ==================================
 Region           Placement Lower left (um)      Size (um)           Contents
 ================ ========= ==================== =================== ==================================
-``u_lane0`` NW   MX        (0, 1,829.52)        1,316.64 x 1,190.70 Pin edge south, inner end east
-``u_lane1`` NE   R180      (1,436.16, 1,829.52) 1,316.64 x 1,190.70 Pin edge south, inner end west
+``u_lane0`` NW   MX        (0, 1,859.76)        1,316.64 x 1,190.70 Pin edge south, inner end east
+``u_lane1`` NE   R180      (1,436.16, 1,859.76) 1,316.64 x 1,190.70 Pin edge south, inner end west
 ``u_lane2`` SW   R0        (39.84, 0)           1,316.64 x 1,190.70 Pin edge north, inner end east
 ``u_lane3`` SE   MY        (1,396.32, 0)        1,316.64 x 1,190.70 Pin edge north, inner end west
-Band             top       (0, 1,190.70)        2,752.80 x 638.82   Patch SRAM pairs at both ends and
+Band             top       (0, 1,190.70)        2,752.80 x 669.06   Patch SRAM pairs at both ends and
                                                                     the top logic
-North spur       top       (1,316.64, 1,829.52) 119.52 x 1,190.70   North pins and their port
+North spur       top       (1,316.64, 1,859.76) 119.52 x 1,190.70   North pins and their port
                                                                     registers
 West channel     top       (0, 0)               39.84 x 1,190.70    Clock trunk, ``clk`` and ``rst_n``
 Middle channel   top       (1,356.48, 0)        39.84 x 1,190.70    Scan pins and chain wiring
@@ -1179,8 +1193,8 @@ A channel is the largest whole number of sites (0.48 um) within the 40 um limit
 on plain channels, which is 83 sites or 39.84 um. The spur is three channels
 wide, so both rows of lanes take the same width and the die is 2 x 1,316.64 +
 119.52 = 2,752.80 um wide. The die height is the two lane rows and the band, 2
-x 1,190.70 + 638.82 = 3,020.22 um or 799 rows of 3.78 um. The aspect ratio is
-1.097, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
+x 1,190.70 + 669.06 = 3,050.46 um or 807 rows of 3.78 um. The aspect ratio is
+1.108, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
 from the measured cell areas and is held in each level's ``die_size``. The top
 floorplan stage stops when the frozen width differs from the width that the
 lanes need, or when the frozen band cannot hold the patch SRAM pairs or would
@@ -1315,24 +1329,24 @@ Lane Clock Tree and Routing, section 9, inserted 18 such buffers on 9 nets.
 10.4 Band and spur
 ------------------
 
-The band is 638.82 um high, from y = 1,190.70 to 1,829.52 um. It must hold a
+The band is 669.06 um high, from y = 1,190.70 to 1,859.76 um. It must hold a
 facing pair of patch SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x
 118.78 um, with a halo of 5 um) at each end with a pin channel of at least 90
 um, and it must hold the top cells at the starting utilization of 55% together
 with the spur. The cells set the height. The derivation is listed below. The
-cell area was measured by the top floorplan stage of the make signoff run of
-commit 87ffe6a, once the synthesis buffers had been removed.
+cell area was measured by the top floorplan stage of a top trial of commit
+0ea6c2b, once the synthesis buffers had been removed.
 
 ======================================================================= =============
 Item                                                                    Value
 ======================================================================= =============
-Top standard cell area                                                  848,793 um^2
-Placement area at 55%                                                   1,543,260 um^2
+Top standard cell area                                                  895,508 um^2
+Placement area at 55%                                                   1,628,196 um^2
 Less the spur's rows, (119.52 - 2 x 5) x (1,190.70 - 5)                 129,858 um^2
 Plus the rows lost to the patch SRAMs, 4 x (596.48 + 5) x (118.78 + 10) 309,834 um^2
-Band for the cells, over the die width plus a halo at each lane row     635.99 um
+Band for the cells, over the die width plus a halo at each lane row     666.85 um
 Band for the SRAM pairs, 2 x 118.78 + 90 + 4 x 5                        347.56 um
-Band, the larger rounded up to whole rows (169 rows)                    638.82 um
+Band, the larger rounded up to whole rows (177 rows)                    669.06 um
 ======================================================================= =============
 
 The estimate counts each patch SRAM with the halos of its three inner sides. As
@@ -1342,25 +1356,26 @@ make signoff run of commit 87ffe6a).
 
 The outline of the RTL freeze was 2,752.80 x 2,910.60 um, with a band of
 529.20 um for 684,560 um^2 of cells. Row setup's next patch table (section 2.3)
-came after the freeze and took the cells to 848,793 um^2. In the frozen outline
+came after the freeze and took the cells to 848,793 um^2, and its jumps of two
+coefficient bits a cycle to 895,508 um^2. In the frozen outline
 the top started at 67.8% of the band and spur rows, and its global route ended
 with 39,579 overflow (Run Record: Top Placement, First Pass, section 5), so the
-band follows the derivation again and the die is 109.62 um higher. Its area,
-8,314,062 um^2, is over the 8,012,300 um^2 of the frozen outline.
+band follows the derivation again and the die is 139.86 um higher. Its area,
+8,397,306 um^2, is over the 8,012,300 um^2 of the frozen outline.
 
 One facing pair of patch SRAMs stands at each end of the band. Each SRAM stands
 against a lane row, so that the pair spans the band and its pin channel is the
-band between the two SRAMs, 638.82 - 2 x 118.78 = 401.26 um high. The lower
+band between the two SRAMs, 669.06 - 2 x 118.78 = 431.50 um high. The lower
 SRAM of a pair is mirrored so that both pin edges face the channel, and the
 eastern pair mirrors the western one. The places are listed below, from the top
-floorplan stage built after commit e9d3444.
+floorplan stage of the top trial of commit 0ea6c2b.
 
 ============= =========== ==================== ========================
 Patch SRAM    Orientation Lower left (um)      Pin edge
 ============= =========== ==================== ========================
-``g_sram[0]`` R0          (39.84, 1,710.74)    South, y = 1,710.74 um
+``g_sram[0]`` R0          (39.84, 1,740.98)    South, y = 1,740.98 um
 ``g_sram[1]`` MX          (39.84, 1,190.70)    North, y = 1,309.48 um
-``g_sram[2]`` MY          (2,116.48, 1,710.74) South, y = 1,710.74 um
+``g_sram[2]`` MY          (2,116.48, 1,740.98) South, y = 1,740.98 um
 ``g_sram[3]`` R180        (2,116.48, 1,190.70) North, y = 1,309.48 um
 ============= =========== ==================== ========================
 
@@ -1416,8 +1431,8 @@ yet.
 
 The spur is the only way from the north pins to the band. During global
 placement the north port registers are set in rows and fixed, and a hard
-blockage over the spur less its halos, from (1,321.64, 1,834.52) to (1,431.16,
-3,020.22) um, keeps every other cell out. Each group of registers lies in its
+blockage over the spur less its halos, from (1,321.64, 1,864.76) to (1,431.16,
+3,050.46) um, keeps every other cell out. Each group of registers lies in its
 pins' order from west to east, six registers to a row. The groups are listed
 below, from the top floorplan stage built after commit e9d3444.
 
@@ -1504,13 +1519,15 @@ inner end the groups are ``fill_``, ``map_``, ``miss_``, ``seed_``, ``pix_``,
 channel, and ``clk`` is 551.52 um from the inner end. The zone keeps the lane
 pins clear of the band's ends, and in the top each zone ends at least 91 um
 short of the nearest patch SRAM. The pin edge and zone of each placement are
-listed below, from the top floorplan database built after commit e9d3444.
+listed below. The zones were read from the top floorplan database built after
+commit e9d3444, and the northern pin edges from that of the top trial of
+commit 0ea6c2b, in which the lanes stand at the same x.
 
 =========== ============== ===================== ===============
 Lane        Pin edge (y)   Pin zone (x, um)      ``clk`` (x, um)
 =========== ============== ===================== ===============
-``u_lane0`` 1,829.52       727.68 to 1,306.56    765.12
-``u_lane1`` 1,829.52       1,446.24 to 2,025.12  1,987.68
+``u_lane0`` 1,859.76       727.68 to 1,306.56    765.12
+``u_lane1`` 1,859.76       1,446.24 to 2,025.12  1,987.68
 ``u_lane2`` 1,190.70       767.52 to 1,346.40    804.96
 ``u_lane3`` 1,190.70       1,406.40 to 1,985.28  1,947.84
 =========== ============== ===================== ===============
