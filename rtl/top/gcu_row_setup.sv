@@ -213,8 +213,12 @@ module gcu_row_setup
             if (last_row) begin
               state <= SETUP_DRAIN;
             end else if (patch_end) begin
-              state        <= next_ready ? SETUP_SWAP : SETUP_PEND;
               row_in_patch <= '0;
+              if (next_ready) begin
+                state <= SETUP_SWAP;
+              end else begin
+                state <= SETUP_PEND;
+              end
             end else begin
               state        <= SETUP_ROW;
               count        <= 3'd1;
