@@ -1334,17 +1334,17 @@ facing pair of patch SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x
 118.78 um, with a halo of 5 um) at each end with a pin channel of at least 90
 um, and it must hold the top cells at the starting utilization of 55% together
 with the spur. The cells set the height. The derivation is listed below. The
-cell area was measured by the top floorplan stage of a top trial of commit
-0ea6c2b, once the synthesis buffers had been removed.
+cell area was measured by the top floorplan stage of commit fd5b117, once the
+synthesis buffers had been removed.
 
 ======================================================================= =============
 Item                                                                    Value
 ======================================================================= =============
-Top standard cell area                                                  895,508 um^2
-Placement area at 55%                                                   1,628,196 um^2
+Top standard cell area                                                  894,878 um^2
+Placement area at 55%                                                   1,627,051 um^2
 Less the spur's rows, (119.52 - 2 x 5) x (1,190.70 - 5)                 129,858 um^2
 Plus the rows lost to the patch SRAMs, 4 x (596.48 + 5) x (118.78 + 10) 309,834 um^2
-Band for the cells, over the die width plus a halo at each lane row     666.85 um
+Band for the cells, over the die width plus a halo at each lane row     666.43 um
 Band for the SRAM pairs, 2 x 118.78 + 90 + 4 x 5                        347.56 um
 Band, the larger rounded up to whole rows (177 rows)                    669.06 um
 ======================================================================= =============
@@ -1357,7 +1357,7 @@ make signoff run of commit 87ffe6a).
 The outline of the RTL freeze was 2,752.80 x 2,910.60 um, with a band of
 529.20 um for 684,560 um^2 of cells. Row setup's next patch table (section 2.3)
 came after the freeze and took the cells to 848,793 um^2, and its jumps of two
-coefficient bits a cycle to 895,508 um^2. In the frozen outline
+coefficient bits a cycle to 894,878 um^2. In the frozen outline
 the top started at 67.8% of the band and spur rows, and its global route ended
 with 39,579 overflow (Run Record: Top Placement, First Pass, section 5), so the
 band follows the derivation again and the die is 139.86 um higher. Its area,

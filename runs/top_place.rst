@@ -118,3 +118,44 @@ of the RTL freeze, which the top now misses.
 
 Not checked in these trials: detailed routing, extraction and sign-off. The
 lane views were the placed lane's, with zero insertion delay.
+
+6 Two-bit jumps and the outline
+===============================
+
+Row setup's jumps of two coefficient bits a cycle (commit 5222cac) keep a
+carry vector beside each of the six jump sums and widen the adders into
+compressor trees. In the synthesis of commit 0ea6c2b row setup has 43,438
+cells and 4,598 flip-flops (38,543 and 4,363 in release 1.4), and the top
+holds 895,508 um^2 of standard cells once the synthesis buffers are removed
+(848,793 um^2). Commit fd5b117 writes one assignment of the change in a form
+that Icarus Verilog accepts, and its synthesis gives 43,297 cells in row
+setup and 894,878 um^2, which needs the same band. A top trial on release
+1.4's lane views, with the RTL of the first version of the change, stopped
+at the floorplan::
+
+    Error: floorplan.tcl, 21 floorplan: frozen outline 2752.80 x 3020.22 um
+    does not hold 2752.80 x 3050.46 um
+
+The band for the cells is now 666.85 um (666.43 um at fd5b117), 177 rows, and ``die_size`` follows
+the derivation to 2,752.80 x 3,050.46 um (8,397,306 um^2, 4.8% over the die
+area goal of the frozen outline). The placement of the top trial of commit
+0ea6c2b is listed below against release 1.4's.
+
+========================= ================= =================
+Figure                    Release 1.4       Trial of 0ea6c2b
+========================= ================= =================
+Die                       2,752.80 x        2,752.80 x
+                          3,020.22 um       3,050.46 um
+Cells after placement     55,702            58,330
+Cell area                 927,387 um^2      964,080 um^2
+Utilization of the rows   55.2%             54.7%
+Setup WNS, ideal clocks   +0.029 ns         +0.074 ns
+Hold WNS, ideal clocks    -0.471 ns         -0.480 ns
+========================= ================= =================
+
+The jump paths were the worst at release 1.4's placement (+0.029 ns, from
+the jump direction register through the line selectors to a table word).
+In the trial the worst path runs from the tile request valid register to
+the tile request register (+0.074 ns), and the next ones from the row
+counter into the seed engine's registers (+0.075 ns). No jump path is among
+the 120 worst paths of the placement report.

@@ -98,7 +98,7 @@ RTL changes after the freeze, each with its reason:
 | aded15b | `gcu_reg_port`: a request that the host withdraws while its access is in flight ends without `reg_ack` (flag `withdrawn`) | a register port simulation on its own: a settings write withdrawn after one or two `reg_clk` cycles and followed one or two cycles later by a second write had the second write acknowledged and never performed, against Cancale-GCU Interface, section 2.1, which serves the next request once the withdrawn one is closed. With the change the second write is performed. The bench's `resets` run now withdraws register accesses and fails on the port before this change. |
 | ffcb222, 480ba28 | `gcu_row_setup`: the next patch is loaded into a table of its own and jumped there to its X offset (and at START to its Y offset) while the rings send rows, and takes the place of a row step at the patch's last row; a jump of n shifts or row steps is one pass per line with binomial coefficients (Cancale-GCU Specification, section 2.3) | the bench's workload run, which measures the workload stripe at six positions in the patch grid, failed on the RTL of commit e30b7fa: 1.9473 and 1.8553 pixels a cycle at Y_OFFSET 75 and 120 of 256 x 135 patches and 1.9889 on 512 x 135 patches at X_OFFSET 13, because row setup sent no row while it applied X_OFFSET shifts and Y_OFFSET row steps at START and loaded and shifted each next patch. With the change the lowest of the six is 2.0562 (edge stripe) and the three read 2.1015, 2.0995 and 2.1236. The arithmetic is unchanged (every pixel matches the reference model). Row setup grew from 21,876 to 38,708 cells in synthesis, so the frozen outline no longer holds the top at 55% (Open items). |
 | 4230669 | `gcu_lane_stepper`: both scales are clamped by `clamp_magnitude`, which decides the clamps on the inverted upper bits of a negative offset and increments only their six low bits, in place of the full 14- and 16-bit increment ahead of `clamp_scale` | every setup miss of the lane (11 endpoints, -0.253 ns at sign-off, lane trial of commit fc59cee, Run Record: Lane Clock Tree and Routing, sections 12.3 and 13) lay on the two clamps. `scripts/scale_clamp.sh` proves the new function equal to the frozen expressions for every offset; the lane trial of the change met setup at sign-off (+0.168 ns). |
-| 5222cac | `gcu_row_setup`: a patch's last row is sent without waiting for the next patch, and the rings wait for it before the swap (`SETUP_PEND`); the offset jumps form their sums two coefficient bits a cycle in carry-save form and add them to the line's words in one more cycle (Cancale-GCU Specification, section 2.3) | the bench's workload run failed on the RTL of commit 957c049 at the edge stripe's far positions: 1.9682 pixels a cycle with X_OFFSET 63 and the first row on the last row of patch row 0 (first tile request 524 cycles after START), 1.9478 with Y_OFFSET 1567 (363 cycles) and 1.9700 on the last row of a 480 x 135 patch (420 cycles). With the change the first requests come 255, 251 and 215 cycles after START. Every pixel still matches the reference model. Row setup grew from 38,543 to 43,340 cells in synthesis, and the top's derived outline grew by 30.24 um in height (Open items). |
+| 5222cac, fd5b117 | `gcu_row_setup`: a patch's last row is sent without waiting for the next patch, and the rings wait for it before the swap (`SETUP_PEND`); the offset jumps form their sums two coefficient bits a cycle in carry-save form and add them to the line's words in one more cycle (Cancale-GCU Specification, section 2.3) | the bench's workload run failed on the RTL of commit 957c049 at the edge stripe's far positions: 1.9682 pixels a cycle with X_OFFSET 63 and the first row on the last row of patch row 0 (first tile request 524 cycles after START), 1.9478 with Y_OFFSET 1567 (363 cycles) and 1.9700 on the last row of a 480 x 135 patch (420 cycles). With the change the first requests come 255, 251 and 215 cycles after START. Every pixel still matches the reference model. Row setup grew from 38,543 to 43,297 cells in the synthesis of commit fd5b117, and the top's derived outline grew by 30.24 um in height (Open items). |
 | 0ea6c2b | `gcu_miss_arbiter`: a released slot makes room for a hint, and is evicted without a waiting demand miss, only once it is settled (96 cycles after its last pin) or while no request waits and at most two are outstanding; the age divider is cleared at START (Cancale-GCU Specification, sections 5.3 and 5.4) | the same run's edge stripe at PATCH_ROW 3 of 480 x 135 patches fetched 9 and 11 tiles again at two of its eight START phases (1.9660 and 1.9485 on the RTL of 957c049, 1.9850 and 1.9672 after 5222cac). The tiles had been read by a leading lane and were evicted for hints while the head lane had still to read them (Run Record: Workload Throughput of the RTL, section 6). With the change no stripe of the run fetches a tile again, every start of a swept case takes the same cycles, and the lowest of the 25 stripes reads 2.0105. |
 
 ## Building and testing
@@ -239,14 +239,23 @@ cause.
   first round ended at -0.261 ns in the make signoff run of 87ffe6a).
 - Top die area. Row setup's next patch table and jump datapath (commits
   ffcb222 and 480ba28) took the top's cells from 684,560 to 848,793 um2
-  after the synthesis buffers are removed. In the outline of the RTL
-  freeze they started at 67.8% of the band and spur rows (73.1% after
-  placement repair), and global routing ended with 39,579 overflow in a
-  placed-lane trial (25,270 with the Metal2 and Metal3 adjustments at
-  0.20). The top now takes the outline that the starting utilization of 55%
-  gives, 2,752.80 x 3,020.22 um, which routed with no overflow and no
-  detailed routing violation. Its 8,314,062 um2 are 3.8% over sign-off's
-  die area goal of 8,012,300 um2, so the top's goals group fails on it.
+  after the synthesis buffers are removed, and the jumps of two coefficient
+  bits a cycle (commit 5222cac) to 894,878 um2. In the outline of the RTL
+  freeze the next patch table alone started at 67.8% of the band and spur
+  rows (73.1% after placement repair), and global routing ended with 39,579
+  overflow in a placed-lane trial (25,270 with the Metal2 and Metal3
+  adjustments at 0.20). The top takes the outline that the starting
+  utilization of 55% gives, now 2,752.80 x 3,050.46 um (3,020.22 um high
+  before commit 5222cac). Its 8,397,306 um2 are 4.8% over sign-off's die
+  area goal of 8,012,300 um2, so the top's goals group fails on it.
+- Pixel rate margin. The lowest stripe of the workload run, the edge stripe
+  with X_OFFSET 63 starting on the last row of patch row 0, reads 2.0105
+  pixels a cycle, 40 cycles inside the 7,680 that 2.0 allows. The settling
+  age of 12 and the limit of two outstanding requests of the miss arbiter
+  were chosen on the ten positions of the bench (Run Record: Workload
+  Throughput of the RTL, section 6). The rate of other maps, such as the
+  curved-screen warps, and of positions between the ten has not been
+  measured.
 - Clock skew 0.731 ns against 0.6 ns in release 1.4 (0.754 ns in the
   make signoff run of 87ffe6a, 1.220 ns in release 1.3, 0.646 ns in a top
   trial with the tile request branch at 2.95 ns). The latest sink is a lane
