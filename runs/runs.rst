@@ -148,6 +148,12 @@ lane sign-off 1b527b7   gcu_lane     sign-off     +0.176    0.000      +0.099   
 top release 1b527b7     cancale_gcu  clock ECO    -0.827    -100.036   +0.042     -         -      not recorded
 top release 1b527b7     cancale_gcu  route        +0.009    0.000      +0.064     0         0      1,059,118
 top sign-off 1b527b7    cancale_gcu  sign-off     +0.009    0.000      +0.064     0         0      1,059,118
+top trial 0ea6c2b       cancale_gcu  place        +0.074    0.000      -0.480     -         -      964,080
+top trial 0ea6c2b       cancale_gcu  clock tree   -0.204    -3.666     +0.100     -         -      not recorded
+top trial 0ea6c2b       cancale_gcu  global route -0.955    -59.022    +0.023     0         -      not recorded
+top trial 0ea6c2b       cancale_gcu  clock ECO    -0.786    not read   not read   -         -      not recorded
+top trial 0ea6c2b       cancale_gcu  route        +0.005    0.000      +0.090     0         0      1,098,256
+top timing 0ea6c2b      cancale_gcu  sign-off     +0.005    0.000      +0.090     0         -      1,098,256
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -177,4 +183,6 @@ section 5); their global route stopped before detailed routing. The 87ffe6a rows
 that run's clock ECO database and sign-off's timing groups on its result
 (top_route.rst, section 10.14). The 1b527b7 release rows come from
 release 1.4 (make_signoff.rst, section 1.9); its stages up to the top's
-clock ECO stage repeat the 87ffe6a rows exactly.
+clock ECO stage repeat the 87ffe6a rows exactly. The 0ea6c2b rows are a top trial on
+release 1.4's lane views (top_route.rst, section 10.15); its route row gives
+the ECO stage's extraction, and its timing row sign-off's timing groups.
