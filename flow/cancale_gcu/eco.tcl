@@ -32,12 +32,22 @@ set eco_estimate_cap_scale {slow 1.19 fast 0.94}
 # its extraction, the larger register gave tile_req_valid +0.080 ns,
 # tile_req_id[0] +0.148 ns and tile_req_tile[7] +0.146 ns (was +0.058 and
 # +0.083 ns). The larger cell is one site wider.
+#
+# A repair buffer on such a register's output keeps its place. It carries
+# the register's far loads (the next scan input and an inverter of the
+# arbiter up to 590 um south), and the first round's chain removal takes out
+# buffers named rebuffer*: in the make signoff run of commit fd5b117 it took
+# rebuffer20864 and rebuffer20865 out, their loads came onto the register
+# outputs (158 fF), and tile_req_tile[1] went from -0.003 ns to -0.195 ns
+# and tile_req_tile[13] from +0.098 ns to -0.166 ns. Renamed, they are no
+# longer taken for chain members.
 proc eco_level_edits {round} {
   if {$round != 1} {
     return
   }
   set found 0
   set resized 0
+  set kept 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match "u_miss_arbiter.tile_req_*" [$inst getName]] || ![[$inst getMaster] isSequential]} {
       continue
@@ -47,9 +57,24 @@ proc eco_level_edits {round} {
       replace_cell [$inst getName] sg13g2_sdfrbpq_2
       incr resized
     }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      error "eco_level_edits: tile request output register [$inst getName] drives no net"
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "rebuffer*" [$load getName]]} {
+        set name "tile_request_[$load getName]"
+        if {![$load rename $name]} {
+          error "eco_level_edits: [$load getName] could not be renamed to $name"
+        }
+        incr kept
+      }
+    }
   }
   if {$found == 0} {
     error "eco_level_edits: no tile request output register (u_miss_arbiter.tile_req_*) found"
   }
   puts "ECO: $resized of $found tile request output registers resized to sg13g2_sdfrbpq_2"
+  puts "ECO: $kept repair buffers on their outputs kept out of the chain removal"
 }
