@@ -14,8 +14,12 @@ which are asynchronous to each other, and one supply domain. The ports,
 registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
-The latest release, 1.3, is commit 74276c1, built by one make signoff from a
-clean checkout (Run Record: make signoff, section 1.6). The sign-off
+The outline and regions below are those of commit 20706b3, whose top is not
+yet signed off (README, Open items). Release 1.4's block is 3,020.22 um high,
+with the northern lanes, the spur and the upper patch SRAMs 30.24 um lower.
+
+The latest release signed off at both levels, 1.3, is commit 74276c1, built
+by one make signoff from a clean checkout (Run Record: make signoff, section 1.6). The sign-off
 verdict is SIGNOFF PASS at both levels (lane 28 groups passed, top 29), and
 SIGNOFF PASS again under ``signoff run --release``. Setup and hold pass at
 both levels and in flat timing. The clock skew across both levels

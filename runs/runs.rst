@@ -154,6 +154,15 @@ top trial 0ea6c2b       cancale_gcu  global route -0.955    -59.022    +0.023   
 top trial 0ea6c2b       cancale_gcu  clock ECO    -0.786    not read   not read   -         -      not recorded
 top trial 0ea6c2b       cancale_gcu  route        +0.005    0.000      +0.090     0         0      1,098,256
 top timing 0ea6c2b      cancale_gcu  sign-off     +0.005    0.000      +0.090     0         -      1,098,256
+lane 20706b3 make sign. gcu_lane     route        +0.176    0.000      +0.099     0         0      716,035
+lane sign-off 20706b3   gcu_lane     sign-off     +0.176    0.000      +0.099     0         0      716,035
+top fd5b117 make sign.  cancale_gcu  place        +0.065    0.000      -0.380     -         -      964,228
+top fd5b117 make sign.  cancale_gcu  clock tree   -0.078    -0.433     +0.100     -         -      not recorded
+top fd5b117 make sign.  cancale_gcu  global route -0.722    -11.799    +0.041     0         -      not recorded
+top fd5b117 make sign.  cancale_gcu  clock ECO    -0.806    not read   not read   -         -      not recorded
+top fd5b117 ECO rd. 1   cancale_gcu  route        -0.195    not read   +0.093     0         -      not recorded
+top 20706b3 make sign.  cancale_gcu  route        -0.010    -0.010     +0.100     0         0      1,094,787
+top timing 20706b3      cancale_gcu  sign-off     -0.010    -0.010     +0.100     0         -      1,094,787
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -185,4 +194,9 @@ that run's clock ECO database and sign-off's timing groups on its result
 release 1.4 (make_signoff.rst, section 1.9); its stages up to the top's
 clock ECO stage repeat the 87ffe6a rows exactly. The 0ea6c2b rows are a top trial on
 release 1.4's lane views (top_route.rst, section 10.15); its route row gives
-the ECO stage's extraction, and its timing row sign-off's timing groups.
+the ECO stage's extraction, and its timing row sign-off's timing groups. The fd5b117 and 20706b3 rows come from the make signoff of
+section 1.10 of make_signoff.rst: the top's stages up to the clock ECO
+stage ran at fd5b117, its first ECO round is the stopped first start, and
+the 20706b3 rows are the ECO stage of the second start and sign-off's
+timing groups on its result (setup -0.009602 ns). The lane rows give the
+lane's figures, the same in both starts.

@@ -10,30 +10,51 @@ placed four times.
 
 <img src="runs/cancale_gcu_gds.png" width="320" alt="cancale_gcu, the assembled block from its GDS, with the four lanes merged">
 
-The picture is the assembled block, drawn from the top's GDS of release 1.4
-(the make signoff run of commit 1b527b7) with the four lane layouts merged
-in place (`scripts/gds_picture.py`).
+The picture is the assembled block, drawn from the top's GDS of the make
+signoff run of commit 20706b3 with the four lane layouts merged in place
+(`scripts/gds_picture.py`).
 
 Row setup changed after release 1.3 (RTL changes, below): it prepares the
 next patch in a table of its own and reaches the X and Y offsets by binomial
-jumps, so the pixel rate holds at every position in the patch grid that the
-bench measures (lowest 2.0562 pixels a cycle, the edge stripe). The top
-outline grew by 109.62 um to 2,752.80 x 3,020.22 um to hold the larger row
-setup at the starting utilization of 55%; in the outline of the RTL freeze
-its global route ended with 39,579 overflow. Sign-off's die area goal, set
-for the frozen outline, now fails.
+jumps. After release 1.4 the jumps take two coefficient bits a cycle, a
+patch's last row no longer waits for the next patch, and the miss arbiter
+keeps tiles that a lagging lane may still read, so the pixel rate holds at
+every position in the patch grid that the bench measures and at every START
+time (lowest 2.0105 pixels a cycle, the edge stripe with X_OFFSET 63
+starting on the last row of patch row 0). The top outline grew in two
+steps, by 109.62 um and then by 30.24 um, to 2,752.80 x 3,050.46 um, to hold
+the larger row setup at the starting utilization of 55%; in the outline of
+the RTL freeze its global route ended with 39,579 overflow. Sign-off's die
+area goal, set for the frozen outline, now fails.
 
-Release 1.4 is commit 1b527b7, built by one `make signoff` from a clean
-clone with an empty build folder and an empty HOME at 8 threads in 4 h 13
-min (Run Record: make signoff, section 1.9). The run started at commit
-f0900f8 and the clone was brought to 1b527b7 before either ECO stage began;
-the two commits differ only in the ECO stage's scripts. Its verdicts are
-**SIGNOFF PASS** at `gcu_lane` (28 passed) and **SIGNOFF FAIL** at
-`cancale_gcu` (28 passed), whose one failing group is the goals group, on
-the die area of the grown outline. Every timing group of the top passes,
-with setup +0.009 ns and hold +0.064 ns. The project's own checks pass
-except the clock skew (0.731 ns against 0.6 ns). The figures below are this
-run's unless another run is named.
+The RTL of these changes was laid out again by a `make signoff` of commit
+20706b3 in a build folder that started empty, on a clean clone with an
+empty HOME at 8 threads (Run Record: make signoff, section 1.10). The lane's
+inputs are unchanged and its views came out byte for byte as in release 1.4;
+its sign-off gave **SIGNOFF PASS** (28 passed). The top took the outline of
+2,752.80 x 3,050.46 um and routed with no overflow and no violation. A
+first start stopped on two tile request outputs that the ECO stage had made
+worse; commit 20706b3 fixes that stage, and the top's ECO stage then ended
+at -0.010 ns of setup and +0.100 ns of hold. Sign-off's timing groups on the
+top's final database read setup -0.009602 ns (`map_tile[4]` of the miss
+arbiter, the one failing endpoint of 18,068) and hold +0.100 ns, so the top
+is **not signed off**. The top's full sign-off run, flat timing and the
+project's own checks of this run had not ended when these records were
+written, and the stop of the session ends them. The top trial of commit
+0ea6c2b on release 1.4's lane views passed every timing group (+0.005 ns).
+Release 1.4 stays the last release.
+
+Release 1.4 is commit 1b527b7, of the RTL before these changes, built by
+one `make signoff` from a clean clone with an empty build folder and an
+empty HOME at 8 threads in 4 h 13 min (Run Record: make signoff, section
+1.9). The run started at commit f0900f8 and the clone was brought to
+1b527b7 before either ECO stage began; the two commits differ only in the
+ECO stage's scripts. Its verdicts are **SIGNOFF PASS** at `gcu_lane` (28
+passed) and **SIGNOFF FAIL** at `cancale_gcu` (28 passed), whose one
+failing group is the goals group, on the die area of the grown outline.
+Every timing group of the top passes, with setup +0.009 ns and hold +0.064
+ns. The project's own checks pass except the clock skew (0.731 ns against
+0.6 ns). The figures below are release 1.4's unless another run is named.
 
 Release 1.3 is commit 74276c1, of the RTL before row setup's change, built
 by one `make signoff` from a clean checkout with an empty build folder and
@@ -47,29 +68,33 @@ its one failing project check. Releases 1.0, 1.1 and 1.2 were commits
 
 The table below gives each target of the requirements against the figure of
 release 1.4 (Run Record: make signoff, section 1.9), unless another run is
-named.
+named. The rows of the pixel rate, the top's clock, the die area, the
+aspect ratio and the lane's and top's cells give the RTL of commit 20706b3;
+the lane's figures are the same in both runs. The other rows are release
+1.4's, of the RTL before the changes, since the top's full sign-off, flat
+timing and the project's own checks of the new run did not end.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0562 (edge stripe, 7,470 cycles), the lowest of six positions in the patch grid; the 256 x 135 and 512 x 135 patch positions 2.0995 to 2.1283, the aligned stripe 2.1649 | bench `test=workload`: sign-off's bench group of release 1.4 (first measured at commit 480ba28) |
+| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0105 (edge stripe with X_OFFSET 63 starting on the last row of patch row 0, 7,640 cycles), the lowest of 25 stripes at ten positions in the patch grid, the edge stripe at its first position and at PATCH_ROW 3 of 480 x 135 patches started at eight `clk` phases each (2.0637 and 2.0453 at every phase); the 256 x 135 and 512 x 135 patch positions 2.1189 to 2.1390, the aligned stripe 2.1649 | bench `test=workload`: sign-off's bench group on commit 0ea6c2b and in the CI run of fd5b117 |
 | Core clock, slow corner, lane | 7.14 ns | setup +0.176 ns | sign-off |
 | Core clock, fast corner, lane | hold met | hold +0.099 ns | sign-off |
-| Core clock, top | 7.14 ns | setup +0.009 ns (`tile_req_valid`); hold +0.064 ns | sign-off |
+| Core clock, top | 7.14 ns | **missed**: setup -0.009602 ns (`map_tile[4]`, one endpoint), hold +0.100 ns; release 1.4, of the RTL before the changes: setup +0.009 ns, hold +0.064 ns | sign-off's timing groups on the make signoff of 20706b3 |
 | Flat timing with extracted parasitics | every target | setup +0.009 ns (func, slow); hold +0.064 ns (func, fast) | `scripts/flat_timing.sh` |
 | Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.616 ns / **0.731 ns** (clk, slow; skew missed); reg_clk 0.671 ns / 0.017 ns | `scripts/flat_timing.sh` |
 | Lane budgets on all four placements | every port | all pass; worst margin 0.096 ns (`u_lane2` `seed_data[41]` minimum, func, fast) | `scripts/flat_timing.sh` |
 | Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
 | Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.3% of the band and spur rows at floorplan, 59.3% after placement repair, in the grown outline | lane: floorplan, sign-off; top: floorplan check |
-| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,314,062 um2 (2,752.80 x 3,020.22 um), grown for row setup's next patch table | top floorplan |
-| Aspect ratio | 1:1 to 1.25:1 | 1.10 (2,752.80 x 3,020.22 um) | top floorplan |
+| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,397,306 um2 (2,752.80 x 3,050.46 um), grown for row setup's next patch table and its two-bit jumps (8,314,062 um2 in release 1.4) | top floorplan |
+| Aspect ratio | 1:1 to 1.25:1 | 1.108 (2,752.80 x 3,050.46 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
 | Static IR drop, both levels added | 3% a rail | VDD 0.43% (lane 0.16 + top 0.28), VSS 0.42% (0.21 + 0.20) | `scripts/ir_sum.py` |
 | Scan shift through every chain | every chain | 20 chains, 30,716 flops, all delivered (292 s) | `scripts/scan_shift.sh` |
 | Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | DRC, LVS and antennas | clean | clean at both levels | sign-off |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 | sign-off |
-| Lane cells and area | reported | 37,561 cells, 716,035 um2, 42.39 mW | sign-off |
-| Top cells and area | reported | 62,844 cells, 1,059,118 um2, 238.87 mW | sign-off |
+| Lane cells and area | reported | 37,561 cells, 716,035 um2, 49.19 mW (the workload run of 25 stripes gives the activity; 42.39 mW in release 1.4) | lane sign-off of the make signoff of 20706b3 |
+| Top cells and area | reported | 65,088 cells and 1,094,787 um2 after the ECO stage of the make signoff of 20706b3 (release 1.4: 62,844 cells, 1,059,118 um2, 238.87 mW); power not read for the new top | flow; sign-off |
 
 ## RTL freeze and outline
 
@@ -117,7 +142,9 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit 3fd7dc3 with an empty HOME took 8 min 52 s. Other targets:
+commit fd5b117 with an empty HOME passed in 19 min 7 s, at the lowest
+priority beside two flow runs of 8 threads each (8 min 52 s for commit
+3fd7dc3 on an idle machine). Other targets:
 
 | Command | Does |
 |---|---|
@@ -217,20 +244,33 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 ## Open items
 
 In release 1.4 the lane is signed off, and the top passes every group but
-its goals group, which fails on the die area. That failure has no pending
+its goals group, which fails on the die area. In the make signoff of commit
+20706b3 the lane is signed off again and the top misses setup, as below;
+the top's miss has no pending row, since its full sign-off did not end. That failure has no pending
 row, since the die area goal states the frozen outline correctly. The one
 row of `signoff/pending` is the project's own, the clock skew that
 `scripts/flat_timing.sh` judges. Each open item is listed here with its
 cause.
 
-- Top setup margin. The top meets setup by 0.009 ns (`tile_req_valid`;
-  `tile_req_tile[2]` +0.032 ns, then `fill_in_data[4]` +0.051 ns). The
-  tile request output registers are resized to `sg13g2_sdfrbpq_2` in the
-  ECO stage, since the stage before it bars flip-flops from resizing; their
-  clock leaf is then routed again and reached `tile_req_valid`'s register
-  0.050 ns later than before (Run Record: Top Clock Tree and Routing,
-  section 10.14). Sizing them before the clock tree would let the clock ECO
-  stage trim that leaf; that has not been tried.
+- Top setup. In the make signoff of commit 20706b3 the top misses setup by
+  0.009602 ns at one endpoint, `map_tile[4]` of the miss arbiter, from the
+  lane busy input register `busy_in[35]` through the slot summaries (Run
+  Record: make signoff, section 1.10). After the ECO stage's first round the
+  same paths read -0.118 ns: `busy_in[39]` drives 157 fF (1.000 ns from
+  clock to output), and the second round, which inserts no buffer, brought
+  them to -0.010 ns. The paths run from the busy inputs through the
+  eviction start to the map register, logic that commit 0ea6c2b extended;
+  which of its gates they take has not been read. No ECO round was left (`eco_rounds` 2), and no fix has been
+  tried; the top trial of commit 0ea6c2b met setup by 0.005 ns with the
+  same scripts before the change of 20706b3.
+- Top clocks. Sign-off read port skew 0.488 ns against 0.5 ns and clock
+  slew 133.0 ps on that run (0.376 ns and 132.4 ps in release 1.4). In
+  release 1.4 the top met setup by 0.009 ns (`tile_req_valid`); the tile
+  request output registers are resized to `sg13g2_sdfrbpq_2` in the ECO
+  stage, since the stage before it bars flip-flops from resizing, and
+  their clock leaf is then routed again (Run Record: Top Clock Tree and
+  Routing, section 10.14). Sizing them before the clock tree has not been
+  tried.
 - The ECO stage's estimate scale (1.19 at the slow corner, 0.94 at the
   fast one) was measured on one top database, on one net in twenty, and the
   top's ECO alone uses it; the lane's ECO keeps the unscaled estimate. After
