@@ -38,9 +38,11 @@ worse; commit 20706b3 fixes that stage, and the top's ECO stage then ended
 at -0.010 ns of setup and +0.100 ns of hold. Sign-off's timing groups on the
 top's final database read setup -0.009602 ns (`map_tile[4]` of the miss
 arbiter, the one failing endpoint of 18,068) and hold +0.100 ns, so the top
-is **not signed off**. The top's full sign-off run, flat timing and the
-project's own checks of this run had not ended when these records were
-written, and the stop of the session ends them. The top trial of commit
+is **not signed off**. The top's full sign-off ended with **SIGNOFF FAIL**
+(27 passed; failed: slack and goals, the die area); DRC, LVS, gate-level
+simulation, power (268.97 mW) and mutants (27 of 30) passed. Flat timing
+failed on that setup miss and the clock skew (0.809 ns), and the project's
+other checks of this run were ended by the stop of the session. The top trial of commit
 0ea6c2b on release 1.4's lane views passed every timing group (+0.005 ns).
 Release 1.4 stays the last release.
 
@@ -71,8 +73,8 @@ release 1.4 (Run Record: make signoff, section 1.9), unless another run is
 named. The rows of the pixel rate, the top's clock, the die area, the
 aspect ratio and the lane's and top's cells give the RTL of commit 20706b3;
 the lane's figures are the same in both runs. The other rows are release
-1.4's, of the RTL before the changes, since the top's full sign-off, flat
-timing and the project's own checks of the new run did not end.
+1.4's, of the RTL before the changes; for the new RTL, Run Record: make
+signoff, section 1.10, gives the top's sign-off and flat timing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -246,7 +248,7 @@ parasitics of the sign-off runs, and fails as it does in `make signoff`.
 In release 1.4 the lane is signed off, and the top passes every group but
 its goals group, which fails on the die area. In the make signoff of commit
 20706b3 the lane is signed off again and the top misses setup, as below;
-the top's miss has no pending row, since its full sign-off did not end. That failure has no pending
+the top's setup miss has no pending row yet. That failure has no pending
 row, since the die area goal states the frozen outline correctly. The one
 row of `signoff/pending` is the project's own, the clock skew that
 `scripts/flat_timing.sh` judges. Each open item is listed here with its
