@@ -74,7 +74,7 @@ set_output_delay -clock reg_clk -min 0.0  [get_ports {reg_ack reg_rdata[*]}]
 # budget. Here they carry nothing and have no budget, so each path through
 # them is bounded to one clk period instead. Chain 19 is the register
 # clock's chain, so its ports are timed against reg_clk: timed against clk,
-# the chain's last register to scan_out[19] was a crossing of its own.
+# the chain's last register to scan_out[19] would be a crossing of its own.
 set clk_scan_in  {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {

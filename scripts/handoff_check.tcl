@@ -430,9 +430,8 @@ if {$step eq "parasitics"} {
   } else {
     # Drivers of nets without a load (unused SRAM outputs, and input ports
     # that the design does not read) have nothing to extract and are
-    # counted apart. A driver is an instance pin or an input port: the
-    # make handoff of the release run counted the top's unread
-    # reg_wdata[30] and reg_wdata[31] as loaded, since only pins were looked up.
+    # counted apart. A driver is an instance pin or an input port, so the
+    # top's unread reg_wdata[30] and reg_wdata[31] count as unloaded.
     set listed ""
     regexp {unannotated drivers\.\n(.*?)\nFound} $annotation -> listed
     set loaded {}

@@ -1351,8 +1351,8 @@ module cancale_gcu_tb;
     // top's lane reset register may hold a random 1 there: its reset pin can
     // be low from time 0, with no edge for the simulator to act on, so the
     // register clears only on that edge. The assertions start on the third
-    // edge, while rst_n is still low (sign-off's final-netlist runs from a
-    // random start, make signoff run of commit d5431ec).
+    // edge, while rst_n is still low (sign-off's final-netlist runs start
+    // from random values).
     $assertoff;
     fork
       begin

@@ -4,12 +4,11 @@
 # ============================================================================
 # Sourced by the clock tree stage, after the SRAM taps and before timing
 # repair. The four patch SRAMs share their address, write data, mask and
-# enables, and the pairs stand at the two ends of the band: the write data
-# reached patch SRAM 0 at 0.970 ns of slew against its pins' 0.595 ns
-# limit (sign-off of commit 8ae079f). Each net that reaches more than one
-# SRAM gets a buffer beside each SRAM's pins on it. A net that reaches one
-# SRAM gets it when its driver is a single-drive cell further than
-# sram_weak_driver_reach from the pins.
+# enables, and the pairs stand at the two ends of the band, so a single
+# driver leaves the far pins past their 0.595 ns slew limit. Each net that
+# reaches more than one SRAM gets a buffer beside each SRAM's pins on it.
+# A net that reaches one SRAM gets it when its driver is a single-drive
+# cell further than sram_weak_driver_reach from the pins.
 
 proc split_sram_nets {} {
   set block [ord::get_db_block]

@@ -107,13 +107,12 @@ foreach branch $branches {
 }
 
 # Output port registers on branches of their own from the trunk's end,
-# each group delayed to its derived arrival (early_port_groups). On the
-# register tree the tile request registers were clocked at about 3.6 ns and
-# missed by 0.359 ns against their 3.2 ns output delay (sign-off of commit
-# 8ae079f). The pixel stream registers share their inputs with the pixel
-# ready port, whose 0 ns minimum took up to eight hold delay cells ahead of
-# them at a late clock (top trial T3). Leaf buffers take at most eight
-# registers each, and a level of buffers between takes at most eight leaves.
+# each group delayed to its derived arrival (early_port_groups). The
+# register tree clocks the tile request registers too late for their 3.2 ns
+# output delay. The pixel stream registers share their inputs with the
+# pixel ready port, whose 0 ns minimum delay takes hold delay cells ahead of
+# them at a late clock. Leaf buffers take at most eight registers each, and
+# a level of buffers between takes at most eight leaves.
 proc port_register {bterm} {
   global block
   # Back from the port through its buffers to the register

@@ -29,13 +29,9 @@ if {[info exists ::env(LANE_VIEW_DIR)]} {
 set abc_period_ps  7140
 
 # Floorplan: the band grows from the patch SRAM pairs' height until the top
-# cells fill the band and spur at the starting utilization. A die_size of
-# {width height} freezes the outline. The outline of the RTL freeze,
-# 2,752.80 x 2,910.60 um, held the top at 67.8% once row setup took its next
-# patch table, and its global route ended with 39,579 overflow (placed-lane
-# trial of commit 29b9664); this one is the derivation at 0.55 with the
-# routed lane views. It grew from 3,020.22 um when row setup's jumps went to
-# two coefficient bits a cycle.
+# cells fill the band and spur at the starting utilization. A die_size
+# (width height) freezes the outline, here the derivation at 0.55 with the
+# routed lane views.
 set core_utilization 0.55
 set die_size         {2752.80 3050.46}
 set macro_halo       5.0
@@ -44,22 +40,17 @@ set macro_halo       5.0
 # (fences.tcl); everything else is kept out of it until then
 set spur_port_names  {fill_valid fill_id* fill_data* tile_req_valid tile_req_id* tile_req_tile*}
 
-# Placement. Repair keeps 20% of slew and capacitance in hand: the release
-# run of 4a812a9 left four nets up to 11% over the 300 fF limit and a patch
-# SRAM read enable 6% over its slew limit. Barring sg13g2_buf_1 from every
-# repair and a 0.2 ns setup margin, as in the lane, left hold repair after
-# the tree stopped at -0.24 ns with two cells inserted (top trial after
-# commit 27f2e64), so neither is set here; placement's repair alone bars
-# sg13g2_buf_1 (place_dont_use).
+# Placement. Repair keeps 20% of slew and capacitance in hand, because
+# without it nets end over the 300 fF limit and the patch SRAM read enable
+# over its slew limit. The lane's setup margin and its bar on sg13g2_buf_1
+# in every repair stall hold repair after the tree, so the top sets no
+# margin and bars sg13g2_buf_1 in placement repair alone.
 set place_density       0.60
 set timing_driven       1
 set place_repair_timing 1
 set place_slew_margin   20
-# This stage's repair alone does without sg13g2_buf_1: in the top trial on
-# the lane of commit 4230669 the one setup miss after the ECO (miss
-# arbiter hint_head[1] to look_tile[12], -0.063 ns) ran through four
-# sg13g2_buf_1 of placement repair, 1.68 ns of its 6.45 ns, three of them
-# in a row on 74, 46 and 43 fF
+# Chains of sg13g2_buf_1 from placement repair leave the miss arbiter's
+# hint_head to look_tile paths short of setup after the ECO
 set place_dont_use      {sg13g2_buf_1}
 
 # Scan: the shared stitcher does not split chains by clock, so it stays off
@@ -86,29 +77,26 @@ set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_split_buffer   sg13g2_buf_8
 set cts_cluster_size     8
 set cts_cluster_diameter 150
-# Buffers 400 um apart, as on the trunk, which takes about 0.15 ns a stage
-# at either distance: at 200 um the register tree from the die centre was
-# 12 to 13 buffers deep (1.8 ns at the slow corner)
+# Buffers 400 um apart, as on the trunk. A stage takes about the same
+# delay at 200 um, which makes the register tree deeper.
 set cts_buffer_distance  400
 # Row setup's four clock gates drive 516 to 912 registers each across the
 # band (clock_gates.tcl)
 # At most 64 registers a group, so that its tree needs no more than eight
-# clusters under one root: groups of 80 got roots with 16 loads
+# clusters under one root
 set clock_gate_max_sinks 64
 # Leaf nets earlier than the 90th percentile of the leaf means by more than
 # 30 ps get a buffer (clock_balance.tcl), before the register root is
 # balanced to the lanes. No sg13g2_buf_1 or delay cell balances a leaf
-# here: in the release run of 4a812a9, 548 register clock pins behind 37
-# sg13g2_buf_1 and 41 sg13g2_dlygate4sd1_1 of this step slewed up to
-# 281 ps at the typical corner, against sign-off's 150 ps
+# here, because behind them the registers' clock slews past sign-off's
+# 150 ps at the typical corner
 set clock_balance_percentile 90
 set clock_balance_tolerance  0.03
 set clock_balance_rounds     2
 set clock_balance_cells      {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 # A balance cell may not slew its registers' clock past 0.2 ns at the slow
-# corner on the placement estimate: in the top trial of commit 0415ae0 an
-# sg13g2_buf_2 of this step drove 8 registers over 230 um, 163 ps at the
-# typical corner against sign-off's 150 ps
+# corner on the placement estimate. A small cell on a long leaf can
+# otherwise pass sign-off's 150 ps at the typical corner.
 set clock_balance_max_slew   0.2
 set sram_clock_early     0.4
 set sram_tap_buffer      sg13g2_buf_4
@@ -118,9 +106,8 @@ set sram_tap_buffer      sg13g2_buf_4
 set sram_register_rows   4
 set bank_driver_buffer   sg13g2_buf_4
 # A single-drive cell (name ending in _1) that drives a patch SRAM's input
-# from further than this, in um, gets the same driver beside the pins: in
-# the top trial on the lane of commit 4230669 an sg13g2_nor2_1 92 um from
-# patch SRAM 3 left its A_REN at 0.5965 ns of slew against 0.5952 ns
+# from further than this, in um, gets the same driver beside the pins,
+# because such a cell can drive the pin past its slew limit
 set sram_weak_driver_reach 50.0
 set sram_tap_delay       0.15
 set hold_margin          0.1
@@ -128,20 +115,16 @@ set hold_margin          0.1
 # Routing
 set route_adjustments   {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 
-# Lane clock trunk (clock_trunk.tcl, clock_blocks.tcl). A stage is mostly
-# the buffer's own delay: 0.13 to 0.19 ns at 200 and at 400 um, and the
-# trunk took 1.70 ns to the centre at 400 um. At 800 um it took 1.96 ns:
-# a stage of 800 um took 0.35 ns and the turn's stage of 1,450 um
-# 0.66 ns at the estimate's clock wire (runs/top_route.rst, section 7).
+# Lane clock trunk (clock_trunk.tcl, clock_blocks.tcl). A stage of up to
+# 400 um is mostly the buffer's own delay, and longer stages add wire
+# delay, so 400 um gives the earliest trunk.
 set trunk_buffer        sg13g2_buf_16
 set trunk_step          400.0
 set trunk_offset        6.0
 set balance_tolerance   0.05
 # The trunk's nets are routed at three times the minimum spacing on Metal2
-# to Metal5 (clock_blocks.tcl). In the make signoff run of commit 20706b3 the
-# trunk's Metal5 run along the band carried 86 fF of coupling to the signal
-# wires beside it, against 4 fF in release 1.4, and the lane pins came
-# 0.066 ns later (Run Record: Top Clock Tree and Routing, section 10.16).
+# to Metal5 (clock_blocks.tcl). At minimum spacing, coupling to the signal
+# wires beside its Metal5 run along the band delays the lane pins.
 set clock_ndr_nets      {clock_trunk_*}
 set clock_ndr_spacing   {Metal2 0.63 Metal3 0.63 Metal4 0.63 Metal5 0.63}
 # Output port registers on branches of their own, clocked at the slow
@@ -149,14 +132,9 @@ set clock_ndr_spacing   {Metal2 0.63 Metal3 0.63 Metal4 0.63 Metal5 0.63}
 # Specification, section 7.3). The arrivals are the late arrivals, with
 # the 5% late derate, as setup reads them; flat timing's skew takes the
 # mean of early and late, about 0.135 ns lower at these registers, and
-# these two branches are the top's earliest sinks in it. The tile request
-# registers are planned at 2.95 ns and the pixel stream registers at
-# 3.03 ns. In the make signoff run of commit 20706b3, at 2.85 and 3.00 ns,
-# the tile request outputs passed by 0.165 ns and the pixel outputs by
-# 0.134 ns, while flat timing's skew of 0.809 ns ran from the tile request
-# branch to a lane register. At 2.95 ns the top trial of commit d3bb7c5
-# read tile_req_valid at -0.085 ns, before the ECO stage kept the repair
-# buffers on these registers' outputs (commit 20706b3).
+# these two branches are the top's earliest sinks in it. They are planned
+# as late as their outputs allow. The tile request outputs meet 2.95 ns
+# only with the repair buffers on their registers kept by the ECO (eco.tcl).
 set early_port_groups {
   tile_req {tile_req_valid tile_req_id* tile_req_tile*} 2.95
   pixel    {pix_valid pix_last pix_data*}                3.03
@@ -170,8 +148,8 @@ set max_balance_buffers 40
 set clock_eco_cells      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
                           sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set clock_eco_tolerance  0.03
-# Patch SRAM taps 0.35 ns ahead of the registers: at 0.4 ns they were the
-# earliest sinks after the tile request branch in flat timing (2.810 ns)
+# Patch SRAM taps 0.35 ns ahead of the registers. At 0.4 ns they are the
+# earliest sinks after the tile request branch in flat timing.
 set clock_eco_sram_offset 0.35
 # Leaves that no size brings in take one of these ahead of their driver
 set clock_eco_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -186,45 +164,32 @@ set clock_eco_max_slew   0.18
 set legal_displacement  {2000 1200}
 
 # Hold at the fill inputs is repaired in the flow, with the fill input
-# registers in rows at the spur's mouth in the band (port_registers.tcl);
-# while those registers stood in the spur, the delay cells found no room
-# there (runs/top_route.rst, section 2.3). Repair still puts three delay
-# cells of each input on its pin net, under the pin. In release 1.3
-# legalization left the 20 rows under the pins 94% to 100% full of them and
-# the port buffers, in no order. Those in the spur's northmost 150 um are
-# now set in columns under their pins (port_chains.tcl).
+# registers in rows at the spur's mouth in the band (port_registers.tcl),
+# where the delay cells find room. Repair puts three delay cells of each
+# input on its pin net, under the pin. Those in the spur's northmost
+# 150 um are set in columns under their pins (port_chains.tcl).
 set port_chain_depth 150.0
 
-# Routing effort. With the patch SRAMs against the lane rows, global
-# routing left 67 congested gcells, all at the spur's north end under the
-# fill and tile request pins, each over by one track (1,610 over the SRAMs
-# before; runs/top_route.rst, section 7), until the north port chains were
-# set in columns. Hold is not repaired on global-route parasitics
-# (-0.14 ns there); the ECO round repairs setup, hold and slew on extracted
-# parasitics. Detailed routing is bounded at 24
-# iterations: the earlier runs over the SRAMs fell by only 5% an iteration
-# from the fourth on, at 9 to 16 minutes each (section 6).
+# Routing effort. Hold is not repaired on global-route parasitics, because
+# the ECO round repairs setup, hold and slew on extracted parasitics.
+# Detailed routing is bounded at 24 iterations, since later iterations
+# remove few violations.
 set route_hold_repair 0
 set droute_end_iter   24
 set eco_repair        1
 set eco_slew_margin   20
 # The ECO times the nets that its repair changes with the placement
 # estimate, keeps sg13g2_buf_1 out of slew, fanout and setup repair, and
-# removes no buffer (eco.tcl). On the routed database of the top trial of
-# commit 0415ae0 the first repair then read the row setup gate enables at
-# -0.504 ns, where with no wire it had read them met, and repair ended at
-# +0.008 ns with no GRT-0703. Rerouted, the trial read -0.080 ns (was
-# -1.238 ns).
+# removes no buffer (eco.tcl). Timed with no wire, the row setup gate
+# enables read as met, and buffer removal there stops repair (GRT-0703).
 set eco_parasitics_source   placement
-# Setup margin: that trial's repair read +0.009 ns and the rerouted design
-# -0.080 ns (the pix_ready paths)
+# Setup margin for the reroute, which reads the pix_ready paths worse than
+# repair does
 set eco_setup_margin        0.15
 set eco_dont_use            {sg13g2_buf_1}
 set eco_skip_buffer_removal 1
-# Repair rounds on the new extraction while a miss remains (eco.tcl): a
-# single round lost up to 0.55 ns on nets that its reroute lengthened. Two
-# at the top: in both top trials of commit d3bb7c5's ECO stage the third
-# round ended worse than the second (-0.076 to -0.109 ns, and -0.053 to
-# -0.290 ns on the row setup seed gate copies), and the stage keeps its
-# last round
+# Repair rounds on the new extraction while a miss remains (eco.tcl),
+# since a reroute can lengthen the nets that a round repaired. Two at the
+# top, because a third round ends worse on the row setup seed gate copies
+# and the stage keeps its last round.
 set eco_rounds 2

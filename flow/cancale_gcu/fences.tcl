@@ -3,14 +3,12 @@
 # Rows after cut_rows: pieces left inside a block's halo are cut again
 # ============================================================================
 # The top has no placement fence. This level script runs right after
-# cut_rows, and trims the rows that it left inside a block. Where a patch
-# SRAM stands against a lane row, cut_rows cut the rows beside the SRAM but
-# not the lane above it: in the make signoff run of commit d5431ec, rows
-# 453 to 456 ran from x = 641.76 to 1,430.88 um at y = 1,712.34 to
-# 1,727.46 um, 7.56 um into u_lane0, and their VDD rail at the lane's edge
-# shorted the lane's Metal1 obstruction (sign-off's routing check). Every
-# row piece is cut here against every block's box grown by the macro halo,
-# as cut_rows does; the script stops if a row still overlaps a block.
+# cut_rows, and trims the rows that it leaves inside a block. Where a patch
+# SRAM stands against a lane row, cut_rows cuts the rows beside the SRAM but
+# not the lane above it, and their VDD rail at the lane's edge shorts to the
+# lane's Metal1 obstruction. Every row piece is cut here against every
+# block's box grown by the macro halo, as cut_rows does. The script stops
+# if a row still overlaps a block.
 
 # Inside a procedure, so that its names (site, site_width, block lists)
 # leave the level's own variables as they are

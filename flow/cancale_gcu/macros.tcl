@@ -36,13 +36,11 @@ foreach lane $lanes x $lane_x y $lane_y orientation $lane_orientation {
 # One facing pair at each end of the band. Each SRAM stands against a lane
 # row, so that the pair spans the band's height and its pin channel is the
 # band between them: no band rows lie beyond an SRAM, and no wire has to
-# cross one. With the pair centred in the band (a 90 um pin channel and
-# about 100 um of rows above and below it), the wires of the cells placed
-# beyond the SRAMs crossed them where only TopMetal1 runs upright, and
-# global routing left 1,323 congested gcells there (runs/top_route.rst,
-# sections 6 and 7). The pairs stand one channel width in from the die
-# edges, which leaves the clock trunk its way up the west channel into the
-# band. The lower SRAM of a pair is mirrored so that both pin edges face
+# cross one. With the pair centred in the band, the wires of cells placed
+# beyond the SRAMs would cross them where only TopMetal1 runs upright and
+# congest global routing there. The pairs stand one channel width in from
+# the die edges, which leaves the clock trunk its way up the west channel
+# into the band. The lower SRAM of a pair is mirrored so that both pin edges face
 # the pair's channel; the eastern pair mirrors the western one.
 set west_x       $channel_width
 set east_x       [expr {$die_width - $channel_width - $sram_width}]
@@ -97,12 +95,11 @@ foreach lane $lanes {
 # Routing keep-outs over the patch SRAMs
 # ----------------------------------------------------------------------------
 # Inside the SRAM, Metal4 holds supply pins 2.8 um wide every 11.2 um and
-# obstructions between them, so that no Metal4 track crosses it; the global
-# router counts only the obstructions, and sent Metal4 wires over the SRAMs
-# that the detailed router then shorted to the supply pins (95% of the
-# top's routing violations, runs/top_route.rst). Metal4 is therefore
-# blocked over each SRAM beyond a strip along its pin edge; Metal5 and
-# TopMetal1 cross it.
+# obstructions between them, so that no Metal4 track crosses it. The global
+# router counts only the obstructions and sends Metal4 wires over the SRAMs,
+# which the detailed router then shorts to the supply pins. Metal4 is
+# therefore blocked over each SRAM beyond a strip along its pin edge, and
+# Metal5 and TopMetal1 cross it.
 set sram_pin_strip 2.0
 foreach sram $srams {
   set box [$sram getBBox]

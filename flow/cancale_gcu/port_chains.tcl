@@ -3,13 +3,12 @@
 # North port cells in columns under their pins
 # ============================================================================
 # Hold repair puts three delay cells on each fill input's pin net, and
-# legalization packed them with the port buffers into the spur's north end
-# in no order. Each input then ran up and down there several times, and
-# global routing overflowed under the pins (74 over 73 gcells in release
-# 1.3). The cells of each north input's chain that stand in the spur's
-# northmost port_chain_depth are set here one a row in a column, in chain
-# order, with the columns in the pins' order west to east. The buffers of
-# each north output take the row below the output registers.
+# legalization packs them with the port buffers into the spur's north end
+# in no order, which overflows global routing under the pins. The cells of
+# each north input's chain that stand in the spur's northmost
+# port_chain_depth are set here one a row in a column, in chain order, with
+# the columns in the pins' order west to east. The buffers of each north
+# output take the row below the output registers.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -209,8 +208,8 @@ if {$lowest < $floor} {
 # ----------------------------------------------------------------------------
 # Hold, repaired again with the chains' own nets held
 # ----------------------------------------------------------------------------
-# The columns shorten the wires that the first repair counted on: the fill
-# input registers lost up to 0.12 ns of hold on the estimate. Delay cells
+# The columns shorten the wires that the first repair counted on, so the
+# fill input registers lose hold on the estimate. Delay cells
 # on a chain's own nets would stand under the pins again, so those nets are
 # held and the new cells go on the nets down the spur.
 set held {}

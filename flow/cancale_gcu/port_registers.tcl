@@ -3,19 +3,17 @@
 # The spur kept for the north port registers during global placement
 # ============================================================================
 # The spur (three channel widths between the northern lanes) is the only
-# way from the north pins to the band. Left open, the placer filled it with
+# way from the north pins to the band. Left open, the placer fills it with
 # the miss arbiter (135,000 um2 of cells against the spur's 140,000 um2),
-# and global routing then overflowed at its mouth while the fill inputs'
-# hold delay cells found no room. The fill input registers are set in rows
+# and global routing then overflows at its mouth while the fill inputs'
+# hold delay cells find no room. The fill input registers are set in rows
 # at the spur's mouth and the tile request registers in rows at its north
 # end, under their pins, and held there, and a hard blockage keeps every
 # other cell out of the spur. Both are released after global placement
 # (drop_fences), so that port buffers, repair and hold cells may use the
 # free spur. With all the registers at the north end, their inputs and
-# outputs both ran the spur's length and global routing left 2,660
-# congested gcells there; with the inputs at the mouth, 498 in the band and
-# none in the spur (runs/top_route.rst). An exclusive fence for the
-# registers alone stopped the placer (GPL-0305 at a density of 0.06).
+# outputs would both run the spur's length and congest it. An exclusive
+# fence for the registers alone stops the placer (GPL-0305).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

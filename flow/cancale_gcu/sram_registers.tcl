@@ -6,9 +6,8 @@
 # A_DOUT pin, directly or through its enable logic) is set in the rows just
 # outside the SRAM's pin-edge halo at its pin's x, and held there through
 # global placement (drop_fences in place_global.tcl). Left free, the placer
-# pulled them towards row setup: patch SRAM 3's read outputs drove up to
-# 93.9 fF against their 64 fF limit and missed setup by 0.300 ns (sign-off
-# of commit 8ae079f).
+# pulls them towards row setup, and the SRAM read outputs then drive past
+# their 64 fF limit and miss setup.
 
 proc place_sram_registers {} {
   set block [ord::get_db_block]

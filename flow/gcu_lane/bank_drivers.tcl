@@ -3,18 +3,15 @@
 # One driver for each pin channel on nets shared by the banks
 # ============================================================================
 # Sourced by the clock tree stage, after the SRAM taps and before timing
-# repair. The four banks share their write address and other inputs, and
-# one buffer drove each such net to both pin channels: 1.26 ns of slew at
-# the banks' pins at the slow corner, against their own limit of 0.595 ns
-# (sign-off of commit 131ef7a). The flow's slew repair left those nets as
-# they were. Each net that reaches bank pins in more than one channel gets
-# a buffer in each channel, beside the pins that it drives there.
+# repair. The four banks share their write address and other inputs. One
+# buffer on such a net leaves the pins in both channels past their 0.595 ns
+# slew limit, and the flow's slew repair does not fix it. Each net that
+# reaches bank pins in more than one channel gets a buffer in each channel,
+# beside the pins that it drives there.
 #
 # A net whose bank pins lie in one channel but whose driver stands more
-# than bank_driver_reach away from them gets such a buffer too: in the
-# release run of 4a812a9, a placement repair buffer in the channel of
-# banks 2 and 3 drove the port B enables of banks 0 and 1 over 1,070 um of
-# wire, at 1.301 ns of slew against 0.595 ns.
+# than bank_driver_reach away from them gets such a buffer too, since a
+# placement repair buffer in the other channel can drive it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,9 +33,8 @@ foreach net [$block getNets] {
       lappend bank_pins [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-  # A net with one bank pin is judged by its driver's distance alone: the
-  # lane trial of commit ca445e5 skipped such nets, and a placement repair
-  # buffer 307 um from bank 1's B_ADDR[6] left it at 0.983 ns of slew
+  # A net with one bank pin is judged by its driver's distance alone, since
+  # a distant repair buffer can drive a single pin past its slew limit
   if {[llength $bank_pins] == 0} {
     continue
   }
@@ -102,9 +98,9 @@ foreach net [$block getNets] {
   incr split_nets
 }
 puts "Bank drivers: $split_buffers buffers on $split_nets nets, $shared_nets shared across pin channels, $far_nets driven from afar"
-# The channel split must find the two pin channels of the floorplan. A net
-# shared by both need not remain: in the lane trial of the changed stepper
-# the 75 nets found here each reached bank pins in one channel only.
+# The channel split must find the two pin channels of the floorplan. No
+# net need be shared by both, because the nets found here can each reach
+# bank pins in one channel only.
 set pin_heights {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -38,9 +38,8 @@ set grid_bank_pitch     25.2
 set grid_bank_offset    8.0
 
 # Placement. Repair keeps 20% of slew and capacitance and 0.2 ns of setup
-# in hand, since global routing reads the filter's products about 0.6 ns
-# worse than placement (lane run of commit 70b790c), and no repair uses
-# sg13g2_buf_1
+# in hand, since global routing reads the filter's products worse than
+# placement does, and no repair uses sg13g2_buf_1
 set place_density       0.60
 set timing_driven       1
 set place_repair_timing 1
@@ -48,9 +47,8 @@ set place_slew_margin   20
 set place_setup_margin  0.2
 set repair_dont_use     {sg13g2_buf_1}
 # Legalization reach in um across and up. Repair can leave wire buffers
-# over a bank: in a lane trial three sg13g2_buf_8 on one net stood at
-# x = 464 to 482 um over bank 1, 253 um from the nearest row east of the
-# banks, beyond the legalizer's default reach of 500 sites (240 um)
+# over a bank, beyond the legalizer's default reach of 500 sites (240 um)
+# from the nearest row
 set legal_displacement  {500 200}
 
 # Scan
@@ -61,8 +59,8 @@ set scan_out_port       {scan_out[%d]}
 set scan_band           30.24
 set scan_skip           {*.stage1*}
 
-# Clock tree. Buffers 200 um apart cut the register clock arrival from
-# 2.67 to 2.21 ns against 100 um, with about the same spread.
+# Clock tree. Buffers 200 um apart give an earlier register clock than
+# 100 um, with about the same spread.
 set cts_root_buffer      sg13g2_buf_16
 set cts_buffers          {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_split_buffer   sg13g2_buf_8
@@ -72,14 +70,13 @@ set cts_buffer_distance  200
 # Clock gates with more registers than this are split by position before
 # the tree is built (clock_gates.tcl): the filter's gate (636 registers)
 # and the lookup gate (401) set the depth to which the tree builder
-# balanced every other branch
+# balances every other branch
 # At most 64 registers a group, so that its tree needs no more than eight
-# clusters under one root: groups of 80 got roots with 16 loads
+# clusters under one root
 set clock_gate_max_sinks 64
-# and groups longer than 400 um are halved too: the filter's bank read
-# registers behind one gate copy stood in two clusters 320 um apart, and
-# the tree builder ran that copy's tree up and down between them, 0.25 to
-# 0.46 ns after the lane's median register (release 1.3)
+# and groups longer than 400 um are halved too. Over distant clusters (the
+# filter's bank read registers), one gate copy's tree runs up and down
+# between them and clocks them late.
 set clock_gate_max_extent 400
 # Leaf nets earlier than the 90th percentile of the leaf means by more than
 # 30 ps get a buffer (clock_balance.tcl)
@@ -112,30 +109,26 @@ set clock_eco_rounds     5
 set clock_eco_max_slew   0.18
 
 # ECO round: slew and capacitance repaired with a 20% margin, before and
-# after hold repair, and setup with 0.35 ns, the gap by which sign-off read
-# the port paths worse than the flow's own extraction (lane run of 9b0ad4d)
+# after hold repair, and setup with 0.35 ns, because sign-off reads the
+# port paths worse than the flow's own extraction
 set eco_slew_margin      20
 set eco_setup_margin     0.35
 # Nets that the ECO's repair changes are timed with the placement estimate
 set eco_parasitics_source placement
-# Repair rounds on the new extraction while a miss remains (eco.tcl): a
-# single round lost up to 0.55 ns on nets that its reroute lengthened
+# Repair rounds on the new extraction while a miss remains (eco.tcl),
+# since a reroute can lengthen the nets that a round repaired
 set eco_rounds 3
 
-# Routing. The adjustments move wires off Metal2 and Metal3, where the
-# detailed router found 27,000 violations after its first pass at 0.2. At
-# 0.5 and 0.4 global routing left 105 gcells under the pin zone over by one
-# to three tracks once the leaves were balanced (lane trial after commit
-# e9d3444); a region adjustment there only takes tracks away.
+# Routing. The adjustments move wires off Metal2 and Metal3, which at 0.2
+# leave the detailed router many violations. Any higher, global routing
+# overflows under the pin zone, where a region adjustment only takes
+# tracks away.
 set max_route_layer     Metal5
-# The 5% most critical nets are routed first: in the release run of
-# 4a812a9 the seed data path's two longest nets were routed round the
-# crowded north-east corner, 1,013 and 1,147 um against 335 and 270 um
-# between their pins, and read 0.23 and 0.28 pF after detailed routing
+# The 5% most critical nets are routed first, so that the seed data nets
+# are not detoured round the crowded north-east corner
 set route_critical_nets 5
-# No hold repair on global-route parasitics: hold read +0.028 ns there after
-# the tree's repair, and the 370 cells that a 0.1 ns margin added in the
-# pin rows made the seed data nets detour round them, -0.437 to -0.907 ns
-# (release run of 4a812a9). The ECO round repairs hold on extraction.
+# No hold repair on global-route parasitics, because the cells that it adds
+# in the pin rows make the seed data nets detour round them. The ECO round
+# repairs hold on extraction.
 set route_hold_repair   0
 set route_adjustments   {Metal2 0.4 Metal3 0.35 Metal4 0.1 Metal5 0.1}

@@ -2,7 +2,7 @@
 # fences.tcl
 # Bank pin channels fenced for the banks' own cells
 # ============================================================================
-# Left open, the pin channels filled with unrelated logic whose nets could
+# Left open, the pin channels fill with unrelated logic whose nets can
 # leave only by the channel's east mouth, about 1.3 mm round. Each channel
 # takes only the cells wired straight to its pair's signal pins.
 

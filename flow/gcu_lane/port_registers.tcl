@@ -5,10 +5,9 @@
 # Each input's register (its data input on the port's net) and each
 # output's register (its output on the port's net) is set in the rows just
 # below the pin edge, at its pin's x, and held there until the clock tree
-# stage (drop_fences). Left free, the placer pulled the fill data registers
-# towards the banks they feed, so the inputs' hold delay cells drove up to
-# 270 fF of wire and the port paths missed setup by up to 0.7 ns against
-# the 4.08 ns budget (lane ECO of 28dbf27).
+# stage (drop_fences). Left free, the placer pulls the fill data registers
+# towards the banks they feed, and the inputs' hold delay cells then drive
+# long wires and the port paths miss their 4.08 ns budget.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -4,10 +4,8 @@
 # ============================================================================
 # Sourced by the clock tree stage right after the tree is built, where the
 # level sets clock_balance_percentile. The tree builder balances gated
-# branches against the free tree only coarsely: in the lane run of commit
-# 70b790c the filter gate copies' registers arrived from 1.79 to 1.97 ns and
-# the free tree's from 1.41 to 2.18 ns at the slow corner, so launch and
-# capture of one filter product could sit 0.2 ns apart. Each leaf net (a
+# branches against the free tree only coarsely, so launch and capture of
+# one filter product can sit tenths of a nanosecond apart. Each leaf net (a
 # clock net that drives register clock pins) whose registers arrive more
 # than clock_balance_tolerance before the target gets a buffer between its
 # driver and its loads, and the buffer is swapped for a faster or slower

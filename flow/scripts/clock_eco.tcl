@@ -2,16 +2,14 @@
 # clock_eco.tcl
 # Clock leaves trimmed on extracted parasitics
 # ============================================================================
-# The tree stage balances its leaves on placement estimates, which missed
-# the routed clock by -0.36 to +0.80 ns depending on the branch: in the
-# lane of release 1.3 the filter's bank read registers came out 0.5 ns
-# after the lane's median register, and at the top 518 leaves that the
-# leaf balance had delayed came out late. Each round here extracts the
-# routed database, reads every leaf net's mean arrival at the slow corner,
-# and trims the leaf's driver towards its target: a size step along
-# clock_eco_cells (exact on the extracted wire, which a resize keeps), the
-# removal of a balance buffer, or the leaf driver moved one level up its
-# own branch. Only the nets that changed are routed again.
+# The tree stage balances its leaves on placement estimates, which miss
+# the routed clock by tenths of a nanosecond either way depending on the
+# branch. Each round here extracts the routed database, reads every leaf
+# net's mean arrival at the slow corner, and trims the leaf's driver
+# towards its target: a size step along clock_eco_cells (exact on the
+# extracted wire, which a resize keeps), the removal of a balance buffer,
+# or the leaf driver moved one level up its own branch. Only the nets that
+# changed are routed again.
 source [file join $::env(FLOW_DIR) scripts load.tcl]
 source $flow_dir/scripts/reroute.tcl
 source $flow_dir/scripts/timing.tcl
@@ -199,11 +197,8 @@ proc original_width {inst} {
   return [[$inst getMaster] getWidth]
 }
 # A cell grows to the right of its origin, up to the width it was placed
-# with, unless a delay cell of this stage now stands in that room: one such
-# cell beside each of two stepper branch drivers, sized down in the first
-# round and back to sg13g2_buf_16 later, overlapped them in the make signoff
-# run of commit d5327c7 (sign-off's placement, routing, LVS and DRC failed
-# there)
+# with, unless a delay cell of this stage now stands in that room: a
+# driver sized down in one round and up again later would overlap it
 set placed_delays {}
 proc room_width {inst} {
   set width [original_width $inst]
@@ -447,8 +442,7 @@ for {set round 0} {1} {incr round} {
   # Leaves: size steps, judged on the extracted wire that each resize keeps.
   # A leaf whose driver was resized in an earlier round and is still early
   # goes to a delay cell instead: routed again, a small driver on a long
-  # wire came out up to 0.12 ns from its estimate, and such leaves were
-  # stepped back and forth (lane trial of this stage).
+  # wire misses its estimate, and resizing it again steps it back and forth.
   set late {}
   foreach leaf $leaves {
     lassign $leaf net driver sinks group
@@ -495,12 +489,11 @@ for {set round 0} {1} {incr round} {
   # the tree stage put above them is taken out, where its stage is worth
   # at least half the latest leaf's lateness and no leaf below comes out
   # more than clock_eco_early_reach ahead of its target. Its loads join the
-  # net above within the fanout limit. With a reach of 0.25 ns, leaves on
-  # target under a removed buffer came out up to 0.22 ns early in the next
-  # round (lane trial of this stage). Buffers are taken out in the first
-  # round only, before the session's first detailed route: a buffer and
-  # net destroyed after it stopped the next route at the top (signal 11 in
-  # the router's checker).
+  # net above within the fanout limit. With a wide reach, leaves on target
+  # below a removed buffer come out early. Buffers are taken out in the
+  # first round only, before the session's first detailed route: a buffer
+  # and net destroyed after it crash the next route (signal 11 in the
+  # router's checker).
   set moves {}
   set taken [dict create]
   foreach net [expr {$round == 0 ? $tree_nets : {}}] {
@@ -536,10 +529,9 @@ for {set round 0} {1} {incr round} {
   # registers' clock (a leaf driver on a long wire): a delay cell goes
   # ahead of the driver. Each cell's own delay is read once, in the first
   # round, on one leaf driver, and the parasitics are read again afterwards,
-  # since the changed net loses its own. Read again in a later round, after
-  # the session's first detailed route, the cell created and destroyed for
-  # it stopped the next detailed route (signal 11 in pin access, lane and
-  # top trials of this stage).
+  # since the changed net loses its own. A cell created and destroyed after
+  # the session's first detailed route crashes the next detailed route
+  # (signal 11 in pin access).
   set removed [lmap move $moves {[lindex $move 1] getName}]
   set early {}
   foreach leaf $leaves {
@@ -576,11 +568,8 @@ for {set round 0} {1} {incr round} {
     read_corner_spef $stage_dir/routed.spef slow
   }
   # Each early leaf takes the delay cell nearest to what it needs, where
-  # that leaves it closer to its target by more than the tolerance. The
-  # stage took the largest cell within the need and the tolerance before:
-  # leaves 0.06 to 0.116 ns early then found none, since the smallest cell
-  # gives 0.146 ns, and the lane's filter bank read leaves stayed 0.10 to
-  # 0.12 ns early after five rounds (lane trial of commit 3e4a0e0).
+  # that leaves it closer to its target by more than the tolerance: a leaf
+  # that needs less than the smallest cell's delay can still take it.
   set insertions {}
   foreach item $early {
     lassign $item driver remaining
@@ -693,8 +682,8 @@ for {set round 0} {1} {incr round} {
         continue
       }
       # A neighbour's clock nets keep their wires: routed again, the
-      # branches that they carry moved by tens of picoseconds each round
-      # and the leaves did not settle (lane trial of this stage)
+      # branches that they carry move by tens of picoseconds each round
+      # and the leaves do not settle
       foreach iterm [$near getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" &&

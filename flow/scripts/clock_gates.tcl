@@ -4,16 +4,14 @@
 # ============================================================================
 # Sourced by the clock tree stage before the tree is built, where the level
 # sets clock_gate_max_sinks. Synthesis gives each enable one clock gate,
-# however many registers it has and however far apart they lie: the lane's
-# filter gate drove 636 registers with 961 um of average sink wire and a
-# tree five to six buffers deep behind it, and the tree builder then
-# delayed every other branch to match, with a chain of nine delay buffers
-# at the register root alone (about 1.0 ns at the slow corner; runs/
-# lane_route.rst). Here the registers of a gate with more than
-# clock_gate_max_sinks are bisected by position, along the longer side of
-# their extent, until no group is larger, and each group but the first gets
-# a copy of the gate at its centre, on the same clock, enable and test
-# enable nets. Every register keeps the same gating function.
+# however many registers it has and however far apart they lie; a gate
+# over hundreds of scattered registers needs a deep tree behind it, and the
+# tree builder then delays every other branch to match. Here the registers
+# of a gate with more than clock_gate_max_sinks are bisected by position,
+# along the longer side of their extent, until no group is larger, and each
+# group but the first gets a copy of the gate at its centre, on the same
+# clock, enable and test enable nets. Every register keeps the same gating
+# function.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 # SRAM clock pins stay off the tree builder, which would give them a tree of
 # their own, and join the register tree afterwards. Hardened blocks get a
 # trunk of the level's own (clock_trunk.tcl, clock_blocks.tcl): on the
-# builder's macro tree they arrived 5 to 6 ns late, and it delayed every
+# builder's macro tree they arrive 5 to 6 ns late, and it delays every
 # register to match.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -52,7 +52,7 @@ if {[info exists clock_gate_max_sinks]} {
 }
 
 # Tree. The kit's fanout limit of 8 binds the leaves too. Clock nets get
-# no wide-spacing rule: in the bank channels the global router spent over
+# no wide-spacing rule: in the bank channels the global router spends over
 # 20 minutes taking such rules off one net at a time.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -81,9 +81,8 @@ set register_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 puts [format "Register clock arrival: mean %.3f ns over %d pins" $register_arrival [llength $arrivals]]
 
 # Hardened blocks' branches, with the register root delayed to them
-# (clock_blocks.tcl), before the SRAM taps are chosen: taps chosen first
-# were left 0.65 ns ahead of the registers once the root took its delay
-# buffers (top clock tree stage after commit e9d3444)
+# (clock_blocks.tcl), before the SRAM taps are chosen: the root's delay
+# buffers make the registers later, and taps chosen first stay early
 if {[llength $block_clock_pins] > 0} {
   source_level clock_blocks
   estimate_parasitics -placement
@@ -111,10 +110,8 @@ for {set index 0} {$index < [llength $free_nets]} {incr index} {
 }
 
 # A net that clocks flip-flops is a leaf, and takes no tap: a tap makes it
-# a branch, and the clock ECO stage trims no register on a branch. Two
-# pixel stream registers beside two patch SRAM taps stayed at 2.79 ns,
-# 0.35 ns ahead of their branch, and sign-off's port skew read 0.588 ns
-# against 0.5 (make signoff run of commit d5327c7).
+# a branch, and the clock ECO stage trims no register on a branch, so its
+# registers keep an early clock.
 proc tree_cell {master} {
   set name [$master getName]
   return [expr {[string match "sg13g2_buf_*" $name] || [string match "sg13g2_dly*" $name] ||
@@ -147,7 +144,7 @@ set tap_target [expr {$register_arrival - $sram_clock_early - $sram_tap_delay}]
 set taps {}
 set tap_count 0
 # The kit's fanout limit of 8 binds the tree's nets too: a net with 8 loads
-# takes no further tap (one lane buffer drove 10 at sign-off)
+# takes no further tap
 set tree_fanout_limit 8
 set tree_loads [dict create]
 foreach driver $tree_drivers {
@@ -191,9 +188,8 @@ foreach tap $taps {
 estimate_parasitics -placement
 
 # A tap that lands more than 50 ps ahead of its target takes buffers ahead
-# of its own: the nearest tree net that arrived early enough for the west
-# patch SRAMs put them 0.70 ns ahead of the registers (top clock tree stage
-# after commit e9d3444)
+# of its own: the nearest tree net early enough for it can be far earlier,
+# as for the top's west patch SRAMs
 set tap_delays 0
 foreach tap $taps {
   lassign $tap pin tap_x tap_y
@@ -213,10 +209,10 @@ puts "SRAM clock taps: $tap_count, with $tap_delays delay buffers"
 source_level bank_drivers 0
 estimate_parasitics -placement
 
-# Clock nets over the kit's fanout limit: the tree builder gave the top's
-# reg_clk root 16 loads (90 sinks in two levels; sign-off of commit
-# 131ef7a). Each net over the limit has its loads split by position into
-# groups of at most the limit, and each group gets a buffer beside it.
+# Clock nets over the kit's fanout limit, which the tree builder can
+# exceed (the top's reg_clk root). Each net over the limit has its loads
+# split by position into groups of at most the limit, and each group gets
+# a buffer beside it.
 set split_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -261,12 +257,10 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 
-# Flip-flops on a net that also drives tree cells get a buffer of their
-# own, so that each hangs on a leaf that the clock ECO stage measures and
-# trims. The tree builder left three top registers on branch nets, at 2.99
-# to 3.15 ns after routing, among the earliest of the level (same run). A
-# buffer under an early port group's driver keeps that driver's name as
-# its prefix, and with it the group.
+# Flip-flops that the tree builder leaves on a net that also drives tree
+# cells get a buffer of their own, so that each hangs on a leaf that the
+# clock ECO stage measures and trims. A buffer under an early port group's
+# driver keeps that driver's name as its prefix, and with it the group.
 set mixed {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -31,8 +31,7 @@ puts "ECO: [llength $open_nets] nets of the routed database start at no pin"
 # placed cell locked, so that placing them moves no cell under its wires,
 # then the router again on the touched nets. Nets of the cells beside each
 # new diode are routed again whole: the router, keeping their routed wires,
-# left one such net open at the top (DRT-0206 on _11989_ at place11730/A,
-# make signoff run of commit 8a9a7ff). The repair itself takes the diodes'
+# can leave such a net open (DRT-0206). The repair itself takes the diodes'
 # own nets off. Returns 0 when no net is over the rule.
 proc diode_round {round} {
   global block square reach grid antenna_cell
@@ -51,9 +50,8 @@ proc diode_round {round} {
     dict set before [$inst getName] 1
   }
   # Its incremental global route may leave a gcell over by a track: with
-  # the guides marked congested, the next detailed route stopped at once
-  # (DRT-0352, input route guides are congested) in the lane trial of the
-  # stage that bars sequential cells from repair, so congestion is allowed
+  # the guides marked congested, the next detailed route stops at once
+  # (DRT-0352, input route guides are congested), so congestion is allowed
   # here as in the repair round's own antenna repair
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 30 -allow_congestion
   foreach inst $locked {
@@ -122,18 +120,16 @@ proc antenna_gates {path} {
   return [lsort -unique $gates]
 }
 
-# Buffers beside gates that the diode rounds leave over the antenna rule.
-# In the make signoff of commit 4e92ca9 the top's net12320 ran 212 um down
-# Metal2 from a port buffer to a delay cell's input (ratio 386.85 against
-# 200), and its four diodes, stacked below the cell, joined it only through
-# Metal3 after all three rounds. The buffer's input, with eight times that
-# gate area, ends the long wire instead; the gate keeps a short one. The
-# buffer goes on the nearest free row position (a legalizer run with every
-# other cell locked left it where it was inserted), the incremental global
-# route gives both nets guides, and the nets beside their pins are routed
-# again. The estimator is brought up to date first: the session's second
-# incremental global route otherwise stops with EST-0104 (inconsistent
-# parasitics state), since the diode rounds changed nets after the first.
+# Buffers beside gates that the diode rounds leave over the antenna rule,
+# such as a long Metal2 wire whose diodes join it only through Metal3. The
+# buffer's input, with a much larger gate area, ends the long wire instead;
+# the gate keeps a short one. The buffer goes on the nearest free row
+# position (a legalizer run with every other cell locked leaves it where it
+# is inserted), the incremental global route gives both nets guides, and
+# the nets beside their pins are routed again. The estimator is brought up
+# to date first: the session's second incremental global route otherwise
+# stops with EST-0104 (inconsistent parasitics state), since the diode
+# rounds change nets after the first.
 set antenna_buffer_cell sg13g2_buf_8
 proc antenna_buffers {left report} {
   global block dbu antenna_buffer_cell
@@ -249,18 +245,13 @@ proc scale_estimate_capacitance {scales} {
 # pin access may change: DRT-1231 on untouched nets otherwise), and of the
 # macros' and ports' nets, whose slanted access wires at off-grid pins the
 # router rejects on reading them back (DRT-1010). Taking every wire off
-# instead cost the lane 59 minutes of detailed routing against 6.
+# instead makes the lane's detailed route about ten times as long.
 #
 # The round repeats on the new extraction while it still shows a miss, at
-# most eco_rounds times. Routing the neighbours of changed cells again can
-# lengthen a net that repair left alone: in the lane trial of commit
-# 3e4a0e0 a tile queue clock gate copy's enable net (an sg13g2_o21ai_1 over
-# 730 um to three gate copies) went from 117 to 141 fF, and its path from
-# +0.463 ns on the routed extraction, which repair kept, to -0.083 ns after
-# the round; at the top the row setup seed gate copies went from +0.227 to
-# -0.250 ns (make signoff run of commit d5327c7). Rounds after the first
-# remove no buffer: a cell destroyed after the session's first detailed
-# route stopped the next route (signal 11, clock ECO stage).
+# most eco_rounds times: routing the neighbours of changed cells again can
+# lengthen a net that repair left alone and turn its slack negative. Rounds
+# after the first remove no buffer: a cell destroyed after the session's
+# first detailed route crashes the next route (signal 11).
 # Settings that reach this stage alone (the level's eco.tcl, if any)
 source_level eco 0
 foreach {setting value} {eco_slew_margin 0 eco_setup_margin 0.0 eco_rounds 1} {
@@ -304,13 +295,10 @@ for {set eco_round 1} {1} {incr eco_round} {
       [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $hold_wns]]
     remove_fillers
     # A later round brings the estimator up to date once the fillers are
-    # out, and reads the new extraction again over its estimates. Edits
-    # after the first round's repair leave it with nets marked invalid
-    # (the fillers' supply pins among them), and the next incremental
-    # global route stopped with EST-0104 (inconsistent parasitics state):
-    # in the lane trial of this loop with the estimate taken before
-    # remove_fillers, and in a test session on that trial's database, which
-    # passed with the estimate after it.
+    # out, and reads the new extraction again over its estimates: edits
+    # after the first round's repair leave it with nets marked invalid (the
+    # fillers' supply pins among them), and the next incremental global
+    # route otherwise stops with EST-0104 (inconsistent parasitics state).
     if {$eco_round > 1} {
       estimate_parasitics -placement
       read_corner_spef $stage_dir/$top.spef {slow fast}
@@ -324,16 +312,12 @@ for {set eco_round 1} {1} {incr eco_round} {
       dict set pins_before [$net getName] [net_pins $net]
     }
     global_route -start_incremental
-    # Nets that repair changes lose their extracted parasitics, and were then
-    # timed with no wire at all (EST-0027): the lane's repair read +0.025 ns
-    # and the rerouted design -0.279 ns (make signoff run of commit 8ae079f).
-    # With the source set to placement (eco_parasitics_source), each changed
-    # net gets the placement estimate and every other net keeps its
-    # extraction. The source named detailed_routing stops repair_design on
-    # this database (RSZ-0074), and at the top the placement source stopped
-    # repair_timing with GRT-0703 on a net at a lane pin (release run of
-    # commit b2d5b38); that came from buffer removal, which the top now skips
-    # (below), and the top takes the placement source too.
+    # Nets that repair changes lose their extracted parasitics, and are
+    # otherwise timed with no wire at all (EST-0027). With the source set to
+    # placement (eco_parasitics_source), each changed net gets the placement
+    # estimate and every other net keeps its extraction. The source named
+    # detailed_routing stops repair_design on this database (RSZ-0074). At
+    # the top the placement source needs buffer removal skipped (below).
     if {[info exists eco_parasitics_source]} {
       est::set_parasitics_src $eco_parasitics_source
     }
@@ -346,15 +330,14 @@ for {set eco_round 1} {1} {incr eco_round} {
     if {[llength [info procs ::eco_level_edits]] > 0} {
       eco_level_edits $eco_round
     }
-    # Margins: sign-off found the lane's port paths 0.32 ns and its bank
-    # address slews 1.4 ns worse than this stage's own extraction read them,
-    # so slew, capacitance and setup are repaired with room to spare
+    # Margins: sign-off reads the lane's port paths 0.32 ns and its bank
+    # address slews 1.4 ns worse than this stage's own extraction, so slew,
+    # capacitance and setup are repaired with room to spare
     #
     # Cells named in eco_dont_use are barred from slew, capacitance, fanout
-    # and setup repair, and released for hold repair. In the top trial of
-    # commit 0415ae0 fanout repair split the 13-load enable net of row
-    # setup's first ring gate with two sg13g2_buf_1, one of them on 188 fF;
-    # the path went from +0.438 ns on the routed extraction to -1.238 ns.
+    # and setup repair, and released for hold repair: fanout repair can
+    # split a heavily loaded net with weak buffers that then drive most of
+    # its load.
     set eco_barred {}
     if {[info exists eco_dont_use]} {
       foreach name $eco_dont_use {
@@ -370,32 +353,26 @@ for {set eco_round 1} {1} {incr eco_round} {
       set_dont_use $eco_barred
     }
     # Buffer removal merges the global routes of a buffer's two nets, and at
-    # the top that merge stopped repair with GRT-0703 on a net at a lane pin
-    # once the changed nets had the placement source; eco_skip_buffer_removal
+    # the top that merge stops repair with GRT-0703 on a net at a lane pin
+    # when the changed nets have the placement source; eco_skip_buffer_removal
     # leaves buffers in place there
     set setup_options [list -setup -repair_tns 100 -setup_margin $eco_setup_margin]
     if {([info exists eco_skip_buffer_removal] && $eco_skip_buffer_removal) || $eco_round > 1} {
       lappend setup_options -skip_buffer_removal
     }
     # Setup repair inserts buffers only in the first eco_buffering_rounds
-    # rounds. Only the first round takes buffer chains out (below), so a
-    # chain that a later round strings stays: in the make signoff run of
-    # commit 87ffe6a the top's second round put 24 sg13g2_buf_2 in series
-    # within 40 um on a row setup jump path, whose repair estimate read
-    # +0.192 ns and whose extraction read -0.281 ns (about 2.7 ns of buffers).
+    # rounds. Repair can string buffers in series, and only the first round
+    # takes such chains out (below): a chain strung later stays, and its
+    # extraction reads far worse than repair's estimate.
     if {[info exists eco_buffering_rounds] && $eco_round > $eco_buffering_rounds} {
       lappend setup_options -skip_buffering
     }
-    # Flip-flops keep their size: the clock ECO stage trimmed their clock on
-    # the routed wires. In the top trial of commit 8e94574 setup repair sized
-    # pixel stream registers up, legalization moved two of them 113 and
-    # 151 um, and their leaf net came out at 95 fF, 0.307 ns of clock slew
-    # and 0.11 ns later, with the outputs at -0.277 ns (the same slew, 183.5
-    # ps at the typical corner, failed sign-off's clock check in the make
-    # signoff run of commit d5327c7). Every sequential cell of the kit is
-    # barred from repair for the round. Holding the flip-flops themselves
-    # (do-not-touch) stopped repair with RSZ-3006, since no buffer can then
-    # go ahead of their pins.
+    # Flip-flops keep their size: the clock ECO stage trims their clock on
+    # the routed wires, and a flip-flop sized up can be moved far by
+    # legalization, which slows and slews its leaf clock. Every sequential
+    # cell of the kit is barred from repair for the round. Holding the
+    # flip-flops themselves (do-not-touch) stops repair with RSZ-3006, since
+    # no buffer can then go ahead of their pins.
     set eco_flops {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -418,9 +395,8 @@ for {set eco_round 1} {1} {incr eco_round} {
     set_dont_use $eco_flops
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing {*}$setup_options
-    # Rebuffer chains, as after placement and the tree: in the lane trial of
-    # commit ca445e5 this repair strung nine sg13g2_buf_2, each driving the
-    # next within 50 um, on the stepper to footprint path (1.1 ns of it)
+    # Rebuffer chains come out, as after placement and the tree, since this
+    # repair strings buffers in series too
     if {$eco_round == 1 && [remove_buffer_chains] > 0} {
       repair_timing {*}$setup_options -skip_buffering
     }
@@ -437,10 +413,8 @@ for {set eco_round 1} {1} {incr eco_round} {
     if {[llength $eco_barred] > 0} {
       unset_dont_use $eco_barred
     }
-    # That slew repair can speed a hold path up again: in the top trial after
-    # commit 02e6e1a it put an sg13g2_buf_8 on the hold cells of scan_in[0],
-    # which then missed hold by 0.093 ns at the fast corner once rerouted.
-    # Hold is repaired once more after it.
+    # That slew repair can speed a hold path up again (a strong buffer on a
+    # chain of hold cells), so hold is repaired once more after it.
     repair_timing -hold -hold_margin $hold_margin
     unset_dont_use $eco_flops
     report_timing_summary timing_repaired$suffix
@@ -514,16 +488,15 @@ for {set eco_round 1} {1} {incr eco_round} {
         continue
       }
       # Ports, and nets whose pins changed: buffers taken out (their loads
-      # join the driver's net) and swapped pins on cells that stayed as they
-      # were (an open on the lane in a run that missed them)
+      # join the driver's net) and swapped pins on cells that stay as they
+      # were, which would otherwise be left open
       set take [expr {[llength [$net getBTerms]] > 0 || ![dict exists $pins_before [$net getName]] ||
                       [dict get $pins_before [$net getName]] ne [net_pins $net] ||
                       [lsearch -exact $open_nets [$net getName]] >= 0}]
       # A clock net comes off only at a changed cell or a macro, not at a
-      # neighbour: routed again beside hold buffers, the top's pixel stream
-      # leaves went from 0.176 to 0.300 ns of clock slew and 0.08 ns later
-      # (make signoff run of commit d5327c7; sign-off's typical clock slew
-      # then read 183.5 ps against 150). The clock ECO stage keeps them too.
+      # neighbour: routed again beside hold buffers, a leaf can come out
+      # with more clock slew and a later clock than the clock ECO stage
+      # trimmed it to. The clock ECO stage keeps them too.
       set clock [expr {[$net getSigType] eq "CLOCK"}]
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -551,10 +524,8 @@ for {set eco_round 1} {1} {incr eco_round} {
     }
     # A gate that the diode rounds leave over the rule gets a buffer beside
     # it (antenna_buffers, above). Routing its neighbours again can leave
-    # another net over: on the database of that make signoff the buffer on
-    # net12320 cleared it, and after two more diode rounds hold17047/A was
-    # over (452.87 on Metal2, in a session of its own). Buffers and two diode
-    # rounds repeat, at most three times.
+    # another net over, so buffers and two diode rounds repeat, at most
+    # three times.
     set round 4
     for {set cycle 1} {$cycle <= 3} {incr cycle} {
       set left [check_antennas -report_file $stage_dir/antenna_left_$cycle.rpt]
@@ -581,10 +552,8 @@ for {set eco_round 1} {1} {incr eco_round} {
   # Open nets. Each saved database is extracted in a session of its own
   # (extract.tcl), and a net whose wires start at no pin, or that has no wire
   # (unrouted_nets), is rerouted with the nets beside its pins, at most three
-  # times. The release run of 4a812a9
-  # left two lane nets open after the ECO round's reroute (their Metal1 at a
-  # flip-flop's Q did not reach a resized nor2's pins) with no router error;
-  # sign-off's routing, LVS and parasitics checks each found them.
+  # times: the router can leave a net open without an error, and sign-off's
+  # routing, LVS and parasitics checks each fail on it.
   set extract_needed $eco_wanted
   for {set round 1} {1} {incr round} {
     if {$extract_needed} {
@@ -617,8 +586,7 @@ for {set eco_round 1} {1} {incr eco_round} {
 }
 
 # The stage stops when its final check still counts a net over the antenna
-# rule: in the make signoff of commit 4e92ca9 it counted one, ended without
-# error, and sign-off failed on that net
+# rule, which sign-off would fail on
 set antenna_left [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$antenna_left > 0} {
   error "ECO: $antenna_left nets over the antenna rule after repair ($stage_dir/antenna.rpt)"

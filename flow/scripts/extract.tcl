@@ -4,16 +4,15 @@
 # ============================================================================
 # Called by the ECO stage. Extraction drops the router's patch wires from
 # the database in memory, and an incremental detailed route on that
-# database found over 100,000 violations where the wires had been clean.
-# The ECO stage therefore reads these parasitics and keeps its database
-# whole.
+# database then finds violations where the wires are clean. The ECO stage
+# therefore reads these parasitics and keeps its database whole.
 source [file join $::env(FLOW_DIR) scripts load.tcl]
 
 # The database and the SPEF may be named by EXTRACT_DB and EXTRACT_SPEF
 # (the ECO stage's own database before it is saved). Nets whose wires do
 # not start at a pin (RCX-0114) are written, one a line, to EXTRACT_OPEN:
-# on the lane, both nets that the ECO round's reroute left open without a
-# router error drew this warning and no other (release run of 4a812a9).
+# a net that the router leaves open without an error draws this warning
+# and no other.
 if {[info exists ::env(EXTRACT_DB)]} {
   read_db $::env(EXTRACT_DB)
 } else {

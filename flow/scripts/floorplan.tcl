@@ -26,8 +26,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 # TopMetal1's LEF pitch of 2.28 um is less than its width and spacing
-# (1.64 + 1.64 um): wires on neighbouring tracks broke spacing, and the
-# global router counted 1.44 times the real capacity
+# (1.64 + 1.64 um): wires on neighbouring tracks break spacing, and the
+# global router counts 1.44 times the real capacity
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 

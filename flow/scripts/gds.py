@@ -22,7 +22,7 @@ layout = pya.Layout()
 layout.read(in_def, options)
 
 # Hardened blocks' layouts are read over their abstracts: the LEF/DEF reader
-# left a block's cell empty although its GDS was given with the macros
+# leaves a block's cell empty even when its GDS is given with the macros
 blocks = globals().get("block_files", "").split()
 if blocks:
     block_options = pya.LoadLayoutOptions()
@@ -34,7 +34,7 @@ if blocks:
         names.update(cell.name for cell in block_layout.top_cells())
         layout.read(path, block_options)
 
-    # The reader placed each block instance from an empty cell, so a turned
+    # The reader places each block instance from an empty cell, so a turned
     # or mirrored block sits off its DEF location by its size. DEF puts the
     # turned outline's lower left corner at the location.
     for top in layout.top_cells():

@@ -81,9 +81,9 @@ proc read_constraints {{mode func}} {
       set_dont_use $cells
     }
   }
-  # A level may bar weak cells from repair (repair_dont_use): the lane's
-  # filter weight bits reached their products through sg13g2_buf_1 at
-  # 1.1 ns of slew. Port buffers name their cell and are not barred.
+  # A level may bar weak cells from repair (repair_dont_use): sg13g2_buf_1
+  # slews the lane's filter weight bits by 1.1 ns. Port buffers name their
+  # cell and are not barred.
   if {[info exists ::repair_dont_use]} {
     foreach name $::repair_dont_use {
       set cells [get_lib_cells -quiet */$name]
@@ -94,7 +94,7 @@ proc read_constraints {{mode func}} {
     }
   }
   # The platform's RC script sets every via to a tenth of the technology
-  # LEF's resistance, which made routed paths read up to 1.2 ns faster than
+  # LEF's resistance, which makes routed paths read up to 1.2 ns faster than
   # sign-off's extraction. The LEF's cut resistances are put back.
   set tech [ord::get_db_tech]
   set cut_ohms {}
@@ -228,11 +228,10 @@ proc serpentine {items band north_first} {
 
 # Extracted parasitics as sign-off reads them: its SPEF for the slow corner
 # scales every capacitance by 1.12 and for the fast corner by 0.88 (the
-# C_UNIT of its parasitics files), resistance by 1. The flow read the same
-# extraction unscaled at both corners, and its routed setup came out up to
-# 0.37 ns better than sign-off's on the lane's long paths. Each corner gets
-# a copy of the file with sign-off's unit; with one corner loaded, the
-# copy is read without -corner.
+# C_UNIT of its parasitics files), resistance by 1. Read unscaled, the
+# lane's long paths show up to 0.37 ns more setup slack than at sign-off.
+# Each corner gets a copy of the file with sign-off's unit; with one corner
+# loaded, the copy is read without -corner.
 set ::spef_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc read_corner_spef {path corners} {

@@ -3,13 +3,10 @@
 # Nets whose extraction misses one of their pins, routed again
 # ============================================================================
 # The ECO stage reroutes a net whose wires start at no pin (extract.tcl) or
-# that has no wire at all, but a net whose wires start at its driver and
-# pass by one of its loads went through: in the make signoff of commit
-# 974fdf3 the top's ECO stage left patch_field, from the register port's
-# patch_field flip-flop to six logic inputs and the scan input of
-# stripe_h[8], with its Metal3 0.9 um above that scan input and no via down
-# to it. The router reported no violation; sign-off's parasitics check
-# found the net with 7 of its 8 pins, and its LVS would have failed on it.
+# that has no wire at all. A net whose wires start at its driver and pass
+# by one of its loads with no via down to it is neither kind: the router
+# reports no violation on it, and sign-off's parasitics and LVS checks
+# fail on it.
 #
 # This stage reads the ECO stage's database and its last extraction, and
 # lists each signal net whose SPEF connection section names fewer pins than

@@ -22,21 +22,19 @@ proc net_pins {net} {
 }
 
 # Detailed routing of the nets without wires. The router can leave a net
-# open (DRT-0206, "pin not visited"): in the make signoff runs of commits
-# 8a9a7ff, 4231a58 and da0c1a7 the top's first antenna round left the
-# 2-pin net _11989_ open. It names such nets only on standard output, which
-# this stage's log receives (the logger's own copy does not), so the log is
-# read from where it stood. Each open net loses its wires, as do the nets of
-# the cells within 3 um of its pins, and diodes of this round within 5 um of
-# those pins are taken out again (a diode there can leave a pin without
-# access); the router then runs again, at most three times.
+# open (DRT-0206, "pin not visited") and names such nets only on standard
+# output, which this stage's log receives (the logger's own copy does not),
+# so the log is read from where it stood. Each open net loses its wires, as
+# do the nets of the cells within 3 um of its pins, and diodes of this
+# round within 5 um of those pins are taken out again (a diode there can
+# leave a pin without access); the router then runs again, at most three
+# times.
 #
 # Violations that the router leaves after its iterations are treated the
 # same way: their nets and the nets of the cells within 3 um of each
 # violation lose their wires and the router runs again, at most three
-# times, so that the new route starts from other choices. In a lane trial
-# of the clock ECO stage after commit d5327c7 one short between net8511 and
-# a tile queue clock net stood through 60 stubborn-tile iterations.
+# times, so that the new route starts from other choices; a short can
+# stand through every stubborn-tile iteration.
 proc route_eco {label diodes} {
   global stage_dir block dbu
   set log [file join $stage_dir [file tail $stage_dir].log]
@@ -311,11 +309,8 @@ proc free_spot {master x y} {
   return $best
 }
 
-# Signal nets with two or more pins and no wire at all. Extraction names
-# only wires that start at no pin (RCX-0114), and a net left with none
-# passed unseen: in the lane trial of commit c0719d5 the ECO round's
-# reroute left _22827_ (a nand3 to a nand2) without a wire, which this
-# finds on that database and on none of release 1.3's.
+# Signal nets with two or more pins and no wire at all, which a reroute
+# can leave: extraction names only wires that start at no pin (RCX-0114).
 proc unrouted_nets {} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {

@@ -72,9 +72,7 @@ proc write_clock_arrivals {path} {
 }
 
 # Chains of repair buffers. repair_timing can string buffers one after
-# another on a path and then fail on it: in the lane run of commit 70b790c
-# with a setup margin at placement, 22 rebuffer cells in series took
-# 2.5 ns of a stepper to footprint path. Buffers named rebuffer* that drive
+# another on a path and then fail on it. Buffers named rebuffer* that drive
 # exactly one other such buffer, or are driven by one, are taken out.
 proc remove_buffer_chains {} {
   set block [ord::get_db_block]
