@@ -15,19 +15,17 @@ registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
 The outline and regions below are those of commit 20706b3, whose top is not
-yet signed off (README, Open items). Release 1.4's block is 3,020.22 um high,
-with the northern lanes, the spur and the upper patch SRAMs 30.24 um lower.
+yet signed off (README, Open items).
 
-The latest release signed off at both levels, 1.3, is commit 74276c1, built
-by one make signoff from a clean checkout (Run Record: make signoff, section 1.6). The sign-off
-verdict is SIGNOFF PASS at both levels (lane 28 groups passed, top 29), and
-SIGNOFF PASS again under ``signoff run --release``. Setup and hold pass at
-both levels and in flat timing. The clock skew across both levels
-(1.220 ns against 0.6 ns) is the one project check that fails. Every open
-item is listed in the README, section Open items. Unless another run is
-named, the measured figures below are still those of the first release run,
-of commit 4a812a9 (Run Record: make signoff, section 1.2); they were not
-read again from releases 1.1, 1.2 and 1.3.
+The latest release signed off at both levels is release 1.3, commit 74276c1
+(Run Record: make signoff, section 1.6). Its verdict is SIGNOFF PASS at both
+levels (lane 28 groups passed, top 29) and under ``signoff run --release``,
+and setup and hold pass at both levels and in flat timing. The clock skew
+across both levels (1.220 ns against 0.6 ns) is its one failing project
+check. Every open item is listed in the README, section Open items. Unless
+another run is named, the measured figures below are those of the first
+release run, of commit 4a812a9 (Run Record: make signoff, section 1.2), and
+were not read again from releases 1.1, 1.2 and 1.3.
 
 2 Outline and pin sides
 =======================
@@ -157,9 +155,8 @@ Inside the lanes flat timing reads -0.833 ns, which is the lane's own miss.
 
 The tile request outputs can stand 2.95 ns of insertion to their registers at
 the slow corner, and those registers hang on an early branch of the clock
-tree, now trimmed on the routed clock to arrive about 0.13 ns inside that
-limit (Cancale-GCU Specification, section 7.3). In the release run they
-arrived at 2.472 to 2.475 ns. The
+tree, trimmed on the routed clock to that limit (Cancale-GCU Specification,
+section 7.3). In the release run they arrived at 2.472 to 2.475 ns. The
 register of ``tile_req_valid`` drives its pin through three ``sg13g2_buf_16``
 in the release netlist, so its miss lies in that path and not in the
 register's clock.
@@ -181,17 +178,18 @@ Clock       Pin          ``func``   ``shift``   Insertion     Skew
 =========== ============ ========== =========== ============= ============================
 
 The requirements limit the insertion to 5.1 ns and the skew to 0.6 ns, which
-Cancale-GCU Specification, section 7.1 shares between the levels. The skew
-of ``clk`` runs from the tile request registers on their early branch
-(2.472 ns, mean of early and late arrival) to the latest lane flip-flop
-(3.579 ns). No arrival of those registers meets both their output delay
-and the skew window (Cancale-GCU Design Review, R24). The chip's clock tree
-must treat ``clk`` as a sink balanced with the chip's registers on the far
-side of the fill, tile request and pixel ports, because the block's own insertion is
-already inside its port budgets. The two clocks need no phase relation. The
-only paths between them are the register port's flags, which cross through
-two-flop synchronizers and are bounded to one ``clk`` period in ``func`` and
-to 40 ns in ``shift``, with no hold check.
+Cancale-GCU Specification, section 7.1 shares between the levels. The skew of
+``clk`` runs from the tile request registers on their early branch (2.472 ns,
+mean of early and late arrival) to the latest lane flip-flop (3.579 ns). The
+tile request registers' output delay and the skew window hold together only
+while the mean flip-flop arrival is at most 3.425 ns (Cancale-GCU
+Specification, section 7.3). The chip's clock tree must treat ``clk`` as a
+sink balanced with the chip's registers on the far side of the fill, tile
+request and pixel ports, because the block's own insertion is already inside
+its port budgets. The two clocks need no phase relation. The only paths
+between them are the register port's flags, which cross through two-flop
+synchronizers and are bounded to one ``clk`` period in ``func`` and to 40 ns
+in ``shift``, with no hold check.
 
 4.2 Resets
 ----------
@@ -389,20 +387,15 @@ that ``make signoff`` leaves, reads each one back, and lists them with their
 checksums. It gives the lane's views as well as the top's, because the top's
 netlist instantiates ``gcu_lane`` and its GDS contains the lane's layout.
 
-``make handoff`` ran on the databases of releases 1.2 and 1.3 and passed all
-199 of its read-back checks each time (release 1.1's record counted its
-summary line with them and gave 200), and its manifest lists the 25 files
-with their checksums. Before that, on the databases of the first release run, 168 of
-its 192 read-back checks passed. The failures are the SPEF annotation checks. The
-top's SPEF has no parasitics for the unread ``reg_wdata[31:30]``, and the
-lane's leaves two nets partly unannotated, which are the release lane's two
-open nets (section 10). No manifest was therefore written, and the views of
-the release run carry no checksums. Since commit bdfc04b the read-back
-counts an input port whose net has no load as unloaded, as it already did
-for cell outputs: the top's slow read-back of the release run's SPEF in
-func then passes, and it still fails on a copy with ``pix_ready``'s net
-taken out. The lane's open nets are mended by the ECO stage since commit
-31666bd. Releases 1.1 and 1.2 have both changes.
+On the databases of releases 1.2 and 1.3 ``make handoff`` passes all 199 of
+its read-back checks, and its manifest lists the 25 files with their
+checksums. On those of the first release run 168 of its 192 read-back checks
+passed, and the SPEF annotation checks failed on the top's unread
+``reg_wdata[31:30]`` and on the release lane's two open nets (section 10), so
+the views of the release run carry no checksums. The read-back counts an
+input port whose net has no load as unloaded, as it does a cell output. With
+that rule the top's slow read-back of the release run's SPEF in func passes,
+and it fails on a copy with ``pix_ready``'s net taken out.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source
@@ -450,12 +443,12 @@ log. The top's sign-off run did not finish (section 1), so its DRC, LVS and
 level checks have no result from that run.
 
 The pins and supply straps of sections 2 and 6 were compared with the top's
-abstract in the release run's hand-off and agree. The hand-off's GDS
-read-back found the four lanes at the places and orientations of section
-2.1. The band, spur, channel and keep-out coordinates were read back earlier
-from the databases of the top's floorplan and grid stages, built at commit
-70b790c, and agree with the rules of the top's pin and grid scripts. They
-were not read again from the release run's databases.
+abstract in the release run's hand-off and agree. The hand-off's GDS read-back
+found the four lanes at the places and orientations of section 2.1. The band,
+spur, channel and keep-out coordinates were read back from the databases of
+the top's floorplan and grid stages, built at commit 70b790c, and agree with
+the rules of the top's pin and grid scripts. They were not read again from the
+release run's databases.
 
 The release lane's layout has two open nets in every placement,
 ``u_stepper.u_d1[13]`` and ``u_stepper.u_d1[2]``, whose Metal1 at the
@@ -471,35 +464,26 @@ The following were not run for these notes:
 - Capture-mode timing and test pattern generation.
 
 A simulation of ``gcu_reg_port`` alone in Icarus, outside the testbench,
-showed a weakness of the register port before commit aded15b. When the host
-withdrew a request and raised ``reg_req`` again before the block had finished
-the withdrawn access, ``reg_ack`` rose for the new request with the withdrawn
-access's result, and the new access was not performed. Commit aded15b, which
-release 1.0 contains, ends a withdrawn access without ``reg_ack`` as
-Cancale-GCU Interface, section 2.1 requires, and the same simulation then
-performed the next write. The testbench's resets run has withdrawn register
-accesses since commit 25ad719, after the release, and passes on the release
-RTL, which no later commit changes. Patch accesses, which can wait for row
-setup, were not tried in the simulation on its own. In the RTL a withdrawn
-patch access ends in the same way once row setup lets it through, so a host
-may withdraw a request at any time (Cancale-GCU Interface, section 2.1).
+withdraws a request and raises ``reg_req`` again before the block has finished
+the withdrawn access. The register port ends the withdrawn access without
+``reg_ack``, as Cancale-GCU Interface, section 2.1 requires, and performs the
+next write. The testbench's resets run has withdrawn register accesses and
+passes on the release RTL, whose register port no later commit changes. Patch
+accesses, which can wait for row setup, were not tried in the simulation on
+its own. In the RTL a withdrawn patch access ends in the same way once row
+setup lets it through, so a host may withdraw a request at any time
+(Cancale-GCU Interface, section 2.1).
 
-The flow after the release has changed three things that integration sees.
-None of them has been through a full sign-off run, and the figures of this
-document stay those of the release run.
+The flow differs from the release run's in two ways that integration sees.
 
-- The ECO stage reroutes nets whose wires start at no pin (commit 31666bd).
-  Run again on the release lane's route database, it mended both open nets,
-  and sign-off's routing, LVS and parasitics groups then found nothing (Run
-  Record: Lane Clock Tree and Routing, section 12.1).
+- The ECO stage reroutes nets whose wires start at no pin. Run on the release
+  lane's route database, it mended both open nets, and sign-off's routing,
+  LVS and parasitics groups then found nothing (Run Record: Lane Clock Tree
+  and Routing, section 12.1).
 - The top's sign-off configuration lists the 20 tile request registers as a
-  timing offset, so sign-off's port register check no longer holds them to
-  the mean arrival. The flat timing check still measures the skew window
-  over them (Cancale-GCU Specification, section 7.3).
-- Trials of the current flow read ``clk`` insertion 3.702 ns and skew
-  1.123 ns, setup -1.238 ns at the top and -0.556 ns in the lane (Run
-  Record: Lane Clock Tree and Routing, section 12, and Run Record: Top Clock
-  Tree and Routing, section 10).
+  timing offset, so sign-off's port register check does not hold them to
+  the mean arrival. The flat timing check measures the skew window over
+  them (Cancale-GCU Specification, section 7.3).
 
 The open items that bear on integration are the setup misses at the tile
 request outputs and the fill and pixel ready inputs (section 3), the clock

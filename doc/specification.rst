@@ -82,11 +82,10 @@ Unit                  Function                                          Cells
 The weight width ``WEIGHT_BITS`` moves the lane size most. A 10 x 9 multiplier
 maps to about 440 cells, so the twelve multipliers take about 5,300 of the
 filter's cells and each weight bit moves the lane by about 600 cells.
-``WEIGHT_BITS`` was planned at 9 and may be set from 7 to 10. The axis weight
-keeps floor((``WEIGHT_BITS`` - 1) / 2) fraction bits, so 8 builds the same
-hardware as 7 and 10 the same as 9. The first synthesis gave the lane counts
-below, and ``WEIGHT_BITS`` is set to 7, the setting nearest the planned 19,000
-cells.
+``WEIGHT_BITS`` may be set from 7 to 10. The axis weight keeps
+floor((``WEIGHT_BITS`` - 1) / 2) fraction bits, so 8 builds the same hardware
+as 7 and 10 the same as 9. ``WEIGHT_BITS`` is set to 7, the setting nearest
+the planned 19,000 cells in the lane counts of the first synthesis below.
 
 ============== ============ ============
 WEIGHT_BITS    Lane cells   Filter cells
@@ -100,8 +99,8 @@ removed, without scan flops or buffer removal.
 
 The pixel queue is the largest uncertainty in the lane estimate. At 40 to 50
 bits an entry, its 64 entries need 2,500 to 3,200 flops, which is more than the
-footprint sequencer's share. The first synthesis decides whether the lane
-estimate holds, and the outline follows from the measured figure (section 10).
+footprint sequencer's share. The outline follows from the measured cell
+area, not from this estimate (section 10).
 
 2.3 Top pipelines
 -----------------
@@ -885,20 +884,19 @@ Insertion to a lane flip-flop                 3.6 ns     3.08 to 3.58 ns (c)
 ============================================= ========== =========================
 
 (a) Top clock tree stage of the release run, placement estimates. (b) The
-release run's routed lane, from its slow timing view (1.54 ns before leaf
-balancing, lane run of commit e9d3444). (c) Flat timing of the release run,
-slow corner, mean of early and late arrival; the latest sink is 3.758 ns.
-The release run is recorded in Run Record: make signoff, section 1.
+release run's routed lane, from its slow timing view. (c) Flat timing of the
+release run, slow corner, mean of early and late arrival. The latest sink is
+at 3.758 ns. The release run is recorded in Run Record: make signoff,
+section 1.
 
 The requirements allow 0.6 ns of skew across both levels, counted over every
 flip-flop and SRAM clock pin. The window is shared as listed below, with
 every part measured from the mean flip-flop arrival. The measured column
 gives the clock ECO stage's last round in the lane trial of commit c0719d5
-and the top trial of commit 5a97bb7 (Run Record: Lane Clock Tree and
-Routing, section 14, and Run Record: Top Clock Tree and Routing, section
-10.11), slow corner. The top trial ran on release 1.3's lane views; the
-window is from flat timing of the lane trial with the top trimmed again on
-that lane's views.
+and in the top trial of commit 5a97bb7 on release 1.3's lane views (Run
+Record: Lane Clock Tree and Routing, section 14, and Run Record: Top Clock
+Tree and Routing, section 10.11), slow corner. Its window is from flat
+timing of the lane trial with the top trimmed again on that lane's views.
 
 =============================================== =================== ======================
 Part                                            Budget              Measured (trials)
@@ -916,13 +914,10 @@ the latest lane flip-flop at the mean plus 0.125 ns. The parts measured in
 the trials span -0.436 to +0.111 ns about the mean, 0.547 ns. Timed
 together, the output port branches set the early end and the latest lane
 flip-flops the late end. In the make signoff run of commit 9bed783 (Run
-Record: make signoff, section 1.11) flat timing read 0.589 ns, from a pixel
+Record: make signoff, section 1.11) flat timing reads 0.589 ns, from a pixel
 stream register (2.805 ns) to a ``u_lane3`` tile queue register (3.394 ns),
 with the lane clock pins at 1.511 to 1.525 ns and the lane's own flip-flops
-spreading 0.197 ns. Release 1.3 gave 1.220 ns (Run Record: make signoff,
-section 1.6), where the lanes' filter bank read registers were the latest
-sinks, at 3.782 ns, and the tile request registers the earliest; release
-1.4 gave 0.731 ns, with the tile request branch at 2.85 ns.
+spreading 0.197 ns.
 
 7.2 SRAM clocks
 ---------------
@@ -933,11 +928,10 @@ only about 1.2 ns of the period for the wire to the read data register and its
 setup, and the early clock adds 0.4 ns to that. It also takes 0.4 ns off the
 SRAMs' input hold times (up to 1.03 ns at the slow corner
 for write data, 0.85 ns for the address). Delay cells in the pin channels meet
-the rest. With the clock trimmed on the routed database, the filter's bank
-read registers no longer come late, and the bank read path kept +1.198 ns
-of slack with the taps 0.4 ns ahead (lane trial of commit c0719d5, against
-+1.013 ns in release 1.3), so the taps' offset is kept. The bank write register sits beside the SRAM, so the setup that the
-write path loses to the early clock is not critical.
+the rest. With the clock trimmed on the routed database, the bank read path
+keeps +1.198 ns of slack with the taps 0.4 ns ahead (lane trial of commit
+c0719d5). The bank write register sits beside the SRAM, so the setup that
+the write path loses to the early clock is not critical.
 
 7.3 Port margins
 ----------------
@@ -963,55 +957,38 @@ registers arrive at their planned arrival, and the clock ECO stage trims
 them there on the routed clock (section 7.1). The 20 tile request registers,
 in rows under their pins at the spur's north end, hang on three leaf
 buffers and are planned at 2.95 ns, at the late arrival with the SDC's
-driving cell on the clock port, as setup reads it. The 122 pixel stream
-registers hang on 16 leaf buffers under two buffers between, and are
-planned at 3.03 ns. The derivation above assumes 0.45 ns of clock to
-output and 0.15 ns to the pin. Routed, ``tile_req_valid`` gave 0.51 ns and
-0.32 ns through two buffers, and a pixel stream register 0.69 ns on 68 fF
-and 0.28 ns of port buffer; with the branches at 2.95 and 3.14 ns sign-off
-read ``tile_req_valid`` at -0.085 ns, the same as the flow, and the pixel
-outputs at up to -0.109 ns (Run Record: Top Clock Tree and Routing,
-section 10.13). Since then the ECO stage keeps the repair buffers that the
-tile request registers drive, and with the branches at 2.85 and 3.00 ns the
-tile request outputs passed by 0.165 ns and the pixel outputs by 0.134 ns
-(Run Record: make signoff, section 1.10). The plans of 2.95 and 3.03 ns
-follow from those paths and from the skew window below.
-The inputs of both groups had 0.37 ns of setup slack or more in that
-trial. Flat timing's skew takes the mean of early and late arrival, about
-0.135 ns below the late arrival at these registers; an earlier version of
-this section took that lower reading for sign-off's and planned the tile
-request branch at 2.95 ns on it. The pixel stream registers also take the
-pixel ready input, whose 0 ns minimum delay needs hold delay equal to their
-fast-corner insertion, so the early clock shortens that padding as well.
+driving cell on the clock port, as setup reads it. Flat timing's skew takes
+the mean of early and late arrival, about 0.135 ns below the late arrival
+at these registers. The 122 pixel stream registers hang on 16 leaf buffers
+under two buffers between, and are planned at 3.03 ns.
 
-The same registers must stay inside the skew window, which holds them no
-earlier than the mean flip-flop arrival less 0.475 ns. For the tile request
-registers both conditions hold together only while that mean is at most
-2.95 + 0.475 = 3.425 ns. In the trials timed together the top's register
-target was 3.366 ns in the flow's terms, and the branch at 2.85 ns stood
-0.52 ns before it; at 2.95 ns it stands about 0.42 ns before it
-(Cancale-GCU Design Review, R24). The make signoff run of commit d5327c7
-ran both plans: the branch came to 2.944 to 2.949 ns and the patch taps to
-3.065 to 3.095 ns in the flow's terms, against a register target of 3.419
-ns; flat timing read the patch taps at 2.910 to 2.930 ns. That run's
-layouts had overlapping cells, and neither level passed sign-off (Run
-Record: make signoff, section 1.7). In the top trial of section 10.13 of
-Run Record: Top Clock Tree and Routing, with the branch at 2.95 ns, flat
-timing read a skew of 0.646 ns, from the tile request registers (2.836
-ns in its terms) to a lane tile queue register (3.482 ns), while
-``tile_req_valid`` missed. With the trunk's nets routed at three times the
-minimum spacing (section 7.1) the lane pins arrive earlier and the top's
-register target with them (3.329 ns in the make signoff run of commit
-9bed783), and with the repair buffers kept on the tile request outputs both
-conditions hold in that run: the branch at 2.95 ns, the tile request
-outputs passing by 0.00868 ns at sign-off, and a skew of 0.589 ns.
+The derivation above assumes 0.45 ns of clock to output and 0.15 ns to the
+pin. Routed, a pixel stream register takes 0.69 ns on 68 fF and 0.28 ns of
+port buffer, and with the pixel branch at 3.14 ns sign-off read the pixel
+outputs at up to -0.109 ns, while the inputs of both groups kept 0.37 ns of
+setup slack or more (Run Record: Top Clock Tree and Routing, section
+10.13). The pixel branch is therefore planned at 3.03 ns. The tile request
+branch is planned at its limit, as late as its outputs allow, to stay
+inside the skew window below, and the ECO stage keeps the repair buffers
+that the tile request registers drive. The pixel stream registers also
+take the pixel ready input, whose 0 ns minimum delay needs hold delay equal
+to their fast-corner insertion, so the early clock shortens that padding as
+well.
+
+The output port registers must also stay inside the skew window, which holds
+them no earlier than the mean flip-flop arrival less 0.475 ns. For the tile
+request registers both conditions hold together only while that mean is at
+most 2.95 + 0.475 = 3.425 ns (Cancale-GCU Design Review, R24). With the
+trunk's nets routed at three times the minimum spacing (section 7.1), the
+top's register target in the make signoff run of commit 9bed783 is 3.329 ns in
+the flow's terms, and with the branch at 2.95 ns both conditions hold in that
+run. The tile request outputs pass by 0.00868 ns at sign-off, and flat timing
+reads a skew of 0.589 ns (Run Record: make signoff, section 1.11).
 
 The sign-off configuration lists the 20 tile request registers as a timing
 offset, registers clocked apart for pin timing, so sign-off's port register
-check does not hold them within 0.5 ns of the mean arrival. With that entry
-the check passed on the release run's top database, where it had failed at
-0.688 ns. The skew window of the requirements is still measured over them by
-the flat timing check.
+check does not hold them within 0.5 ns of the mean arrival. The flat timing
+check measures the skew window of the requirements over them.
 
 Input minimum delays are 0 ns at the pin, so every fill input needs about
 1.8 ns of delay at the fast corner, the insertion of the fill input register
@@ -1205,16 +1182,17 @@ Middle channel   top       (1,356.48, 0)        39.84 x 1,190.70    Scan pins an
 East channel     top       (2,712.96, 0)        39.84 x 1,190.70    Routing only
 ================ ========= ==================== =================== ==================================
 
-A channel is the largest whole number of sites (0.48 um) within the 40 um limit
-on plain channels, which is 83 sites or 39.84 um. The spur is three channels
-wide, so both rows of lanes take the same width and the die is 2 x 1,316.64 +
-119.52 = 2,752.80 um wide. The die height is the two lane rows and the band, 2
-x 1,190.70 + 669.06 = 3,050.46 um or 807 rows of 3.78 um. The aspect ratio is
-1.108, inside the range of 1:1 to 1.25:1. The outline was fixed at RTL freeze
-from the measured cell areas and is held in each level's ``die_size``. The top
-floorplan stage stops when the frozen width differs from the width that the
-lanes need, or when the frozen band cannot hold the patch SRAM pairs or would
-hold the top cells at more than 70% of the band and spur rows.
+A channel is the largest whole number of sites (0.48 um) within the 40 um
+limit on plain channels, which is 83 sites or 39.84 um. The spur is three
+channels wide, so both rows of lanes take the same width and the die is 2 x
+1,316.64 + 119.52 = 2,752.80 um wide. The die height is the two lane rows and
+the band, 2 x 1,190.70 + 669.06 = 3,050.46 um or 807 rows of 3.78 um. The
+aspect ratio is 1.108, inside the range of 1:1 to 1.25:1. Each level's outline
+is held in its ``die_size``, the lane's as fixed at RTL freeze and the top's
+as derived in section 10.4. The top floorplan stage stops when the frozen
+width differs from the width that the lanes need, or when the frozen band
+cannot hold the patch SRAM pairs or would hold the top cells at more than 70%
+of the band and spur rows.
 
 Soft blockages cover the three channels from the south edge of the die to y =
 1,185.70 um, the floor of the band less the 5 um halo. They keep logic out of
@@ -1309,16 +1287,15 @@ x = 722.91 um) and 450.14 um of full-width rows above it (from y = 729.22 um).
 The bank pins spread over nearly the whole bank edge, from x = 12.40 to 710.59
 um.
 
-In an earlier run the pin channels were 110 um high, and the placer filled them
-with logic unrelated to the banks, whose nets could leave only by the channel's
-east end and ran up to about 1.3 mm (Run Record: Lane Clock Tree and Routing,
-section 2.1). Each channel is now 70 um high and is an exclusive fence for the
-cells wired straight to the banks of its pair. A cell joins a fence when it is
-on a signal net of that pair's banks which is not a clock and has at most 12
-pins, and it serves no bank of the other pair. The fence covers the whole rows
-between the halos and runs from the core's west edge to 20 um past the banks'
-east halo. The fences are listed below, from the lane floorplan stage built
-after commit e9d3444.
+Each pin channel is an exclusive fence for the cells wired straight to the
+banks of its pair. Left open, a channel fills with logic unrelated to the
+banks, whose nets can leave only by the channel's east end (up to about 1.3 mm
+in channels 110 um high, Run Record: Lane Clock Tree and Routing, section
+2.1). A cell joins a fence when it is on a signal net of that pair's banks
+which is not a clock and has at most 12 pins, and it serves no bank of the
+other pair. The fence covers the whole rows between the halos and runs from
+the core's west edge to 20 um past the banks' east halo. The fences are listed
+below, from the lane floorplan stage built after commit e9d3444.
 
 ================== ================================ ==== ===== ===========================
 Fence              Box (um)                         Rows Cells Cell area
@@ -1335,7 +1312,7 @@ antenna cells can enter the channels.
 
 Nets with more than 12 pins, such as the write address that all four banks
 share, are not fenced. Driven by one buffer for both channels, the shared write
-address reached the bank pins with 1.26 ns of slew at the slow corner, against
+address reaches the bank pins with 1.26 ns of slew at the slow corner, against
 their limit of 0.595 ns (Run Record: Lane Clock Tree and Routing, section 8).
 At the clock tree stage, after the SRAM clock taps and before timing repair,
 each net that reaches bank pins in both channels gets a ``sg13g2_buf_4`` in
@@ -1370,14 +1347,14 @@ built, the band holds 1,433,882 um^2 of rows and the spur 129,327 um^2, and the
 top starts at 54.3% of the band and spur rows (59.3% after placement repair,
 make signoff run of commit 87ffe6a).
 
-The outline of the RTL freeze was 2,752.80 x 2,910.60 um, with a band of
-529.20 um for 684,560 um^2 of cells. Row setup's next patch table (section 2.3)
-came after the freeze and took the cells to 848,793 um^2, and its jumps of two
-coefficient bits a cycle to 894,878 um^2. In the frozen outline
-the top started at 67.8% of the band and spur rows, and its global route ended
-with 39,579 overflow (Run Record: Top Placement, First Pass, section 5), so the
-band follows the derivation again and the die is 139.86 um higher. Its area,
-8,397,306 um^2, is over the 8,012,300 um^2 of the frozen outline.
+The die area goal is the 8,012,300 um^2 of the outline fixed at RTL freeze
+(2,752.80 x 2,910.60 um, band 529.20 um), which cannot hold row setup's next
+patch table and two-bit jumps (section 2.3). With the next patch table alone
+the top started at 67.8% of that outline's band and spur rows, and its global
+route ended with 39,579 overflow (Run Record: Top Placement, First Pass,
+section 5). The band therefore follows the derivation above, and the die is
+139.86 um higher, 8,397,306 um^2, 4.8% over the goal. The miss is listed as
+pending with this figure.
 
 One facing pair of patch SRAMs stands at each end of the band. Each SRAM stands
 against a lane row, so that the pair spans the band and its pin channel is the
@@ -1395,18 +1372,17 @@ Patch SRAM    Orientation Lower left (um)      Pin edge
 ``g_sram[3]`` R180        (2,116.48, 1,190.70) North, y = 1,309.48 um
 ============= =========== ==================== ========================
 
-With each pair centred in the band and a 90 um channel, the rows above and
-below the pair (about 100 um each) held cells whose wires crossed the SRAMs,
-where only TopMetal1 runs upright. Global routing left 1,323 congested gcells
-over the SRAMs, and none once the SRAMs stood against the lane rows (Run
-Record: Top Clock Tree and Routing, sections 6 and 7). The 90 um channel
-remains the least that the band must give. Each pair stands one channel width
-(39.84 um) in from the die edge. On the west side that column carries the clock
-trunk, which runs from the clock pin up x = 26.16 um to the height of the die
-centre (y = 1,455.30 um) and then east through the western pin channel to the
-centre of the four lane clock pins (x = 1,376.40 um). Beside the SRAMs the band
-rows run from x = 641.76 to 2,111.04 um, and between the pin edges of a pair
-they span the die.
+Rows between an SRAM and a lane row hold cells whose wires cross the SRAM,
+where only TopMetal1 runs upright. With each pair centred in the band and a 90
+um channel, global routing left 1,323 congested gcells over the SRAMs, and
+none with the SRAMs against the lane rows (Run Record: Top Clock Tree and
+Routing, sections 6 and 7). The 90 um channel is the least that the band must
+give. Each pair stands one channel width (39.84 um) in from the die edge. On
+the west side that column carries the clock trunk, which runs from the clock
+pin up x = 26.16 um to the height of the die centre (y = 1,455.30 um) and then
+east through the western pin channel to the centre of the four lane clock pins
+(x = 1,376.40 um). Beside the SRAMs the band rows run from x = 641.76 to
+2,111.04 um, and between the pin edges of a pair they span the die.
 
 The 48 read data registers of each patch SRAM are set in the rows just outside
 its pin-edge halo, each at the x of the ``A_DOUT`` pin that feeds it. A read
@@ -1426,13 +1402,12 @@ Patch SRAMs                     Register rows (y, um)
 ``g_sram[0]``, ``g_sram[2]``    1,697.22 and 1,701.00
 =============================== =======================
 
-Left to the placer, the read data registers were pulled towards row setup. In
+Left to the placer, the read data registers are pulled towards row setup. In
 the make signoff run of commit 8ae079f the read outputs of patch SRAM 3 drove
 up to 93.9 fF against the 64 fF limit of the SRAM, and its read data missed
 setup by 0.300 ns (Run Record: Top Clock Tree and Routing, section 8.1). The
 registers are held in place through global placement and released with the
-spur, as described below. No top placement with the registers held has been
-recorded yet.
+spur, as described below.
 
 The four patch SRAMs share their address, write data and mask nets, and the two
 pairs stand 2,076.64 um apart. In the make signoff run of commit 8ae079f the
@@ -1442,8 +1417,11 @@ clock tree stage, after the SRAM clock taps and before timing repair, every
 signal net that reaches more than one patch SRAM gets one ``sg13g2_buf_4`` for
 each SRAM, at the mean position of that SRAM's pins on the net. In the top
 floorplan database 34 signal nets reach all four SRAMs (8 address, 24 write
-data and 2 mask nets). No clock tree stage with these drivers has been recorded
-yet.
+data and 2 mask nets). In the top of the release run, with the registers held
+and these drivers, the patch SRAM read paths and every SRAM read output and
+data input pin pass, and one read enable (``A_REN`` of patch SRAM 3) is over
+its slew limit at 0.628 ns (Run Record: Top Clock Tree and Routing, section
+9.1).
 
 The spur is the only way from the north pins to the band. During global
 placement the north port registers are set in rows and fixed, and a hard
@@ -1466,9 +1444,9 @@ that port buffers, repair cells and the hold delay cells of the fill inputs can
 use the spur. Hold at the fill inputs is repaired in the flow. The rows of
 the fill input registers hold room for only about 44 of the 900 to 1,100
 delay cells, so most are placed in the spur rows north of the registers. The rest
-of the miss arbiter has no region and is placed in the band. The trials that
-led to this arrangement are listed below with the congested gcells that global
-routing left (Run Record: Top Clock Tree and Routing, section 5.2).
+of the miss arbiter has no region and is placed in the band. The arrangement
+rests on the global routing trials listed below, with the congested gcells
+that each left (Run Record: Top Clock Tree and Routing, section 5.2).
 
 ============================================ ========= ======================================
 Spur during global placement                 Congested Result
@@ -1489,11 +1467,10 @@ Top Clock Tree and Routing, sections 7 and 8.1).
 The macro halo at the top is 5 um. The first and last rows of the die are
 removed, because the pins on the north and south edges would block the vias of
 their rails. Once the rows are cut at the blocks, every piece left inside the
-halo of a block is cut again. Where a patch SRAM stands against a lane row, the
-first cut had left four rows reaching 7.56 um into ``u_lane0``, and their
-supply rail shorted the lane's Metal1 obstruction (Run Record: Top Clock Tree
-and Routing, section 8). The top floorplan stage stops if any row still
-overlaps a block.
+halo of a block is cut again, because where a patch SRAM stands against a lane
+row the first cut leaves rows that reach into the lane, whose supply rail
+shorts the lane's Metal1 obstruction (Run Record: Top Clock Tree and Routing,
+section 8). The top floorplan stage stops if any row still overlaps a block.
 
 10.5 Pins
 ---------
@@ -1552,8 +1529,8 @@ The register of each lane port (the first register of an input, the last of an
 output) is set in the 12 rows under the pin edge (y = 1,134.00 to 1,179.36 um)
 at its pin's x, and held there until the clock tree stage. The lane floorplan
 stage built after commit e9d3444 placed 346 such registers, each within 8.4 um
-of its pin's x. Left free, the placer had pulled the fill data registers
-towards the banks, and the hold delay cells of the inputs drove up to 273 fF of
+of its pin's x. Left free, the placer pulls the fill data registers towards
+the banks, and the hold delay cells of the inputs then drive up to 273 fF of
 wire (Run Record: Lane Clock Tree and Routing, section 6). The input minimum
 delay of the lane is 0 ns at its clock pin, so each input needs hold delay
 cells, and with the register beside its pin each delay cell drives a short
@@ -1592,9 +1569,9 @@ only drop vias onto the lanes' TopMetal1 straps.
 The Metal1 to Metal5 tracks are made on the cell grid (0.48 um across, 0.42 um
 up) at both levels, because the platform's tracks miss the cells' pins.
 TopMetal1 has a LEF pitch of 2.28 um, less than its width and spacing (1.64 +
-1.64 um), so wires on neighbouring tracks broke spacing and the global router
-counted 1.44 times the real capacity. TopMetal1 tracks are therefore made every
-3.28 um, and TopMetal2 tracks every 4.0 um.
+1.64 um), so wires on neighbouring tracks would break spacing and the global
+router would count 1.44 times the real capacity. TopMetal1 tracks are
+therefore made every 3.28 um, and TopMetal2 tracks every 4.0 um.
 
 The top blocks its signal routing over each lane on TopMetal1, and on Metal1 to
 Metal5 except for a strip along the pin edge as deep as the lane's pins plus
@@ -1602,9 +1579,9 @@ Metal5 except for a strip along the pin edge as deep as the lane's pins plus
 each patch SRAM Metal4 is blocked for signals beyond a 2 um strip along its pin
 edge. The SRAM holds Metal4 supply pins 2.8 um wide every 11.2 um with
 obstructions between them, and no Metal4 track crosses it free. The global
-router counted only the obstructions and sent Metal4 wires over the SRAMs,
-which the detailed router then shorted to the supply pins (Run Record: Top
-Clock Tree and Routing, section 6). Metal5 and TopMetal1 cross the SRAMs.
+router counts only the obstructions and would send Metal4 wires over the
+SRAMs, which the detailed router then shorts to the supply pins (Run Record:
+Top Clock Tree and Routing, section 6). Metal5 and TopMetal1 cross the SRAMs.
 
 Global routing reserves half of the Metal2 capacity, 40% of Metal3 and 10% of
 Metal4, Metal5 and, at the top, TopMetal1. With 20% reserved on Metal2 and
