@@ -1327,34 +1327,38 @@ facing pair of patch SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``, 596.48 x
 118.78 um, with a halo of 5 um) at each end with a pin channel of at least 90
 um, and it must hold the top cells at the starting utilization of 55% together
 with the spur. The cells set the height. The derivation is listed below. The
-cell area was measured by the top floorplan stage of commit fd5b117, once the
-synthesis buffers had been removed.
+cell area was measured by the top floorplan stage of the make signoff of
+commit 28eb47c, once the synthesis buffers had been removed.
 
 ======================================================================= =============
 Item                                                                    Value
 ======================================================================= =============
-Top standard cell area                                                  894,878 um^2
-Placement area at 55%                                                   1,627,051 um^2
+Top standard cell area                                                  891,502 um^2
+Placement area at 55%                                                   1,620,913 um^2
 Less the spur's rows, (119.52 - 2 x 5) x (1,190.70 - 5)                 129,858 um^2
 Plus the rows lost to the patch SRAMs, 4 x (596.48 + 5) x (118.78 + 10) 309,834 um^2
-Band for the cells, over the die width plus a halo at each lane row     666.43 um
+Band for the cells, over the die width plus a halo at each lane row     664.20 um
 Band for the SRAM pairs, 2 x 118.78 + 90 + 4 x 5                        347.56 um
-Band, the larger rounded up to whole rows (177 rows)                    669.06 um
+Band, the larger rounded up to whole rows (176 rows)                    665.28 um
 ======================================================================= =============
 
 The estimate counts each patch SRAM with the halos of its three inner sides. As
-built, the band holds 1,433,882 um^2 of rows and the spur 129,327 um^2, and the
-top starts at 54.3% of the band and spur rows (59.3% after placement repair,
-make signoff run of commit 87ffe6a).
+built, the band and spur hold 1,646,454 um^2 of rows, of which the top's cells
+take 54.1% at the start and 58.3% after placement repair (floorplan check of
+the same run).
 
 The die area goal is the 8,012,300 um^2 of the outline fixed at RTL freeze
 (2,752.80 x 2,910.60 um, band 529.20 um), which cannot hold row setup's next
 patch table and two-bit jumps (section 2.3). With the next patch table alone
 the top started at 67.8% of that outline's band and spur rows, and its global
 route ended with 39,579 overflow (Run Record: Top Placement, First Pass,
-section 5). The band therefore follows the derivation above, and the die is
-139.86 um higher, 8,397,306 um^2, 4.8% over the goal. The miss is listed as
-pending with this figure.
+section 5). The band therefore follows the derivation. ``die_size`` in the
+top's configuration holds the band of 669.06 um (177 rows) that the
+derivation gave for the 894,878 um^2 of cells of commit fd5b117, one row more
+than the table above gives. The die is 139.86 um higher than the frozen
+outline, 8,397,306 um^2, 4.8% over the goal; with the band of the table it
+would be 3,046.68 um high and 8,386,901 um^2, 4.7% over. The miss is listed as
+pending with the figure of the layout.
 
 One facing pair of patch SRAMs stands at each end of the band. Each SRAM stands
 against a lane row, so that the pair spans the band and its pin channel is the

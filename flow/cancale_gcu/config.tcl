@@ -31,7 +31,8 @@ set abc_period_ps  7140
 # Floorplan: the band grows from the patch SRAM pairs' height until the top
 # cells fill the band and spur at the starting utilization. A die_size
 # (width height) freezes the outline, here the derivation at 0.55 with the
-# routed lane views.
+# routed lane views for the top cells of commit fd5b117, one row higher than
+# the floorplan stage now derives (Cancale-GCU Specification, section 10.4).
 set core_utilization 0.55
 set die_size         {2752.80 3050.46}
 set macro_halo       5.0
