@@ -170,6 +170,19 @@ top 974fdf3 make sign.  cancale_gcu  clock ECO    -0.825    not read   not read 
 top 974fdf3 make sign.  cancale_gcu  route        +0.008    0.000      +0.045     0         0      1,089,397
 top 9bed783 reconnect   cancale_gcu  route        +0.009    0.000      +0.067     0         0      1,089,397
 top timing 9bed783      cancale_gcu  sign-off     +0.009    0.000      +0.067     0         -      1,089,397
+lane 28eb47c make sign. gcu_lane     place        +0.248    0.000      -0.656     -         -      619,393
+lane 28eb47c make sign. gcu_lane     clock tree   +0.135    0.000      +0.087     -         -      not recorded
+lane 28eb47c make sign. gcu_lane     global route -0.264    -1.127     -0.013     0         -      not recorded
+lane 28eb47c make sign. gcu_lane     clock ECO    -0.760    not read   not read   -         -      not recorded
+lane 28eb47c make sign. gcu_lane     route        +0.176    0.000      +0.099     0         0      716,035
+lane sign-off 28eb47c   gcu_lane     sign-off     +0.176    0.000      +0.099     0         0      716,035
+top 28eb47c make sign.  cancale_gcu  place        +0.197    0.000      -0.438     -         -      959,954
+top 28eb47c make sign.  cancale_gcu  clock tree   -0.104    -0.937     -0.116     -         -      not recorded
+top 28eb47c make sign.  cancale_gcu  global route -0.565    -21.725    -0.063     0         -      not recorded
+top 28eb47c make sign.  cancale_gcu  clock ECO    -0.825    not read   not read   -         -      not recorded
+top 28eb47c make sign.  cancale_gcu  route        +0.008    0.000      +0.045     0         0      1,089,397
+top 28eb47c reconnect   cancale_gcu  route        +0.009    0.000      +0.067     0         0      1,089,397
+top sign-off 28eb47c    cancale_gcu  sign-off     +0.009    0.000      +0.067     0         0      1,089,397
 ======================= ============ ============ ========= ========== ========== ========= ====== =========================
 
 Records: lane_place.rst, lane_route.rst, top_place.rst, top_route.rst,
@@ -209,4 +222,6 @@ timing groups on its result (setup -0.009602 ns). The lane rows give the
 lane's figures, the same in both starts. The 974fdf3 and 9bed783 rows come
 from the make signoff of section 1.11 of make_signoff.rst: the top's
 stages through the ECO stage at 974fdf3, then the reconnect stage of
-9bed783 and sign-off's timing groups on its result (setup +0.00868 ns).
+9bed783 and sign-off's timing groups on its result (setup +0.00868 ns). The 28eb47c rows come from the make signoff of Run Record: make signoff,
+section 1.12, whose lane and top were built from synthesis in an empty
+build folder; its top's rows equal the 974fdf3 and 9bed783 rows.
