@@ -14,18 +14,18 @@ which are asynchronous to each other, and one supply domain. The ports,
 registers and protocols are given in Cancale-GCU Interface, and the
 floorplan in Cancale-GCU Specification, section 10.
 
-The outline and regions below are those of commit 20706b3, whose top is not
-yet signed off (README, Open items).
-
-The latest release signed off at both levels is release 1.3, commit 74276c1
-(Run Record: make signoff, section 1.6). Its verdict is SIGNOFF PASS at both
-levels (lane 28 groups passed, top 29) and under ``signoff run --release``,
-and setup and hold pass at both levels and in flat timing. The clock skew
-across both levels (1.220 ns against 0.6 ns) is its one failing project
-check. Every open item is listed in the README, section Open items. Unless
-another run is named, the measured figures below are those of the first
-release run, of commit 4a812a9 (Run Record: make signoff, section 1.2), and
-were not read again from releases 1.1, 1.2 and 1.3.
+The outline, pins, straps and measured figures below are those of the make
+signoff of commit 28eb47c (Run Record: make signoff, section 1.12). In that
+run the lane is signed off (SIGNOFF PASS). The top passes every sign-off
+group except its die area goal. Its outline covers 8,397,306 um2, 4.8% more
+than the 8,012,300 um2 of the outline fixed at RTL freeze, and this miss is
+listed as pending. The top's verdict is therefore SIGNOFF OPEN, and the
+block is not signed off. Flat timing and the project's own checks pass.
+``signoff run --release`` allows no pending item, so the run is not a
+release. The last release is release 1.4, commit 1b527b7 (Run Record: make
+signoff, section 1.9). The open items are listed in the README, section Open
+items, and the results that these notes leave out in its section Targets
+and results.
 
 2 Outline and pin sides
 =======================
@@ -70,13 +70,13 @@ with the range of their pin centres. Bus bits run in ascending order.
 ===================== ===== ================================== ===== ============== ==============================================
 Group                 Edge  Pin centres (um)                   Pins  Layers         Order
 ===================== ===== ================================== ===== ============== ==============================================
-Fill and tile request north x 1,321.92 to 1,430.88, y 3,019.72 153   Metal2, Metal4 West to east: ``fill_valid``, ``fill_id``,
+Fill and tile request north x 1,321.92 to 1,430.88, y 3,049.96 153   Metal2, Metal4 West to east: ``fill_valid``, ``fill_id``,
                                                                                     ``fill_data``, ``tile_req_valid``,
                                                                                     ``tile_req_ready``, ``tile_req_id``,
                                                                                     ``tile_req_tile``
-Pixel stream          east  y 1,316.28 to 1,703.94, x 2,752.30 123   Metal3, Metal5 South to north: ``pix_valid``, ``pix_ready``,
+Pixel stream          east  y 1,316.28 to 1,734.18, x 2,752.30 123   Metal3, Metal5 South to north: ``pix_valid``, ``pix_ready``,
                                                                                     ``pix_last``, ``pix_data``
-Register port         west  y 1,316.70 to 1,703.52, x 0.50     85    Metal3, Metal5 South to north: ``reg_clk``, ``reg_rst_n``,
+Register port         west  y 1,317.12 to 1,733.34, x 0.50     85    Metal3, Metal5 South to north: ``reg_clk``, ``reg_rst_n``,
                                                                                     ``reg_req``, ``reg_we``, ``reg_addr``,
                                                                                     ``reg_wdata``, ``reg_ack``, ``reg_rdata``
 Scan and test         south x 1,361.76 to 1,391.04, y 0.50     42    Metal2, Metal4 West to east: ``scan_en``, ``test_mode``,
@@ -90,8 +90,9 @@ group lies at the end of the spur between ``u_lane0`` and ``u_lane1``, the
 east and west groups between the two SRAMs of a pair, and the scan group in
 the middle channel. The clock and the core reset are at the foot of the west
 channel, beside the chip's clock generator. The north and south groups
-place a pin about every 0.71 um, which is one pin on each layer about every
-three tracks. The chip's wires must therefore reach them on both layers.
+place a pin every 0.72 and 0.71 um, which is one pin on each layer about
+every three tracks. The chip's wires must therefore reach them on both
+layers.
 
 3 Pins and port budgets
 =======================
@@ -128,38 +129,31 @@ Resets        ``rst_n``, ``reg_rst_n``                   own     asynchronous   
 ============= ========================================== ======= ============ ============ ============
 
 ``reg_wdata[31:30]`` are not read by any register. The measured port results
-at the slow corner are listed below. They come from the timing groups of the
-top's sign-off run and from flat timing of both final netlists
-(``scripts/flat_timing.sh``), both in the release run. The top's sign-off run
-did not finish, but its timing groups did.
+are listed below. They come from the slack group of the top's sign-off run,
+which times the top's layout with the lanes' timing views, and from flat
+timing of both final netlists (``scripts/flat_timing.sh``). The top's slack
+group passes in both modes at every corner, so every budget of the table
+above is met.
 
-================================ ============ ==================================================
-Check                            Result       Note
-================================ ============ ==================================================
-Tile request outputs, setup      -0.076 ns    Only ``tile_req_valid`` misses, 1 of the 195
-                                              output endpoints. The other 19 tile request
-                                              outputs meet, the closest (``tile_req_id[0]``)
-                                              by 0.007 ns
-Other outputs, setup             met          Pixel stream worst +0.212 ns (``pix_data[78]``)
-Input ports, setup               -0.129 ns    Worst at ``fill_data[30]``. 16 endpoints behind
-                                              the fill inputs miss, and 2 behind ``pix_ready``
-                                              (-0.033 ns)
-Hold, every endpoint, ``func``   +0.035 ns    Slow corner (+0.058 ns at the fast)
-``shift``, setup and hold        met
-================================ ============ ==================================================
-
-The top's other 17 failing setup endpoints are internal: 13 are the enables
-of row setup's clock gate copies, launched from ``u_row_setup.seed_step[1]``
-(worst -0.635 ns), and 4 are registers of row setup and the miss arbiter.
-Inside the lanes flat timing reads -0.833 ns, which is the lane's own miss.
+====================================== ===================== =============================================
+Check                                  Result                Note
+====================================== ===================== =============================================
+Outputs, setup, ``func``, slow corner  +0.00868 ns           Worst at ``tile_req_valid``
+Inputs, setup, ``func``, slow corner   +0.033 ns             Worst from ``scan_in[16]``, to an antenna
+                                                             diode. Fill inputs +0.141 ns,
+                                                             ``pix_ready`` +0.564 ns
+Hold, every endpoint, ``func``, fast   +0.06691 ns           Inputs and outputs included
+``shift``, setup and hold              met                   Every corner
+Flat timing, both levels, setup        +0.009 ns             ``func``, slow corner
+Flat timing, both levels, hold         +0.067 ns             ``func``, fast corner
+====================================== ===================== =============================================
 
 The tile request outputs can stand 2.95 ns of insertion to their registers at
-the slow corner, and those registers hang on an early branch of the clock
-tree, trimmed on the routed clock to that limit (Cancale-GCU Specification,
-section 7.3). In the release run they arrived at 2.472 to 2.475 ns. The
-register of ``tile_req_valid`` drives its pin through three ``sg13g2_buf_16``
-in the release netlist, so its miss lies in that path and not in the
-register's clock.
+the slow corner (Cancale-GCU Specification, section 7.3). Those registers
+hang on an early branch of the clock tree, trimmed on the routed clock to
+that limit, so these outputs keep the least setup margin of the block. The
+margin of ``tile_req_valid`` depends on how the ECO stage repairs these
+outputs in a given run (README, Open items).
 
 4 Clocks and resets
 ===================
@@ -167,26 +161,31 @@ register's clock.
 4.1 Clocks
 ----------
 
-The clocks are listed below with their measured insertion and skew at the
-slow corner (``scripts/flat_timing.sh``, release run).
+The clocks are listed below with their insertion and skew at the slow
+corner, measured by flat timing over both levels (``scripts/flat_timing.sh``).
 
-=========== ============ ========== =========== ============= ============================
-Clock       Pin          ``func``   ``shift``   Insertion     Skew
-=========== ============ ========== =========== ============= ============================
-``clk``     (20.16, 0)   7.14 ns    40 ns       3.758 ns      1.107 ns, limit 0.6 ns (miss)
-``reg_clk`` (0, 1316.28) 40 ns      40 ns       0.602 ns      0.012 ns
-=========== ============ ========== =========== ============= ============================
+=========== ============== ========== =========== ========================= =================================
+Clock       Pin            ``func``   ``shift``   Insertion                 Skew
+=========== ============== ========== =========== ========================= =================================
+``clk``     (20.16, 0)     7.14 ns    40 ns       3.563 ns                  0.589 ns, limit 0.6 ns
+``reg_clk`` (0, 1,317.12)  40 ns      40 ns       0.695 ns                  0.031 ns
+=========== ============== ========== =========== ========================= =================================
 
 The requirements limit the insertion to 5.1 ns and the skew to 0.6 ns, which
-Cancale-GCU Specification, section 7.1 shares between the levels. The skew of
-``clk`` runs from the tile request registers on their early branch (2.472 ns,
-mean of early and late arrival) to the latest lane flip-flop (3.579 ns). The
-tile request registers' output delay and the skew window hold together only
-while the mean flip-flop arrival is at most 3.425 ns (Cancale-GCU
-Specification, section 7.3). The chip's clock tree must treat ``clk`` as a
-sink balanced with the chip's registers on the far side of the fill, tile
-request and pixel ports, because the block's own insertion is already inside
-its port budgets. The two clocks need no phase relation. The only paths
+Cancale-GCU Specification, section 7.1 shares between the levels. Flat timing
+counts the skew over every flip-flop and SRAM clock pin of both levels, at the
+mean of early and late arrival. The tile request and pixel stream output
+registers hang on early branches of their own, planned at 2.95 and 3.03 ns
+(Cancale-GCU Specification, section 7.3). The tile request registers' output
+delay and the skew window hold together only while the mean flip-flop
+arrival is at most 3.425 ns. The top's sign-off configuration lists the 20
+tile request registers as a timing offset, so sign-off's port register check
+does not hold them to the mean arrival, and flat timing measures the skew
+window over them.
+
+The chip's clock tree must treat ``clk`` as a sink balanced with the chip's
+registers on the far side of the fill, tile request and pixel ports, because
+the block's own insertion is already inside its port budgets. The two clocks need no phase relation. The only paths
 between them are the register port's flags, which cross through two-flop
 synchronizers and are bounded to one ``clk`` period in ``func`` and to 40 ns
 in ``shift``, with no hold check.
@@ -258,8 +257,8 @@ The chains shift with ``scan_en`` and ``test_mode`` high, both clocks at
 its own clock. No chain mixes clock domains. In ``shift`` every port is
 timed at 0 to 16 ns against its clock, and the scan ports against both
 clocks. A shift through all 20 chains of the assembled block delivered its
-pattern on every chain, 29,410 scan flip-flops in all
-(``scripts/scan_shift.sh``, release run).
+pattern on every chain, 30,902 scan flip-flops in all
+(``scripts/scan_shift.sh``).
 
 In functional use the chip must hold ``scan_en`` and ``test_mode`` at 0.
 ``test_mode`` may change only while ``rst_n`` and ``reg_rst_n`` are both low,
@@ -283,13 +282,13 @@ for the block.
 
 The block has one supply domain, with the nets VDD and VSS. Its supply pins
 are horizontal TopMetal2 straps 12 um wide that run the whole width of the
-die, 58 of each net. They are placed as listed below.
+die, 61 of VSS and 60 of VDD. They are placed as listed below.
 
 ======= ========================= ===========================
 Net     Strap centres (um)        Straps
 ======= ========================= ===========================
-VSS     y = 25 + 50 k             k = 0 to 57 (25 to 2,875)
-VDD     y = 50 + 50 k             k = 0 to 57 (50 to 2,900)
+VSS     y = 25 + 50 k             k = 0 to 60 (25 to 3,025)
+VDD     y = 50 + 50 k             k = 0 to 59 (50 to 3,000)
 ======= ========================= ===========================
 
 TopMetal2 is the top metal, so the chip cannot reach the straps from above.
@@ -314,31 +313,26 @@ touches them.
 The static IR drop limit is 3% a rail for the block, shared as 1.5% in the
 lane and 1.5% in the top because the drops of the two levels add
 (Cancale-GCU Specification, section 10.6). The drop of the chip's own grid
-up to the straps is the chip's budget. The measured drops of the release run,
-from each level's sign-off IR group at the typical corner with the workload
-power, are listed below. The top's analysis took 0.288 W for the block, with
-53.17 mW in each lane.
+up to the straps is the chip's budget. The measured drops are listed below.
+Each level's figure comes from its sign-off IR group at the typical corner
+with the workload power, and ``scripts/ir_sum.py`` adds the two. Each level
+stays within its 1.5% share.
 
-====== ============ ============ ============ ==========
-Rail   Lane         Top          Sum          Limit
-====== ============ ============ ============ ==========
-VDD    0.23%        0.24%        not run      3%
-VSS    0.29%        0.24%        not run      3%
-====== ============ ============ ============ ==========
-
-``scripts/ir_sum.py``, which adds the two levels from their sign-off reports,
-did not run in the release run, because the top's sign-off run had not
-written its report. The top's IR group had finished, and its figures above
-are taken from that group's own output. Each level stays within its 1.5%
-share.
+====== ================== ================== ================== ==========
+Rail   Lane               Top                Sum                Limit
+====== ================== ================== ================== ==========
+VDD    0.16%              0.16%              0.32%              3%
+VSS    0.23%              0.20%              0.43%              3%
+====== ================== ================== ================== ==========
 
 Sign-off feeds each net over the whole length of its TopMetal2 pins, so
 these figures leave out the drop along a strap from the points where the
 chip feeds it. That drop is an estimate only. With the technology's 0.0145
-ohm a square, a strap across the die is about 3.3 ohm. With 0.24 A (0.288 W
-at 1.2 V) spread evenly over the 58 straps of a net, the middle of a strap
-fed at both ends sits about 1.7 mV (0.14%) from its ends, and a strap fed at
-one end only drops about 6.9 mV (0.57%) at its far end. Either adds to the
+ohm a square, a strap across the die is about 3.3 ohm. The estimate spreads
+0.3 W at 1.2 V (0.25 A), more than the block's power given in the README,
+section Targets and results, evenly over the 60 VDD straps. The middle of a
+strap fed at both ends then sits about 1.7 mV (0.14%) from its ends, and a
+strap fed at one end only drops about 6.9 mV (0.58%) at its far end. Either adds to the
 figures above and stays within 3%.
 
 7 Routing layers and keep-outs
@@ -362,16 +356,15 @@ cells and rails a halo away from it.
 =========================
 
 At the start of routing the flow places one antenna diode
-(``sg13g2_antennanp``) beside the first gate on the net of every signal input,
-and its ECO rounds add diodes where the routed block still breaks a rule. In
-the release run the top's ECO repair added 68 diodes and its three rounds
-after rerouting 21, 6 and 2. Sign-off's antenna check of the top passed in
-the release run.
+(``sg13g2_antennanp``) beside the first gate on the net of every signal
+input. It also places one beside each lane input and beside each gate that a
+lane output drives, because the lane's abstract carries no antenna values
+either. Routing repairs the antenna rule with further diodes. The ECO stage
+then runs up to three diode rounds on the routed wires, and a gate that they
+leave over the rule gets an ``sg13g2_buf_8`` beside it, whose input ends the
+long wire. Sign-off's antenna group passes at both levels.
 ``reg_wdata[31:30]`` drive no gate and have no diode. Every output is driven
-by a standard cell, whose drain diffusion is on the pin's net. Inside the
-block the flow also places a diode beside each lane input and beside each gate
-that a lane output drives, because the lane's abstract carries no antenna
-values either.
+by a standard cell, whose drain diffusion is on the pin's net.
 
 The abstract carries no antenna values (no gate or diffusion area at any
 pin), so the chip's antenna check sees nothing behind the block's pins and
@@ -387,15 +380,11 @@ that ``make signoff`` leaves, reads each one back, and lists them with their
 checksums. It gives the lane's views as well as the top's, because the top's
 netlist instantiates ``gcu_lane`` and its GDS contains the lane's layout.
 
-On the databases of releases 1.2 and 1.3 ``make handoff`` passes all 199 of
-its read-back checks, and its manifest lists the 25 files with their
-checksums. On those of the first release run 168 of its 192 read-back checks
-passed, and the SPEF annotation checks failed on the top's unread
-``reg_wdata[31:30]`` and on the release lane's two open nets (section 10), so
-the views of the release run carry no checksums. The read-back counts an
-input port whose net has no load as unloaded, as it does a cell output. With
-that rule the top's slow read-back of the release run's SPEF in func passes,
-and it fails on a copy with ``pix_ready``'s net taken out.
+On the databases of the make signoff of commit 28eb47c ``make handoff``
+passes all 199 of its read-back checks, and its manifest lists
+the 25 files with their checksums. The read-back counts an input
+port whose net has no load, such as ``reg_wdata[31:30]``, as unloaded, as it
+does a cell output.
 
 ============= ============================== ==========================================
 View          Corners or modes               Source
@@ -434,59 +423,45 @@ diodes or fill cells, which the layout does.
 10 What was run
 ===============
 
-The RTL, the constraints, the flow scripts and the run records were read for
-these notes. The figures in sections 3 to 8 come from the release run (Run
-Record: make signoff, section 1). The reports read from it are the sign-off
-timing, IR and power groups of both levels, the lane's sign-off report, flat
-timing, the scan shift, the hand-off's read-back and the top's ECO stage
-log. The top's sign-off run did not finish (section 1), so its DRC, LVS and
-level checks have no result from that run.
+The constraints, the flow scripts, the specification, the README and the run
+records were read for these notes. The measured figures of sections 3 to 6
+and 9 were read from the reports of the make signoff of commit 28eb47c (Run
+Record: make signoff, section 1.12). These are the slack group of the top's
+sign-off run and the IR groups of both levels, flat timing, the scan shift,
+the IR sum and the read-back of ``make handoff`` on that run's databases. The
+verdicts of section 1 are those of the same run's sign-off reports. Its other
+figures (cells, area, power, utilization and antenna repair) are given in
+the README, section Targets and results, and were not read for these notes.
 
-The pins and supply straps of sections 2 and 6 were compared with the top's
-abstract in the release run's hand-off and agree. The hand-off's GDS read-back
-found the four lanes at the places and orientations of section 2.1. The band,
-spur, channel and keep-out coordinates were read back from the databases of
-the top's floorplan and grid stages, built at commit 70b790c, and agree with
-the rules of the top's pin and grid scripts. They were not read again from the
-release run's databases.
-
-The release lane's layout has two open nets in every placement,
-``u_stepper.u_d1[13]`` and ``u_stepper.u_d1[2]``, whose Metal1 at the
-flip-flop's output does not reach the load. The lane's sign-off routing, LVS
-and parasitics groups report them, and the GDS of the release run does not
-match its netlist on these nets.
+The die and core area, the 405 signal pins, the supply pins and straps on
+TopMetal2, TopMetal1 and Metal1, the lane and patch SRAM placements, the
+routing keep-outs and the placement blockages of sections 2, 6.1 and 7 were
+read from the database of the top's grid stage of that run. They agree with
+the rules of the top's floorplan, pin and grid scripts, from which the band,
+spur and channel coordinates follow. The abstract itself was read only by
+the hand-off's read-back (section 9).
 
 The following were not run for these notes:
 
-- ``scripts/ir_sum.py`` in the release run (section 6.2).
 - Any chip-level check: timing with the Liberty views, antenna on the chip's
-  wires, and the IR drop of the chip's grid or along the block's straps.
+  wires, and the IR drop of the chip's grid or along the block's straps
+  (section 6.2 gives an estimate only).
 - Capture-mode timing and test pattern generation.
 
 A simulation of ``gcu_reg_port`` alone in Icarus, outside the testbench,
 withdraws a request and raises ``reg_req`` again before the block has finished
 the withdrawn access. The register port ends the withdrawn access without
 ``reg_ack``, as Cancale-GCU Interface, section 2.1 requires, and performs the
-next write. The testbench's resets run has withdrawn register accesses and
-passes on the release RTL, whose register port no later commit changes. Patch
-accesses, which can wait for row setup, were not tried in the simulation on
-its own. In the RTL a withdrawn patch access ends in the same way once row
-setup lets it through, so a host may withdraw a request at any time
-(Cancale-GCU Interface, section 2.1).
+next write. The testbench's resets test withdraws register accesses and
+passes in the sign-off bench group of both levels. Patch accesses, which can
+wait for row setup, were not tried in the simulation on its own. In the RTL
+a withdrawn patch access ends in the same way once row setup lets it
+through, so a host may withdraw a request at any time (Cancale-GCU
+Interface, section 2.1).
 
-The flow differs from the release run's in two ways that integration sees.
-
-- The ECO stage reroutes nets whose wires start at no pin. Run on the release
-  lane's route database, it mended both open nets, and sign-off's routing,
-  LVS and parasitics groups then found nothing (Run Record: Lane Clock Tree
-  and Routing, section 12.1).
-- The top's sign-off configuration lists the 20 tile request registers as a
-  timing offset, so sign-off's port register check does not hold them to
-  the mean arrival. The flat timing check measures the skew window over
-  them (Cancale-GCU Specification, section 7.3).
-
-The open items that bear on integration are the setup misses at the tile
-request outputs and the fill and pixel ready inputs (section 3), the clock
-skew of 1.107 ns against 0.6 ns (section 4.1), the lane's own setup miss of
--0.833 ns, the release lane's two open nets and the hand-off's SPEF
-read-back (section 9). The full list is in the README, section Open items.
+The open items that bear on integration are the die area of the outline
+(section 1), the small setup margin of the tile request outputs (section 3)
+and the small margin of the clock skew to its limit (section 4.1). The
+router can also leave a net open at a pin without a violation. The flow's
+reconnect stage routes such nets again, and sign-off's LVS and parasitics
+groups judge the result. The full list is in the README, section Open items.
