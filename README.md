@@ -11,122 +11,79 @@ placed four times.
 <img src="runs/cancale_gcu_gds.png" width="320" alt="cancale_gcu, the assembled block from its GDS, with the four lanes merged">
 
 The picture is the assembled block, drawn from the top's GDS of the make
-signoff run of commit 9bed783 with the four lane layouts merged in place
+signoff of commit 28eb47c with the four lane layouts merged in place
 (`scripts/gds_picture.py`).
 
-Row setup changed after release 1.3 (RTL changes, below): it prepares the
-next patch in a table of its own and reaches the X and Y offsets by binomial
-jumps. After release 1.4 the jumps take two coefficient bits a cycle, a
-patch's last row no longer waits for the next patch, and the miss arbiter
-keeps tiles that a lagging lane may still read, so the pixel rate holds at
-every position in the patch grid that the bench measures and at every START
-time (lowest 2.0105 pixels a cycle, the edge stripe with X_OFFSET 63
-starting on the last row of patch row 0). The top outline grew in two
-steps, by 109.62 um and then by 30.24 um, to 2,752.80 x 3,050.46 um, to hold
-the larger row setup at the starting utilization of 55%; in the outline of
-the RTL freeze its global route ended with 39,579 overflow. Sign-off's die
-area goal, set for the frozen outline, now fails.
+## Status
 
-The RTL of these changes was laid out again by a `make signoff` of commit
-9bed783 on a clean clone with an empty HOME at 8 threads (Run Record: make
-signoff, section 1.11). The lane's stages are those of the make signoff of
-commit 20706b3 (section 1.10), whose lane inputs are the same: its views
-are byte for byte those of release 1.4, and its sign-off gave **SIGNOFF
-PASS** again (28 passed). The top was built from synthesis in an empty
-folder, with three changes since that run: two for its failures and one
-for a failure of this run's first start. The miss arbiter ORs the lanes'
-busy vectors ahead of its busy input register (commit 4bd427e), so the map broadcast registers, which missed setup by
-0.009602 ns, now pass by 0.154 ns. The clock trunk's nets are routed at three
-times the minimum spacing and the tile request and pixel branches are
-clocked at 2.95 and 3.03 ns (commit 974fdf3), which brought the lane clock
-pins 0.118 ns earlier and the skew across both levels down (below). A
-reconnect stage after the ECO stage routes again any net whose extraction
-misses one of its pins (commits 91b17a5 and 9bed783): the ECO stage had left
-one such net, and sign-off's parasitics group found it. Sign-off's timing
-groups pass at the top, with setup +0.00868 ns (`tile_req_valid`), hold
-+0.06691 ns and port skew 0.376 ns. The top's full sign-off ended with
-**SIGNOFF FAIL** on the goals group alone, the die area of the grown
-outline (28 passed; DRC, LVS, equivalence, gate-level simulation, power
-270.1 mW and mutants 27 of 30 passed), as in release 1.4. Flat timing
-passes: setup +0.009 ns, hold +0.067 ns, and the clock skew across both
-levels is 0.589 ns, inside the requirements' 0.6 ns for the first time
-(0.731 ns in release 1.4). The project's other checks passed on the same
-layout: scan shift through all 20 chains, the IR sum, the four-state
-simulation, the fill latency, the scale clamp proof and both floorplan
-checks. This run is not a release, since its lane stages were not rebuilt
-in it; release 1.4 stays the last release.
+The block is not signed off: the top misses the die area goal of the
+specification (Open items). The verdicts below are those of the make
+signoff of commit 28eb47c (Run Record: make signoff, section 1.12), run at
+8 threads from a clean clone with an empty build folder and an empty HOME.
 
-Release 1.4 is commit 1b527b7, of the RTL before these changes, built by
-one `make signoff` from a clean clone with an empty build folder and an
-empty HOME at 8 threads in 4 h 13 min (Run Record: make signoff, section
-1.9). The run started at commit f0900f8 and the clone was brought to
-1b527b7 before either ECO stage began; the two commits differ only in the
-ECO stage's scripts. Its verdicts are **SIGNOFF PASS** at `gcu_lane` (28
-passed) and **SIGNOFF FAIL** at `cancale_gcu` (28 passed), whose one
-failing group is the goals group, on the die area of the grown outline.
-Every timing group of the top passes, with setup +0.009 ns and hold +0.064
-ns. The project's own checks pass except the clock skew (0.731 ns against
-0.6 ns). The figures below are release 1.4's unless another run is named.
+| Level | Verdict | Items not met |
+|---|---|---|
+| `gcu_lane` | SIGNOFF PASS, 28 passed | none |
+| `cancale_gcu` | SIGNOFF OPEN, 28 passed | goals: die area 8,397,306 um2 against 8,012,300 um2 (4.8% over), pending |
 
-Release 1.3 is commit 74276c1, of the RTL before row setup's change, built
-by one `make signoff` from a clean checkout with an empty build folder and
-an empty HOME in 2 h 28 min (section 1.6 of that record): **SIGNOFF PASS**
-at `gcu_lane` (28 passed) and at `cancale_gcu` (29 passed), and again
-under `signoff run --release`; the clock skew (1.220 ns against 0.6 ns) was
-its one failing project check. Releases 1.0, 1.1 and 1.2 were commits
-27f2e64, 79c34ff and 4e92ca9 (sections 1.1, 1.3 and 1.5).
+Flat timing and the project's own checks pass in the same run. `signoff
+run --release` fails on the open item, so the run is not a release; the
+last release is release 1.4, commit 1b527b7 (Run Record: make signoff,
+section 1.9). Later commits change only comments, documents, run records
+and the reason text of the pending row, so their design and layout are
+those of the run. Each stage's input hash covers its scripts' comments, so
+a `make signoff` of a later commit builds both levels again.
 
 ## Targets and results
 
-The table below gives each target of the requirements against the figure of
-release 1.4 (Run Record: make signoff, section 1.9), unless another run is
-named. The rows of the pixel rate, the top's clock, the die area, the
-aspect ratio and the lane's and top's cells give the RTL of commit 20706b3;
-the lane's figures are the same in both runs. The other rows are release
-1.4's, of the RTL before the changes; for the new RTL, Run Record: make
-signoff, section 1.10, gives the top's sign-off and flat timing.
+The table below gives each target of the requirements against the make
+signoff of commit 28eb47c. The last column names the part of that run that
+measured it.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0105 (edge stripe with X_OFFSET 63 starting on the last row of patch row 0, 7,640 cycles), the lowest of 25 stripes at ten positions in the patch grid, the edge stripe at its first position and at PATCH_ROW 3 of 480 x 135 patches started at eight `clk` phases each (2.0637 and 2.0453 at every phase); the 256 x 135 and 512 x 135 patch positions 2.1189 to 2.1390, the aligned stripe 2.1649 | bench `test=workload`: sign-off's bench group on commit 0ea6c2b and in the CI run of fd5b117 |
+| Pixel rate, workload stripe, fills included | >= 2.0 pixels per cycle | 2.0105 (edge stripe with X_OFFSET 63 starting on the last row of patch row 0, 7,640 cycles), the lowest of 25 stripes at ten positions in the patch grid, the edge stripe at its first position and at PATCH_ROW 3 of 480 x 135 patches started at eight `clk` phases each (2.0637 and 2.0453 at every phase); the 256 x 135 and 512 x 135 patch positions 2.1189 to 2.1390, the aligned stripe 2.1649 | bench `test=workload`, sign-off's bench group |
 | Core clock, slow corner, lane | 7.14 ns | setup +0.176 ns | sign-off |
 | Core clock, fast corner, lane | hold met | hold +0.099 ns | sign-off |
-| Core clock, top | 7.14 ns | setup +0.00868 ns (`tile_req_valid`), hold +0.06691 ns; -0.009602 ns at `map_tile[4]` in the make signoff of 20706b3; release 1.4: +0.009 ns and +0.064 ns | sign-off, make signoff of 9bed783 |
-| Flat timing with extracted parasitics | every target | setup +0.009 ns (func, slow); hold +0.067 ns (func, fast) | `scripts/flat_timing.sh`, make signoff of 9bed783 |
-| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.563 ns / 0.589 ns (clk, slow: from the pixel stream register `pix_data[119]`, 2.805 ns, to a `u_lane3` tile queue register, 3.394 ns, mean of early and late); reg_clk 0.695 ns / 0.031 ns; release 1.4: 3.616 ns / 0.731 ns | `scripts/flat_timing.sh`, make signoff of 9bed783 |
-| Lane budgets on all four placements | every port | all pass; worst margin 0.125 ns (`u_lane2` `seed_data[49]` minimum, func, fast) | `scripts/flat_timing.sh`, make signoff of 9bed783 |
-| Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh`, make signoff of 9bed783 |
-| Starting utilization | 53% lane, 55% top regions | 53% lane at floorplan (73.8% of the rows with macros at sign-off); top 54.3% of the band and spur rows at floorplan, 59.3% after placement repair, in the grown outline | lane: floorplan, sign-off; top: floorplan check |
-| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,397,306 um2 (2,752.80 x 3,050.46 um), grown for row setup's next patch table and its two-bit jumps (8,314,062 um2 in release 1.4) | top floorplan |
+| Core clock, top | 7.14 ns | setup +0.00868 ns (`tile_req_valid`), hold +0.06691 ns | sign-off |
+| Flat timing with extracted parasitics | every target | setup +0.009 ns (func, slow); hold +0.067 ns (func, fast) | `scripts/flat_timing.sh` |
+| Clock insertion / skew | <= 5.1 ns / 0.6 ns | 3.563 ns / 0.589 ns (clk, slow: from the pixel stream register `pix_data[119]`, 2.805 ns, to a `u_lane3` tile queue register, 3.394 ns, mean of early and late); reg_clk 0.695 ns / 0.031 ns | `scripts/flat_timing.sh` |
+| Lane budgets on all four placements | every port | all pass; worst margin 0.125 ns (`u_lane2` `seed_data[49]` minimum, func, fast) | `scripts/flat_timing.sh` |
+| Fill latency, port to farthest bank | <= 5 cycles | 5 cycles on every lane | `scripts/fill_latency.sh` |
+| Starting utilization | 53% lane, 55% top regions | lane 53.2% at floorplan (sign-off's utilization figure 72.7%); top 54.1% of the band and spur rows at floorplan (891,502 of 1,646,454 um2), 58.3% after placement repair | lane: floorplan stage, sign-off; top: floorplan stage and check |
+| Die area, outline fixed at RTL freeze | 8,012,300 um2 (2,752.80 x 2,910.60 um) | **missed**: 8,397,306 um2 (2,752.80 x 3,050.46 um), pending | top floorplan, sign-off's goals group |
 | Aspect ratio | 1:1 to 1.25:1 | 1.108 (2,752.80 x 3,050.46 um) | top floorplan |
 | Plain channels | <= 40 um | 39.84 um | floorplan check |
-| Static IR drop, both levels added | 3% a rail | VDD 0.32% (lane 0.16 + top 0.16), VSS 0.43% (0.23 + 0.20) | `scripts/ir_sum.py`, make signoff of 9bed783 |
-| Scan shift through every chain | every chain | 20 chains, 30,902 flops, all delivered (440 s) | `scripts/scan_shift.sh`, make signoff of 9bed783 |
-| Unknown control outputs after reset | none | none | `scripts/four_state.sh`, make signoff of 9bed783 |
+| Static IR drop, both levels added | 3% a rail | VDD 0.32% (lane 0.16 + top 0.16), VSS 0.43% (0.23 + 0.20) | `scripts/ir_sum.py` |
+| Scan shift through every chain | every chain | 20 chains, 30,902 flops, all delivered | `scripts/scan_shift.sh` |
+| Unknown control outputs after reset | none | none | `scripts/four_state.sh` |
 | DRC, LVS and antennas | clean | clean at both levels | sign-off |
 | Mutants | bar of the sign-off command | lane 29 of 30, top 27 of 30 (control 19 of 20) | sign-off |
-| Lane cells and area | reported | 37,561 cells, 716,035 um2, 49.19 mW (the workload run of 25 stripes gives the activity; 42.39 mW in release 1.4) | lane sign-off of the make signoffs of 20706b3 and 9bed783 |
-| Top cells and area | reported | 64,583 cells, 1,089,397 um2, 270.1 mW (each lane counted at 49.19 mW) after the reconnect stage of the make signoff of 9bed783 (release 1.4: 62,844 cells, 1,059,118 um2, 238.87 mW) | flow; sign-off |
+| Lane cells and area | reported | 37,561 cells, 716,035 um2, 49.19 mW (the workload run of 25 stripes gives the activity) | lane sign-off |
+| Top cells and area | reported | 64,583 cells, 1,089,397 um2, 270.1 mW (each lane counted at 49.19 mW) after the reconnect stage | flow; sign-off |
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit 3b84224. Later RTL changes need a reason from a
 report, a review or a failing test. The outline that the starting
-utilizations give for the frozen RTL, and the top's outline since row setup
-took its next patch table (commit 87ffe6a), are:
+utilizations give for the frozen RTL, and the outline that they give for
+the RTL as it stands, are:
 
 | Level | Die at RTL freeze | Die now |
 |---|---|---|
 | `gcu_lane` | 1,316.64 x 1,190.70 um (1.568 mm2) | the same |
 | `cancale_gcu` | 2,752.80 x 2,910.60 um (8.012 mm2) | 2,752.80 x 3,050.46 um (8.397 mm2) |
 
-`die_size` in each level's `config.tcl` holds the outline. The frozen top
-outline held the top's cells at 67.8% with the new row setup, and its global
-route ended with 39,579 overflow (Run Record: Top Placement, First Pass,
-section 5), so the band follows the derivation at 55% again and is 109.62 um
-higher, and since commit 5222cac another 30.24 um higher. Sign-off's die
-area goal keeps the frozen outline's 8,012,300 um2,
-which the top now misses.
+`die_size` in each level's `config.tcl` holds the outline. Row setup's next
+patch table and two-bit jumps (RTL changes, below) take the top's cells to
+891,502 um2 at the floorplan stage. The band follows the derivation at 55%
+(Cancale-GCU Specification, section 10.4), which now gives 665.28 um,
+136.08 um more than in the frozen outline; `die_size` keeps the band of
+669.06 um derived for the cells of commit fd5b117, one row more. In the
+frozen outline the next patch table alone started the top at 67.8% of the
+band and spur rows and global routing overflowed (Run Record: Top
+Placement, First Pass, section 5). Sign-off's die area goal keeps the
+frozen outline's 8,012,300 um2, which the top misses by 4.8%.
 
 RTL changes after the freeze, each with its reason:
 
@@ -156,9 +113,8 @@ It runs the sign-off groups lock, design, bench, coverage and mutants at both
 levels, the four-state simulation and the fill latency measurement, the lane
 through placement with its floorplan check, and the early sign-off checks of
 both levels (the top's with the placed lane's views). A clean `.ci/run` of
-commit 9bed783 with an empty HOME passed in 12 min 54 s, beside the top's
-sign-off of a make signoff run (8 min 52 s for commit 3fd7dc3 on an idle
-machine). Other targets:
+commit c9e7a76 with an empty HOME passed in 9 min 47 s on an idle machine.
+Other targets:
 
 | Command | Does |
 |---|---|
@@ -231,11 +187,10 @@ hand-off (a LEF pin and a Liberty pin renamed, a net renamed in a SPEF, the
 lane cell emptied in the top's GDS) and fails on each. `--signoff DIR` takes
 the sign-off netlists and parasitics from another folder.
 
-`make handoff` ran on the databases of release 1.4 after its `make signoff`,
-from the same clone, in 74 s: all 199 read-back checks passed and
-`MANIFEST.txt` was written (25 files; it notes `runs/signoff.csv`, which
-sign-off rewrites, as differing from the commit). `scripts/handoff.sh
---bad-input` on the same hand-off failed on each of its bad inputs.
+`make handoff` ran on the databases of the make signoff of commit 28eb47c
+after that run, from the same clone: all 199 read-back checks passed and
+`MANIFEST.txt` was written (25 files). `scripts/handoff.sh --bad-input` on
+the same hand-off failed on each of its bad inputs.
 
 `make flat` runs `scripts/flat_timing.sh` alone on the netlists and
 parasitics of the sign-off runs, with the same verdict as in `make signoff`.
@@ -257,57 +212,59 @@ parasitics of the sign-off runs, with the same verdict as in `make signoff`.
 
 ## Open items
 
-In release 1.4 the lane is signed off, and the top passes every group but
-its goals group, which fails on the die area. In the make signoff of
-commit 9bed783 the lane is signed off again and the top fails only the
-same goals group; that failure has no pending row, since the die area goal
-states the frozen outline correctly. `signoff/pending` holds no row: the
-clock skew, which was its one row, now passes. Each open item is listed
-here with its cause.
+In the make signoff of commit 28eb47c the lane is signed off and the top
+fails only the die area goal, which `signoff/pending` lists with its
+figure, so the block is not signed off. Each open item is listed below
+with its cause; the figures are those of that run unless another run is
+named.
 
-- Top setup margin. In the make signoff of commit 9bed783 the top meets
-  setup by 0.00868 ns at `tile_req_valid`, whose branch moved from 2.85 to
-  2.95 ns to narrow the skew window (+0.165 ns at 2.85 ns in the run of
-  20706b3). The next endpoints are `scan_in[16]` to an antenna diode
+- Top die area. The top's cells take 891,502 um2 at the floorplan stage.
+  The outline of 2,752.80 x 3,050.46 um holds them at the starting
+  utilization of 55% with one row to spare; its 8,397,306 um2 are 4.8% over
+  sign-off's die area goal of 8,012,300 um2, which keeps the outline fixed
+  at RTL freeze. Without the spare row the die would be 8,386,901 um2, 4.7%
+  over. In that
+  outline the next patch table alone started the top at 67.8% of the band
+  and spur rows (73.1% after placement repair), and global routing ended
+  with 39,579 overflow in a placed-lane trial, 25,270 with the Metal2 and
+  Metal3 adjustments at 0.20 (Run Record: Top Placement, First Pass,
+  section 5). No smaller row setup that keeps the pixel rate has been
+  designed.
+- Top setup margin. The top meets setup by 0.00868 ns at `tile_req_valid`,
+  whose clock branch is set at 2.95 ns to keep the skew across both levels
+  within 0.6 ns. The next endpoints are `scan_in[16]` to an antenna diode
   (+0.033 ns) and `tile_req_tile[2]` (+0.066 ns). Sign-off's path clocks
-  `tile_req_valid` (resized to `sg13g2_sdfrbpq_2` in the ECO stage) at 2.980
-  ns, takes 0.452 ns from clock to output and 0.281 ns through two
+  `tile_req_valid` (resized to `sg13g2_sdfrbpq_2` in the ECO stage) at
+  2.980 ns, takes 0.452 ns from clock to output and 0.281 ns through two
   `sg13g2_buf_16` to the pin. Its margin depends on how the ECO stage
   repairs these outputs in a given run.
-- Open nets after the ECO stage. In the first start of that run the ECO
-  stage's reroute left `patch_field` open at one of its eight pins with no
-  router violation. The reconnect stage now finds such nets from the ECO
-  stage's last extraction and routes them again; the ECO stage itself still
-  checks only for wires that start at no pin and nets with no wire, so such
-  a net is found once, after the stage, and the ECO stage's own timing
-  reads it as connected. Why the router left the pin unvisited has not been
-  read. The stage repeats the ECO stage's six lines that save the database
-  and extract it in a session of its own, rather than sharing a procedure
-  with it, so that the ECO stage's scripts stayed as they ran.
-- Top clocks. Sign-off read port skew 0.376 ns against 0.5 ns and clock
-  slew 121.0 ps on that run (0.488 ns and 133.0 ps in the make signoff of
-  20706b3). The tile request output registers are resized to
+- Clock skew margin. Flat timing reads 0.589 ns against 0.6 ns, from the
+  pixel stream registers (2.805 ns) to the latest lane flip-flop (3.394
+  ns). In the clock ECO stage's terms the tile request registers stand at
+  2.951 to 2.963 ns and the earliest pixel register at 2.946 ns. The lane's
+  flip-flops spread 0.203 ns after the lane's clock ECO stage, against the
+  specification's 0.15 ns. The lane clock pins' arrival follows the
+  trunk's routing, whose coupling the spacing rule on the trunk's nets
+  holds down (Run Record: Top Clock Tree and Routing, section 10.16).
+- Top clocks. Sign-off reads port skew 0.376 ns against 0.5 ns and clock
+  slew 121.0 ps. The tile request output registers are resized to
   `sg13g2_sdfrbpq_2` in the ECO stage, since the stage before it bars
   flip-flops from resizing, and their clock leaf is then routed again (Run
-  Record: Top Clock Tree and Routing, section 10.14). Sizing them before the
-  clock tree has not been tried.
+  Record: Top Clock Tree and Routing, section 10.14). Sizing them before
+  the clock tree has not been tried.
+- Open nets after the ECO stage. The router can leave a net open at a pin
+  that its wire passes by, with no violation. The reconnect stage finds
+  such nets from the ECO stage's last extraction and routes them again.
+  The ECO stage itself checks only for wires that start at no pin and nets
+  with no wire, so its own timing reads such a net as connected. Why the
+  router leaves the pin unvisited has not been read. The reconnect stage
+  repeats the ECO stage's six lines that save the database and extract it
+  in a session of its own, rather than sharing a procedure with it.
 - The ECO stage's estimate scale (1.19 at the slow corner, 0.94 at the
-  fast one) was measured on one top database, on one net in twenty, and the
-  top's ECO alone uses it; the lane's ECO keeps the unscaled estimate. After
-  the scale the top's repair read +0.150 ns and the reroute +0.009 ns, so
-  the estimate still over-reads repaired paths, by less (unscaled, the
-  first round ended at -0.261 ns in the make signoff run of 87ffe6a).
-- Top die area. Row setup's next patch table and jump datapath (commits
-  ffcb222 and 480ba28) took the top's cells from 684,560 to 848,793 um2
-  after the synthesis buffers are removed, and the jumps of two coefficient
-  bits a cycle (commit 5222cac) to 894,878 um2. In the outline of the RTL
-  freeze the next patch table alone started at 67.8% of the band and spur
-  rows (73.1% after placement repair), and global routing ended with 39,579
-  overflow in a placed-lane trial (25,270 with the Metal2 and Metal3
-  adjustments at 0.20). The top takes the outline that the starting
-  utilization of 55% gives, now 2,752.80 x 3,050.46 um (3,020.22 um high
-  before commit 5222cac). Its 8,397,306 um2 are 4.8% over sign-off's die
-  area goal of 8,012,300 um2, so the top's goals group fails on it.
+  fast one) was measured on one top database, on one net in twenty, and
+  the top's ECO alone uses it; the lane's ECO keeps the unscaled estimate.
+  The scaled estimate still reads repaired paths better than their
+  extraction (+0.060 ns after repair, +0.008 ns after the reroute).
 - Pixel rate margin. The lowest stripe of the workload run, the edge stripe
   with X_OFFSET 63 starting on the last row of patch row 0, reads 2.0105
   pixels a cycle, 40 cycles inside the 7,680 that 2.0 allows. The settling
@@ -316,28 +273,17 @@ here with its cause.
   Throughput of the RTL, section 6). The rate of other maps, such as the
   curved-screen warps, and of positions between the ten has not been
   measured.
-- Clock skew margin. Flat timing reads 0.589 ns against 0.6 ns in the make
-  signoff of 9bed783, from the pixel stream registers (2.805 ns) to the
-  latest lane flip-flop (3.394 ns); in the clock ECO stage's terms the tile
-  request registers stood at 2.951 to 2.963 ns and the earliest pixel
-  register at 2.946 ns. The lane's flip-flops spread 0.197 ns
-  after the clock trim, against the specification's 0.15 ns, and the lane
-  clock pins' arrival follows the trunk's routing: before the spacing rule
-  the same trunk took 0.118 ns longer (Run Record: Top Clock Tree and
-  Routing, section 10.16). Release 1.4 read 0.731 ns and the make signoff
-  of 20706b3 0.809 ns.
-- In a top trial (commit d167d0c) the ECO stage stopped on its own
-  placement check: an antenna buffer that the free position search placed
-  in round 1 overlapped a clock tree buffer by one site. The search skips
-  cells that lie wholly outside its 40 um window, while a candidate site
-  near the window's edge can reach past it; that reading has not been
-  tried on a database, and neither the make signoff run of 87ffe6a nor
-  release 1.4 met the case.
-- Top DRC time. The make signoff run of d5327c7 killed KLayout in rule
-  GFil.d at 10.5 GB after 7,748 s, on a layout with 127 shorts, and a top
-  trial's DRC ran past 85 minutes. In the run of 87ffe6a the top's DRC
-  passed in 1,854 s and in release 1.4 in 1,875 s. The cause of the
-  long runs has not been read.
+- The ECO stage's free position search for antenna buffers skips cells
+  that lie wholly outside its 40 um window, while a candidate site near
+  the window's edge can reach past it. An antenna buffer can then overlap
+  a cell by a site, as in one top trial (commit d167d0c), and the stage
+  stops on its own placement check. This reading has not been tried on a
+  database.
+- Top DRC time. The top's main DRC deck runs for about 30 minutes and
+  ends last of the top's sign-off groups, 2,214 s into the run. In one make
+  signoff (commit d5327c7, a layout with 127 shorts) KLayout was killed in
+  rule GFil.d at 10.5 GB after 7,748 s. The cause of the long runs has not
+  been read.
 - The four-state simulation runs the RTL through the idle block, one register
   read and one stripe of the `short_a` case (9 tile requests, 256 pixels),
   with no unknown output. In that stripe the tile cache's assertion that no
